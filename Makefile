@@ -36,6 +36,7 @@ section_3_place.odb = placement and routing
 section_4_cts.odb = clock tree
 section_5_1_grt.odb = routing
 section_5_route.odb = routing
+section_5_3_eco.odb = fill
 settings = awk -v last='$(section_$(1))' 'BEGIN { split("$(CONFIG_SECTIONS)", names, "|"); \
   for (k in names) heading["\# " names[k]] = 1 } ($$0 in heading) { if (done) exit; if ($$0 == "\# " last) done = 1 } { print }'
 
@@ -55,7 +56,7 @@ endef
 
 .PHONY: synth-antenna floorplan-antenna pdn-antenna place-antenna abstract-antenna \
         synth-top floorplan-top pdn-top place-top ci-place check-floorplan \
-        cts-antenna route-antenna final-antenna cts-top route-top final-top abstract-top clean run-openroad run-gds ci
+        cts-antenna route-antenna eco-antenna final-antenna cts-top route-top eco-top final-top abstract-top clean run-openroad run-gds ci
 
 # partition
 synth-antenna:
@@ -148,8 +149,15 @@ route-antenna: cts-antenna
 	  flow/rbf_antenna/config.mk, \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=detail_route)
 
-final-antenna: route-antenna
-	$(call stage,$(ANTENNA_DIR),final.odb,$(ANTENNA_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
+# the last electrical misses mended on the routed database
+eco-antenna: route-antenna
+	$(call stage,$(ANTENNA_DIR),5_3_eco.odb,$(ANTENNA_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/eco.tcl \
+	  flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
+	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=measure; \
+	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=edit)
+
+final-antenna: eco-antenna
+	$(call stage,$(ANTENNA_DIR),final.odb,$(ANTENNA_DIR)/5_3_eco.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
 	  flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=final)
 	$(call stage,$(ANTENNA_DIR),final.gds,$(ANTENNA_DIR)/final.def, \
@@ -168,8 +176,14 @@ route-top: cts-top
 	  flow/rbf_tx/config.mk, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=detail_route)
 
-final-top: route-top
-	$(call stage,$(TOP_DIR),final.odb,$(TOP_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
+eco-top: route-top
+	$(call stage,$(TOP_DIR),5_3_eco.odb,$(TOP_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/eco.tcl \
+	  flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_tt.lib, \
+	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco ECO_STEP=measure; \
+	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco ECO_STEP=edit)
+
+final-top: eco-top
+	$(call stage,$(TOP_DIR),final.odb,$(TOP_DIR)/5_3_eco.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
 	  flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_ss.lib $(ANTENNA_DIR)/rbf_antenna_ff.lib, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=final)
 	$(call stage,$(TOP_DIR),final.gds,$(TOP_DIR)/final.def $(ANTENNA_DIR)/final.gds, \
@@ -209,12 +223,13 @@ export ANTENNA_DIR
 export ABSTRACT_CORNER
 export CHECK_DB
 export PLACE_STOP
+export ECO_STEP
 export ABSTRACT_SOURCE
 endif
 
 run-openroad:
 	@mkdir -p $(LEVEL_DIR)/logs
-	openroad -no_init -no_splash -exit flow/scripts/$(SCRIPT).tcl 2>&1 | tee $(LEVEL_DIR)/logs/$(notdir $(SCRIPT))$(if $(ABSTRACT_CORNER),_$(ABSTRACT_CORNER))$(if $(PLACE_STOP),_$(PLACE_STOP)).log
+	openroad -no_init -no_splash -exit flow/scripts/$(SCRIPT).tcl 2>&1 | tee $(LEVEL_DIR)/logs/$(notdir $(SCRIPT))$(if $(ABSTRACT_CORNER),_$(ABSTRACT_CORNER))$(if $(PLACE_STOP),_$(PLACE_STOP))$(if $(ECO_STEP),_$(ECO_STEP)).log
 
 # The DEF names its LEFs relative to its own folder, so the technology file is
 # written beside it.

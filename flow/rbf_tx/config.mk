@@ -88,7 +88,10 @@ export CTS_TAPS = west_south 12 50 west_north 12 170 \
                   south_1 70 6 south_2 180 6 south_3 290 6 south_4 390 6
 # axil_clk has a tree of its own, a quarter the depth of core_clk's
 export CTS_BALANCE_CLOCKS = axil_clk core_clk
-export CTS_BALANCE_STEP = 17
+# one BUFx16f driving the next, at the slow corner on placement parasitics
+# (20.0 ps a stage in a thirteen-buffer chain of one build; 17 overshot the
+# lane gates by up to 37 ps)
+export CTS_BALANCE_STEP = 20
 export CTS_MAX_DISPLACEMENT = 2000 400
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
@@ -99,8 +102,18 @@ export MIN_CLK_ROUTING_LAYER = M4
 export ROUTING_LAYER_ADJUSTMENTS = M2 0.5 M3 0.4 M4 0.25 M5 0.15 M6 0.25 M7 0.15
 export ROUTE_HOLD_SLACK_MARGIN = 12
 # the channels between the partitions are full, so repeaters that repair puts
-# over a partition may have to go far
+# over a partition may have to go far (microns, across and up)
 export ROUTE_MAX_DISPLACEMENT = 8000 1000
 export ROUTE_MAX_WIRE_LENGTH = 1000
 export SLEW_MARGIN = 20
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# fill
+export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+# ECO on the routed database: the clock nets over this slew at the typical
+# corner (ps; the limit is 60) are split, and new cells move at most this far
+# (microns, across and up)
+export ECO_CLOCK_SLEW = 55
+export ECO_MAX_DISPLACEMENT = 40 20
+# routing rounds, each after destroying the wires at pins left without access
+export ECO_ROUTE_ROUNDS = 3

@@ -536,6 +536,28 @@ if { [llength $taps] > 0 } {
   }
   detailed_placement
 
+  # A tap's mean can hide a wide spread between its own leaves: where the
+  # tree builder's branch points over a partition are moved off it, a whole
+  # branch comes early (110 ps in one build). Each leaf of a tap whose registers
+  # come a step or more before the latest tap is delayed at its input.
+  estimate_parasitics -placement
+  set leaf_means [dict filter [dict get [register_arrivals clknet_leaf_*] core_clk] key clknet_leaf_*_clknet_tap_*]
+  set delayed 0
+  set added 0
+  dict for {name mean} $leaf_means {
+    set count [expr { int(round(($latest - $mean) / $step)) }]
+    if { $count <= 0 } {
+      continue
+    }
+    set leaf [[[$block findNet $name] getFirstOutput] getInst]
+    delay_input $block $delay_master [string range $name 7 end]_delay [$leaf findITerm A] $count
+    incr delayed
+    incr added $count
+  }
+  puts [format "cts: %d of %d tap leaves delayed by %d buffers in all to meet the latest tap at %.1f ps" \
+    $delayed [dict size $leaf_means] $added $latest]
+  detailed_placement
+
   estimate_parasitics -placement
   set top_mean [dict get [register_arrivals] core_clk clk]
   set partition_means {}

@@ -70,22 +70,33 @@ report_stage_timing "global route before repair"
 hold_clock_tree
 
 # repair on routed parasitics
-# repair_design legalizes its own repeaters within the default range, which
-# fails at the top for repeaters on long wires over a partition, so the top
-# leaves long wires to slew repair (ROUTE_MAX_WIRE_LENGTH).
+# repair_design legalizes its own repeaters within 500 sites and 100 rows
+# before it routes them again. At the top a repeater on a wire over a
+# partition's middle lies farther than that from any row, so that step stops
+# with DPL-0036 after the repeaters are in. The stop is then logged and the
+# repeaters are legalized below within ROUTE_MAX_DISPLACEMENT; check_placement
+# at the end of the stage fails the run if any cell is still not legal.
 set wire_args {}
 if { [info exists ::env(ROUTE_MAX_WIRE_LENGTH)] } {
   set wire_args [list -max_wire_length $::env(ROUTE_MAX_WIRE_LENGTH)]
 }
-repair_design -slew_margin $::env(SLEW_MARGIN) {*}$wire_args
+proc repair_then_legalize { name command } {
+  if { [catch { uplevel 1 $command } message] } {
+    if { ![string match "*DPL-0036*" $message] } {
+      error $message
+    }
+    puts "route: $name stopped at its own legalization ($message); legalized below"
+  }
+}
+repair_then_legalize repair_design { repair_design -slew_margin $::env(SLEW_MARGIN) {*}$wire_args }
 global_route -start_incremental
 legalize ROUTE_MAX_DISPLACEMENT
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -hold \
+repair_then_legalize repair_timing { repair_timing -setup -hold \
   -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN)
+  -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) }
 global_route -start_incremental
 legalize ROUTE_MAX_DISPLACEMENT
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt

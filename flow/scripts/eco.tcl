@@ -1,0 +1,300 @@
+# ECO on the routed database: the last electrical misses that routing leaves,
+# mended with new cells only, every other cell locked, and only the nets that
+# the edits touch routed again. With nothing to mend, the database passes on
+# unchanged.
+#
+# - Input ports: each input port whose net reaches any cell other than a
+#   buffer gets a PORT_BUFFER of its own beside the port.
+# - Clock slew: the clock tree is timed at the typical corner on wires
+#   extracted from the routing. A clock net with a sink over ECO_CLOCK_SLEW
+#   (ps) is split: its sinks around the sink farthest from the driver move to
+#   a copy of the driver, placed among them and fed from the driver's own
+#   input net, so that they keep the same depth of the tree.
+#
+# The stage runs twice: ECO_STEP=measure extracts the routed wires and lists
+# the clock nets over the target, in a session of its own so that the
+# extraction stays out of the database; ECO_STEP=edit makes the edits.
+
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] back_end.tcl]
+
+set_thread_count $::env(THREADS)
+source $::env(PLATFORM_TCL)
+foreach lib $::env(TYPICAL_LIB_FILES) {
+  read_liberty $lib
+}
+read_db [stage_path 5_route.odb]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+set reports [stage_path reports]
+file mkdir $reports
+set clock_list $reports/5_3_eco_clock_nets.txt
+
+# clock slew on the extracted wires
+if { $::env(ECO_STEP) eq "measure" } {
+  define_process_corner -ext_model_index 0 rules
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $reports/5_3_eco_typical.spef
+  read_spef $reports/5_3_eco_typical.spef
+  set clock_pins [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]]
+  if { [llength $clock_pins] == 0 } {
+    error "eco: no clock pins found"
+  }
+  set over {}
+  set worst 0
+  foreach pin $clock_pins {
+    set slew [get_property $pin slew_max]
+    if { $slew eq "" } {
+      continue
+    }
+    set worst [expr { max($worst, $slew) }]
+    if { $slew > $::env(ECO_CLOCK_SLEW) } {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+        dict set over [$net getName] 1
+      }
+    }
+  }
+  set file [open $clock_list w]
+  puts $file "# [llength $clock_pins] clock pins, worst slew [format %.2f $worst] ps at the typical corner,\
+    [dict size $over] nets over $::env(ECO_CLOCK_SLEW) ps"
+  foreach name [dict keys $over] {
+    puts $file $name
+  }
+  close $file
+  puts "eco: [llength $clock_pins] clock pins, worst slew [format %.2f $worst] ps at the typical corner,\
+    [dict size $over] nets over $::env(ECO_CLOCK_SLEW) ps"
+  exit
+}
+if { $::env(ECO_STEP) ne "edit" } {
+  error "eco: ECO_STEP is measure or edit"
+}
+set over {}
+set file [open $clock_list]
+foreach line [split [read $file] "\n"] {
+  if { $line eq "" || [string match "#*" $line] } {
+    continue
+  }
+  set net [$block findNet $line]
+  if { $net eq "NULL" } {
+    error "eco: clock net $line of the measure step is not in the database"
+  }
+  dict set over $line $net
+}
+close $file
+
+set new_insts {}
+set touched_nets {}
+
+proc is_buffer { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc safe_name { name } {
+  return [regsub -all {[^A-Za-z0-9_]} $name _]
+}
+
+# input ports
+set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+if { $port_buffer eq "NULL" } {
+  error "eco: PORT_BUFFER $::env(PORT_BUFFER) is not in the libraries"
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set loads {}
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      if { ![is_buffer [$iterm getInst]] } {
+        lappend bare $iterm
+      }
+    }
+  }
+  if { [llength $bare] == 0 } {
+    continue
+  }
+  set name [safe_name [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer eco_${name}_input_buffer]
+  set inner [odb::dbNet_create $block eco_${name}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  lappend new_insts $buffer
+  lappend touched_nets $net $inner
+  puts "eco: input port [$bterm getName] buffered, [llength $loads] loads of which [llength $bare] were not buffers"
+}
+
+set radius [expr { $::env(CTS_CLUSTER_DIAMETER) * $dbu / 2.0 }]
+set split 0
+dict for { name net } $over {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+    error "eco: clock net $name is over the slew target and has no buffer driver to copy"
+  }
+  set driver_inst [$driver getInst]
+  set parent [[$driver_inst findITerm A] getNet]
+  lassign [$driver getAvgXY] found dx dy
+  set sinks {}
+  set far ""
+  set far_distance -1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+    set distance [expr { abs($x - $dx) + abs($y - $dy) }]
+    if { $distance > $far_distance } {
+      set far_distance $distance
+      set far [list $x $y]
+    }
+  }
+  lassign $far fx fy
+  set group {}
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set to_far [expr { abs($x - $fx) + abs($y - $fy) }]
+    set to_driver [expr { abs($x - $dx) + abs($y - $dy) }]
+    if { $to_far <= $radius && $to_far < $to_driver } {
+      lappend group $iterm
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+  }
+  if { [llength $group] == 0 || [llength $group] == [llength $sinks] } {
+    error "eco: clock net $name can't be split around its farthest sink"
+  }
+  set master [$driver_inst getMaster]
+  set copy [odb::dbInst_create $block $master eco_clkbuf_$split]
+  set copy_net [odb::dbNet_create $block eco_clknet_$split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set n [llength $group]
+  $copy setLocation [expr { round($sx / $n - [$master getWidth] / 2.0) }] \
+    [expr { round($sy / $n - [$master getHeight] / 2.0) }]
+  $copy setPlacementStatus PLACED
+  lappend new_insts $copy
+  lappend touched_nets $net $parent $copy_net
+  puts "eco: clock net $name split, $n of [llength $sinks] sinks to eco_clkbuf_$split\
+    ([$master getName]) [format %.1f [expr { $far_distance / double($dbu) }]] um from the driver"
+  incr split
+}
+
+if { [llength $new_insts] == 0 } {
+  puts "eco: nothing to mend"
+  write_db [stage_path 5_3_eco.odb]
+  exit
+}
+
+# placement of the new cells only
+set held {}
+foreach inst [$block getInsts] {
+  if { $inst in $new_insts } {
+    continue
+  }
+  set status [$inst getPlacementStatus]
+  if { $status in {PLACED FIRM} } {
+    lappend held [list $inst $status]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+foreach pair $held {
+  lassign $pair inst status
+  $inst setPlacementStatus $status
+}
+check_placement -verbose
+foreach inst $new_insts {
+  lassign [$inst getLocation] x y
+  puts "eco: [$inst getName] at [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]"
+}
+global_connect
+check_supplies
+
+# routing of the touched nets
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach { layer adjustment } $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+foreach net [lsort -unique $touched_nets] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength [lsort -unique $touched_nets]] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# The router can stop on a pin of a net that was not touched, finding no access
+# point for it among the wires already there (DRT-1231). That net's wire is
+# then destroyed too and the routing run again, at most ECO_ROUTE_ROUNDS times.
+set routed 0
+for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
+  set log $reports/5_3_eco_route_$round.log
+  set command [list detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $reports/5_3_eco_drc.rpt -verbose 1]
+  if { ![catch { tee -file $log $command } message] } {
+    set routed 1
+    break
+  }
+  if { ![string match *DRT-1231* $message] } {
+    error $message
+  }
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+  if { [llength $pins] == 0 } {
+    error "eco: detailed routing stopped with DRT-1231 and $log names no pin"
+  }
+  foreach { match pin } $pins {
+    set cut [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr { $cut - 1 }]]]
+    if { $inst eq "NULL" } {
+      error "eco: pin $pin of DRT-1231 is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr { $cut + 1 }] end]] getNet]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: round $round: no access point at $pin, wire of net [$net getName] destroyed"
+  }
+}
+if { !$routed } {
+  error "eco: detailed routing still stopped after $::env(ECO_ROUTE_ROUNDS) rounds"
+}
+set file [open $reports/5_3_eco_drc.rpt]
+set markers [llength [lsearch -all [split [read $file] "\n"] "violation type:*"]]
+close $file
+puts "eco: $markers markers after detailed routing"
+check_antennas -report_file $reports/5_3_eco_antenna.rpt
+
+name_port_nets $block
+write_db [stage_path 5_3_eco.odb]
+if { $markers > 0 } {
+  error "eco: detailed routing left $markers markers, see $reports/5_3_eco_drc.rpt"
+}
