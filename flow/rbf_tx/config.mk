@@ -115,5 +115,7 @@ export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7
 # (microns, across and up)
 export ECO_CLOCK_SLEW = 55
 export ECO_MAX_DISPLACEMENT = 40 20
+# a signal buffer farther than this outside its net's box is moved back (microns)
+export ECO_DETOUR = 20
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3

@@ -9,6 +9,51 @@ if { ![grt::have_routes] } {
 set reports [stage_path reports]
 file mkdir $reports
 
+# partitions' M6 bands as strips on the partitions' own tracks
+# The top draws each band of a partition's M6 as one obstruction, 0.096 um
+# tall. The kit's M6 spacing table asks 0.072 um next to metal wider than
+# 0.033 um, so a top wire on a reserved track broke the rule on both sides
+# (300 of 310 markers after ten iterations in one trial), while the partition's
+# own 0.032 um wires there need only 0.032 um. Each band is drawn again as one
+# 0.032 um strip on each partition track inside it.
+if { [info exists ::env(PARTITION_MASTERS)] } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set width [$m6 getWidth]
+  set pitch [$m6 getPitch]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] in $::env(PARTITION_MASTERS) } {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  set redrawn 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [$box getTechLayer] ne $m6 || [$box getDY] <= $width } {
+      continue
+    }
+    foreach partition $partitions {
+      if { [$box xMin] >= [$partition xMin] && [$box xMax] <= [$partition xMax] \
+          && [$box yMin] >= [$partition yMin] && [$box yMax] <= [$partition yMax] \
+          && [$box getDY] < [$partition getDY] } {
+        set x_min [$box xMin]
+        set x_max [$box xMax]
+        set y_min [$box yMin]
+        set y_max [$box yMax]
+        odb::dbObstruction_destroy $obstruction
+        for { set y $y_min } { $y + $width <= $y_max } { incr y $pitch } {
+          odb::dbObstruction_create $block $m6 $x_min $y [expr { $x_max }] [expr { $y + $width }]
+        }
+        incr redrawn
+        break
+      }
+    }
+  }
+  puts "route: $redrawn M6 bands over the partitions drawn again as strips on their tracks"
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \

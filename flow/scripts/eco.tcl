@@ -1,10 +1,13 @@
 # ECO on the routed database: the last electrical misses that routing leaves,
-# mended with new cells only, every other cell locked, and only the nets that
+# mended with new or moved cells only, every other cell locked, and only the nets that
 # the edits touch routed again. With nothing to mend, the database passes on
 # unchanged.
 #
 # - Input ports: each input port whose net reaches any cell other than a
 #   buffer gets a PORT_BUFFER of its own beside the port.
+# - Repeaters off their path: with ECO_DETOUR set, a signal buffer that
+#   legalization left more than ECO_DETOUR um outside the box of its driver
+#   and loads is moved back onto it.
 # - Clock slew: the clock tree is timed at the typical corner on wires
 #   extracted from the routing. A clock net with a sink over ECO_CLOCK_SLEW
 #   (ps) is split: its sinks around the sink farthest from the driver move to
@@ -199,6 +202,110 @@ dict for { name net } $over {
   puts "eco: clock net $name split, $n of [llength $sinks] sinks to eco_clkbuf_$split\
     ([$master getName]) [format %.1f [expr { $far_distance / double($dbu) }]] um from the driver"
   incr split
+}
+
+# repeaters off their path
+# Legalizing the repeaters that repair puts over a partition can take one far
+# off its net's path: in one top build 100 um north to the die's edge and back,
+# for -430 ps. If ECO_DETOUR is set, a placed signal buffer farther than that
+# many um outside the box of its driver and loads goes back to the nearest
+# point of that box, or else to the middle between them, if that point is off
+# the macros. (A partition meeting its timing leaves it unset: its detours,
+# around its own SRAMs, cost it no slack.)
+proc pin_points { net side } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if { ($side eq "driver" && [$iterm isOutputSignal]) || ($side eq "loads" && [$iterm isInputSignal]) } {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { ($side eq "driver") == ([$bterm getIoType] eq "INPUT") } {
+      set box [$bterm getBBox]
+      lappend points [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $points
+}
+if { [info exists ::env(ECO_DETOUR)] } {
+  set detour [expr { $::env(ECO_DETOUR) * $dbu }]
+  set block_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  set left 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![is_buffer $inst] || [$inst getPlacementStatus] ne "PLACED" || $inst in $new_insts } {
+      continue
+    }
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    if { $in eq "NULL" || $out eq "NULL" || [$in getSigType] ne "SIGNAL" || [$out getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set drivers [pin_points $in driver]
+    set loads [pin_points $out loads]
+    if { [llength $drivers] != 1 || [llength $loads] == 0 } {
+      continue
+    }
+    set xs [lmap point [concat $drivers $loads] { lindex $point 0 }]
+    set ys [lmap point [concat $drivers $loads] { lindex $point 1 }]
+    lassign [$inst getLocation] x y
+    set x [expr { $x + [$master getWidth] / 2 }]
+    set y [expr { $y + [$master getHeight] / 2 }]
+    set outside [expr { max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]) \
+      + max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys]) }]
+    if { $outside <= $detour } {
+      continue
+    }
+    # the nearest point of the box, else the middle between driver and loads,
+    # whichever first lies off the partitions and macros
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    lassign [lindex $drivers 0] driver_x driver_y
+    set load_x [expr { [tcl::mathop::+ {*}[lrange $xs 1 end]] / double([llength $loads]) }]
+    set load_y [expr { [tcl::mathop::+ {*}[lrange $ys 1 end]] / double([llength $loads]) }]
+    set target {}
+    foreach point [list [list [expr { min(max($x, $x_min), $x_max) }] [expr { min(max($y, $y_min), $y_max) }]] \
+        [list [expr { ($driver_x + $load_x) / 2.0 }] [expr { ($driver_y + $load_y) / 2.0 }]]] {
+      lassign $point target_x target_y
+      set covered 0
+      foreach box $block_boxes {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        if { $target_x > $box_x_min && $target_x < $box_x_max && $target_y > $box_y_min && $target_y < $box_y_max } {
+          set covered 1
+          break
+        }
+      }
+      if { !$covered } {
+        set target $point
+        break
+      }
+    }
+    if { $target eq {} } {
+      incr left
+      puts [format "eco: %s is %.1f um off its net's box, and its path lies over a macro: left" \
+        [$inst getName] [expr { $outside / double($dbu) }]]
+      continue
+    }
+    lassign $target target_x target_y
+    $inst setLocation [expr { round($target_x - [$master getWidth] / 2.0) }] \
+      [expr { round($target_y - [$master getHeight] / 2.0) }]
+    lappend new_insts $inst
+    lappend touched_nets $in $out
+    incr moved
+    puts [format "eco: %s was %.1f um off its net's box, moved back to (%.1f, %.1f) um" \
+      [$inst getName] [expr { $outside / double($dbu) }] [expr { $target_x / $dbu }] [expr { $target_y / $dbu }]]
+  }
+  puts "eco: $moved repeaters moved back onto their path, $left left where their path lies over a macro"
 }
 
 if { [llength $new_insts] == 0 } {
