@@ -86,10 +86,11 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # fill
 export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-# ECO on the routed database: the clock nets over this slew at the typical
-# corner (ps; the limit is 60) are split, and new cells move at most this far
+# ECO on the routed database: off in the partition. With the port buffer on
+# wb_valid and the lane-3 clock leaf split (ECO_PORT_BUFFERS = 1,
+# ECO_CLOCK_SLEW = 55), detailed routing left 5 markers on the split clock
+# nets, so the partition stays as routed. New cells move at most this far
 # (microns, across and up)
-export ECO_CLOCK_SLEW = 55
 export ECO_MAX_DISPLACEMENT = 40 20
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3

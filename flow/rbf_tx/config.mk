@@ -114,6 +114,8 @@ export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7
 # corner (ps; the limit is 60) are split, and new cells move at most this far
 # (microns, across and up)
 export ECO_CLOCK_SLEW = 55
+# each input port that reaches logic gets a buffer of its own
+export ECO_PORT_BUFFERS = 1
 export ECO_MAX_DISPLACEMENT = 40 20
 # a signal buffer farther than this outside its net's box is moved back (microns)
 export ECO_DETOUR = 20

@@ -3,12 +3,12 @@
 # the edits touch routed again. With nothing to mend, the database passes on
 # unchanged.
 #
-# - Input ports: each input port whose net reaches any cell other than a
-#   buffer gets a PORT_BUFFER of its own beside the port.
+# - Input ports: with ECO_PORT_BUFFERS = 1, each input port whose net reaches
+#   any cell other than a buffer gets a PORT_BUFFER of its own beside the port.
 # - Repeaters off their path: with ECO_DETOUR set, a signal buffer that
 #   legalization left more than ECO_DETOUR um outside the box of its driver
 #   and loads is moved back onto it.
-# - Clock slew: the clock tree is timed at the typical corner on wires
+# - Clock slew: with ECO_CLOCK_SLEW set, the clock tree is timed at the typical corner on wires
 #   extracted from the routing. A clock net with a sink over ECO_CLOCK_SLEW
 #   (ps) is split: its sinks around the sink farthest from the driver move to
 #   a copy of the driver, placed among them and fed from the driver's own
@@ -39,6 +39,13 @@ set clock_list $reports/5_3_eco_clock_nets.txt
 
 # clock slew on the extracted wires
 if { $::env(ECO_STEP) eq "measure" } {
+  if { ![info exists ::env(ECO_CLOCK_SLEW)] } {
+    set file [open $clock_list w]
+    puts $file "# clock slew not checked: ECO_CLOCK_SLEW is not set"
+    close $file
+    puts "eco: clock slew not checked: ECO_CLOCK_SLEW is not set"
+    exit
+  }
   define_process_corner -ext_model_index 0 rules
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $reports/5_3_eco_typical.spef
@@ -102,11 +109,15 @@ proc safe_name { name } {
 }
 
 # input ports
-set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
-if { $port_buffer eq "NULL" } {
-  error "eco: PORT_BUFFER $::env(PORT_BUFFER) is not in the libraries"
+set ports {}
+if { [info exists ::env(ECO_PORT_BUFFERS)] && $::env(ECO_PORT_BUFFERS) } {
+  set port_buffer [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+  if { $port_buffer eq "NULL" } {
+    error "eco: PORT_BUFFER $::env(PORT_BUFFER) is not in the libraries"
+  }
+  set ports [$block getBTerms]
 }
-foreach bterm [$block getBTerms] {
+foreach bterm $ports {
   set net [$bterm getNet]
   if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
     continue
