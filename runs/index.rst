@@ -109,6 +109,47 @@ corner with the flow SDC; hold is at FF.
      - 10,511 (cells)
      - The partition built in place
 
+   * - route-3
+     - rbf_antenna
+     - ECO on the routed database (stopped)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 5 router markers at the split clock nets
+     - n/a
+     - The partition's ECO on its routed database
+   * - route-2 again
+     - rbf_antenna
+     - GDS and views, ECO off (commit 45b0ceb)
+     - as route-2
+     - as route-2
+     - as route-2
+     - 0
+     - as route-2
+     - as route-2
+     - The partition's ECO on its routed database
+   * - top-dev-4
+     - rbf_tx
+     - detailed route (stopped at iteration 15)
+     - -10.8 (global route)
+     - -10.8
+     - +11.7
+     - 0
+     - 215 router markers, 300 of 310 at iteration 10 on M6 beside the bands
+     - n/a
+     - The top's first build to GDS
+   * - top-dev-6
+     - rbf_tx
+     - clock tree
+     - -61.0
+     - -437
+     - +14.2
+     - n/a
+     - n/a
+     - 20,413 cells
+     - The top's first build to GDS
+
 .. toctree::
 
    synthesis_groups
@@ -117,3 +158,5 @@ corner with the flow SDC; hold is at FF.
    top_cts
    top_route
    partition_final
+   partition_eco
+   top_build

@@ -110,14 +110,12 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # fill
 export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-# ECO on the routed database: the clock nets over this slew at the typical
-# corner (ps; the limit is 60) are split, and new cells move at most this far
-# (microns, across and up)
-export ECO_CLOCK_SLEW = 55
-# each input port that reaches logic gets a buffer of its own
-export ECO_PORT_BUFFERS = 1
+# ECO on the routed database: off for the top's first build. Each ECO routes
+# the whole die again (about 45 minutes over its first two iterations), so the
+# port buffers on the 96 input ports that reach logic (ECO_PORT_BUFFERS = 1),
+# the clock split (ECO_CLOCK_SLEW = 55) and the repeaters moved back onto
+# their path (ECO_DETOUR = 20) wait for the next build, where the moves belong
+# in global routing. New cells move at most this far (microns, across and up)
 export ECO_MAX_DISPLACEMENT = 40 20
-# a signal buffer farther than this outside its net's box is moved back (microns)
-export ECO_DETOUR = 20
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3
