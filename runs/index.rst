@@ -149,6 +149,16 @@ corner with the flow SDC; hold is at FF.
      - n/a
      - 20,413 cells
      - The top's first build to GDS
+   * - top-1
+     - rbf_tx
+     - GDS and views, whole sign-off
+     - -382.3 (sign-off)
+     - -7,181 (sign-off, 214 endpoints)
+     - +1.1 (sign-off)
+     - 0
+     - 3 router markers; DRC deck M4.W.3 x1,120, M9.W.5 x10
+     - 20,775 cells, 2,884 cell area
+     - The top's first build to GDS
 
 .. toctree::
 

@@ -14,57 +14,84 @@ BIST controller, and four identical hardened antenna partitions
 
 ## Status
 
-The design is **not signed off**. The partition is built in place by
-`make abstract-antenna` to GDS and views (run route-2, scripts of commit
-64b6193), and its whole sign-off run fails on two items (below). The top's
-build with those views (commits 64b6193 to 65fa06d) stopped at global-route
-repair, so the top has no routing, GDS, views or whole sign-off run yet
-(runs/top_route.rst). The RTL is frozen from commit 43ee2d0 (see the
-verification chapter). `signoff/pending` lists every miss with its figure.
+The design is **not signed off**. Both levels now have a GDS and a whole
+sign-off run, and both runs fail.
 
-| target | bar | `rbf_antenna` | `rbf_tx` | source |
+* Partition (`rbf_antenna`): run route-2 (scripts of commit 64b6193), built
+  in place by `make abstract-antenna`. Its whole sign-off run passes 26 checks and fails
+  clocks (TT clock slew 69.6 ps against 60 ps at 6 pins of lane 3) with
+  electrical open (`wb_valid` has no input buffer). The ECO stage that was to
+  mend both (run route-3) left 5 router markers at the split clock nets and
+  is off in the partition; with it off, commit 45b0ceb rebuilds route-2's
+  netlist, DEF, LEFs and Liberty views byte for byte.
+* Top (`rbf_tx`): run top-1, its first build to GDS (commits 38941d1,
+  3f8ec7e and 51cf1f3, with the partition views of route-2), taken past a
+  detailed route that left 3 markers. Its whole sign-off run (every mode and
+  corner, recorded in runs/signoff.csv) fails: see the table and
+  `signoff/pending`.
+
+The figures below come from those runs (runs/index.rst names each); the RTL
+is frozen from commit 43ee2d0 (see the verification chapter).
+
+| target | bar | `rbf_antenna` (route-2) | `rbf_tx` (top-1) | source |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +38.9 ps, sign-off | -69.8 ps after the clock tree (+2.8 ps placed) | route-2; top build of 64b6193 |
-| hold slack, FF (and SS) | 0 ps or more | +10.1 ps, sign-off | +14.0 ps after the clock tree | as above |
-| SLVT share of cells | 25% at most | 20.0% | 19.3% placed | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 69.9 ps (63.4 ps by sign-off), met | **191.5 ps at the top's own registers after its clock tree, missed**; across the hierarchy not measured | `make check-skew`; top's flow report |
-| static IR drop at 1.25 x power-virus power | 3% per rail (2.4% at measured power, 0.8% partition, 1.6% top) | 0.52% at 52.5 mW (estimate: SRAM power stated), fed over its M6 pins | not run on the top's build | sign-off `ir` and `power` |
-| IR drop at clock buffers and gates | 2.5% (2.0% at measured power) | in-place check not run on route-2 | not run | `make check-ir-in-place` |
-| cells after synthesis | 27,000 and 14,000 planned | 52,149 at `GROUPS` = 4 | 17,996 placed | place-1, top build |
+| setup slack, SS with OCV, every mode | 0 ps or more | +38.9 ps | **-382.3 ps** (`s_wb_tdata[109]` to `wb_data[109]`; 214 endpoints at SS, 2 at TT and FF) | sign-off `slack` |
+| hold slack, FF (and SS) | 0 ps or more | +10.1 ps | +1.1 ps, met in every mode and corner; flat across the hierarchy -2.9 ps at FF | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.0% | 17.8% | `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 69.9 ps | 95.9 ps across the hierarchy (flat, func, SS); 85.4 ps at the top's own registers | `make check-skew`; top's final report |
+| clock slew at TT | 60 ps | **69.6 ps at 6 pins** | **173.6 ps, 260 of 2,981 pins** | sign-off `clocks` |
+| static IR drop | 0.8% partition, 1.6% top | 0.52% | **6.59% VDD, 7.87% VSS** at the north-row partitions | sign-off `ir` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | pass on the final pair: worst 2.18% VSS in u_antenna3, clock cells 1.95% (top share 2.29% VSS against 1.6%) | `make check-ir-in-place` |
+| cells after synthesis | 27,000 and 14,000 planned | 52,149 at `GROUPS` = 4 | 20,775 after routing | place-1, top-1 |
 | cycles per output sample | 9.0 at most | 9 | | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | | bench, workload run |
-| testbench | every run passes | 14 of 14 items (partition bench with its own bench) | 16 of 16 items | `signoff run --only bench` |
-| coverage | 90% of lines and branches | 100% and 99.6% | 99.3% and 97.7% | `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 17 of 20 | `signoff run --only mutants` |
-| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | not routed | route-2 |
-| whole sign-off | SIGNOFF PASS | FAIL: 26 passed; clocks (TT clock slew 69.6 ps against 60 at 6 pins), electrical open (`wb_valid` has no input buffer) | not run | route-2 sign-off run, runs/signoff.csv |
+| testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
+| coverage | 90% of lines and branches | 100% and 99.6% | 99.3% and 97.7% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
+| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | **3 router markers** at the north-row partitions' edges; LVS (traced) passes | sign-off `routing`, `lvs` |
+| whole sign-off | SIGNOFF PASS | FAIL: 26 passed; clocks failed, electrical open | FAIL: 8 passed, 12 open; 12 failed only on pending rows that their passing items made stale (removed since) | runs/signoff.csv, runs/top_build.rst |
 
-Closed: the partition built in place to GDS with no router marker, timing
-met in every mode and corner, skew within 80 ps, gate-level bench, equivalence,
-DRC and LVS passing, every scan chain shifting on its final netlist; the testbench with its figures, also at 6 and 8 groups;
-coverage and mutants in CI; memory BIST seen to fail on a faulty SRAM model
-(sign-off fault and the `bist_fault` run); RTL freeze; the project's flat
-timing and in-place IR checks, each seen to fail on a bad input.
+Closed: both levels built to GDS with their views by make, and a whole
+sign-off run of each; the partition with timing met in every mode and corner,
+skew within 80 ps, gate-level bench, equivalence, DRC and LVS passing; the top
+with hold met, its skew within 100 ps across the hierarchy, its scan
+chains shifting on the final netlists (`make check-scan`), the in-place IR
+check passing on the final pair, and the gate-level bench (with `bist` and
+`bist_fault`), LVS by tracing, antenna, power and parasitics passing; the testbench with
+its figures, also at 6 and 8 groups; coverage and mutants in CI; memory BIST
+seen to fail on a faulty SRAM model; RTL freeze.
 
-Open: the top's routing, GDS, hand-off views and whole sign-off run (its
-global-route repair stops at DPL-0036 on repeaters over the partitions); the
-top's clock skew (191.5 ps at its own registers after the tree: the taps in
-the channel between the rows lose their clock buffers to the full channel);
-the partition's TT clock slew at six pins of lane 3;
-flat timing and the in-place IR check on both final levels; the top's static
-IR drop and maps; the partition's port `wb_valid` without an input buffer
-(electrical); the surviving mutants listed in the verification chapter.
+Open (each with its figure in `signoff/pending`): the top's setup (a
+repeater on the `s_wb_tdata` paths that legalization took 134 um off its path,
+and the `m_duc_tready` input through a hold buffer); the top's clock slew;
+the top's static IR drop at the north-row partitions; the top's 3 router
+markers where wires meet the north-row partitions' edges; the top's 96 input
+ports without a buffer; the partition's TT clock slew and `wb_valid`; the
+top's DRC (M4.W.3 at 1,120 places, and the 12 um bump landings against M9's
+2 um maximum width); the top's equivalence at the partitions' scan inputs, its
+structure and crossings entries and the M6 bands of its partition abstract;
+flat timing across the hierarchy (setup, and hold -2.9 ps at FF); the
+surviving mutants listed in the verification chapter; `make signoff` from a
+clean checkout, which would stop where the top's detailed routing leaves its
+markers (top-1 went on with `make abstract-top -o route-top -o
+abstract-antenna`) and was not run whole this time.
 
-Known weaknesses, not yet mended: the channel between the partition rows is
-so full that legalization moves clock and hold buffers far from their loads;
-the north row's reserved M6 tracks cannot line up with the top's tracks when
-its pins do, so the top's buses cross the south row only; sign-off adds each
+Known weaknesses, not yet mended: repair at the top's global route places
+repeaters over the partitions, and legalizing them can take one far off its
+path (the ECO stage can move them back, but an ECO routes the whole die again,
+so the move belongs in global routing); the channels between the partitions
+are full; the north row's reserved M6 tracks cannot line up with the top's
+tracks when its pins do, so the top's buses cross the south row only, and the
+north row's edges hold the top's last router markers; sign-off adds each
 SRAM's stated power to its Liberty power, so SRAM power is counted above the
-stated figures; `make ci` runs coverage and mutants at both levels and is
-likely over its 20-minute aim; the floorplan check's scan-chain trace fails
-on a routed database; a partition takes a group sample only about every eight
-cycles; the testbench waits a fixed time for dispatch in two places; mutant 8
-of the partition survives when its equivalence proof does not finish in time.
+stated figures; the floorplan check's scan-chain trace fails on a routed
+database; a partition takes a group sample only about every eight cycles; the
+testbench waits a fixed time for dispatch in two places; mutant 8 of the
+partition survives when its equivalence proof does not finish in time; the
+ECO stage's repeated code for a port buffer resembles the clock stage's
+scan-out buffer.
+
+![routed top rbf_tx (run top-1): four partitions (hatched), the side strips and channels of the top's cells (dark), the M9 bump landings](doc/images/rbf_tx_final.png)
 
 ## Building and testing
 
@@ -99,8 +126,9 @@ partition copies in place) and on `rbf_antenna`, the
 partition's flow through global placement with the floorplan check, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
-`make ci` passed in a fresh clone of commit 5072393 with an empty HOME in
-22 minutes, before coverage was added; it has not been timed since. `build/` holds every result and is not
+`make ci` ran to its end in a fresh clone of commit 45b0ceb with an empty
+HOME in 28 minutes on a loaded machine, with no failing target (its exit
+status was not captured). `build/` holds every result and is not
 committed.
 
 ## Layout of the repository
