@@ -201,13 +201,19 @@ abstract-top: final-top
 # the project's own checks. The partition goes first, since the top's check
 # of levels reads its run.
 .PHONY: signoff
+# A failing sign-off run or check does not stop the others; the target fails
+# at the end, naming each that failed.
 signoff:
 	$(MAKE) --no-print-directory final-antenna
 	$(MAKE) --no-print-directory abstract-antenna
-	signoff run signoff/rbf_antenna.toml
-	$(MAKE) --no-print-directory abstract-top
-	signoff run signoff/rbf_tx.toml
-	$(MAKE) --no-print-directory check-scan check-skew check-slvt check-reset-x check-flat-timing check-ir-in-place
+	failed=""; \
+	signoff run signoff/rbf_antenna.toml || failed="$$failed rbf_antenna"; \
+	$(MAKE) --no-print-directory abstract-top; \
+	signoff run signoff/rbf_tx.toml || failed="$$failed rbf_tx"; \
+	for check in check-scan check-skew check-slvt check-reset-x check-flat-timing check-ir-in-place; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf $(ANTENNA_DIR) $(TOP_DIR)

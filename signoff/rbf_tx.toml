@@ -78,28 +78,19 @@ load_ff = 10.0
 scheme = "synchroniser"
 from = ["rst_n"]
 stages = 3
-modes = ["func", "mbist"]
 reason = "core reset from outside, three-stage synchronizer on clk"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["axil_rst_n"]
 stages = 3
-modes = ["func", "mbist"]
 reason = "register reset from outside, three-stage synchronizer on axil_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
 stages = 2
-modes = ["func", "mbist"]
 reason = "test reset from outside, asserts asynchronously and releases through two stages on tck"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axil_rst_n", "trst_n"]
-modes = ["shift"]
-reason = "in shift the later synchronizer stages take scan data through their scan inputs, which the shift simulation covers"
 
 # tck and core_clk
 [[crossing]]
@@ -126,10 +117,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the physical flow swaps in scan flops and stitches the chains after placement"
 
+[[inserted]]
+hold = { "u_antenna0/scan_in" = 0 }
+stage = "layout"
+reason = "the place stage ends top chains 0 to 7 on antenna 0's scan inputs, which the partition reads only through scan muxes that scan_en holds closed in function"
+
+# interface ports that the specification leaves fixed or unused
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the control port answers only OKAY or SLVERR (Interface, Control port), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb"]
+reason = "wstrb is ignored and every write writes the whole register (Interface, Control port)"
+
 # antenna partition, hardened
+# The top is placed and routed against the abstract without M6 obstructions,
+# because the global router closes a macro's layer wherever it has one. The
+# floorplan draws the partition's own M6 bands as the top's blockages instead,
+# so this is the abstract that the layout holds.
 [[macro]]
 name = "rbf_antenna"
-lef = "build/rbf_antenna/rbf_antenna.lef"
+lef = "build/rbf_antenna/rbf_antenna_m6_open.lef"
 gds = "build/rbf_antenna/final.gds"
 lib = { slow = "build/rbf_antenna/rbf_antenna_ss.lib", typical = "build/rbf_antenna/rbf_antenna_tt.lib", fast = "build/rbf_antenna/rbf_antenna_ff.lib" }
 

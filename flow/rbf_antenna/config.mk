@@ -69,6 +69,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
+# leaves split over this slew (ps) at the slow corner on placement parasitics,
+# against 60 ps at the typical corner at sign-off
+export CTS_LEAF_SLEW = 60
 export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15

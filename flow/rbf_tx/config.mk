@@ -78,6 +78,9 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export CTS_ROOT_BUF = BUFx16f_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
+# leaves split over this slew (ps) at the slow corner on placement parasitics,
+# against 60 ps at the typical corner at sign-off
+export CTS_LEAF_SLEW = 60
 export CTS_TRUNK_SPACING = 100
 # taps (name, x and y in um) where the placement puts the top's registers:
 # the side strips, the channels and the south strip
@@ -105,6 +108,8 @@ export ROUTE_HOLD_SLACK_MARGIN = 12
 # over a partition may have to go far (microns, across and up)
 export ROUTE_MAX_DISPLACEMENT = 8000 1000
 export ROUTE_MAX_WIRE_LENGTH = 1000
+# repeaters that legalizing takes this far (um) off their path go back onto it
+export ROUTE_DETOUR = 20
 export SLEW_MARGIN = 20
 export DETAILED_ROUTE_END_ITERATION = 64
 

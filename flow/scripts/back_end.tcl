@@ -9,14 +9,21 @@ proc legalize { setting } {
   }
 }
 
-# Every cell that drives a clock net is set FIRM, so that legalizing repair
-# cells moves none of them.
+# Every cell on a clock net, driver or register, is set FIRM, so that
+# legalizing repair cells moves none of them. A register moved there leaves its
+# leaf net dirty, and the incremental global router takes such a net down to M2
+# and M3 against the clock's layer range: one partition leaf routed so saw 70
+# ps of slew at the typical corner against 35 ps estimated at the slow one.
 proc hold_clock_tree {} {
   foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if { [$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+      if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
         $inst setPlacementStatus FIRM
+        break
       }
     }
   }
@@ -146,4 +153,177 @@ proc report_stage { name } {
   sta::redirect_file_begin $reports/${name}_area.txt
   report_design_area
   sta::redirect_file_end
+}
+
+# repeaters off their path
+# Legalizing the repeaters that repair puts over a partition can take one far
+# off its net's path: in one top build 100 um north to the die's edge and back,
+# for -430 ps. A placed signal buffer farther than detour_um outside the box of
+# its driver and loads goes back to the nearest point of that box, or else to
+# the middle between them, if that point is off the macros. Buffers in skip
+# stay. The buffers moved are returned, for legalizing and routing again.
+proc pin_points { net side } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if { ($side eq "driver" && [$iterm isOutputSignal]) || ($side eq "loads" && [$iterm isInputSignal]) } {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list $x $y]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if { ($side eq "driver") == ([$bterm getIoType] eq "INPUT") } {
+      set box [$bterm getBBox]
+      lappend points [list [$box xMin] [$box yMin]]
+    }
+  }
+  return $points
+}
+proc return_detours { detour_um skip } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set detour [expr { $detour_um * $dbu }]
+  set moves {}
+  set block_boxes {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set box [$inst getBBox]
+      lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  set left 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![string match BUF* [$master getName]] || [$inst getPlacementStatus] ne "PLACED" || $inst in $skip } {
+      continue
+    }
+    set in [[$inst findITerm A] getNet]
+    set out [[$inst findITerm Y] getNet]
+    if { $in eq "NULL" || $out eq "NULL" || [$in getSigType] ne "SIGNAL" || [$out getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set drivers [pin_points $in driver]
+    set loads [pin_points $out loads]
+    if { [llength $drivers] != 1 || [llength $loads] == 0 } {
+      continue
+    }
+    set xs [lmap point [concat $drivers $loads] { lindex $point 0 }]
+    set ys [lmap point [concat $drivers $loads] { lindex $point 1 }]
+    lassign [$inst getLocation] x y
+    set x [expr { $x + [$master getWidth] / 2 }]
+    set y [expr { $y + [$master getHeight] / 2 }]
+    set outside [expr { max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]) \
+      + max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys]) }]
+    if { $outside <= $detour } {
+      continue
+    }
+    # the nearest point of the box, else the middle between driver and loads,
+    # whichever first lies off the partitions and macros
+    set x_min [tcl::mathfunc::min {*}$xs]
+    set x_max [tcl::mathfunc::max {*}$xs]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set y_max [tcl::mathfunc::max {*}$ys]
+    lassign [lindex $drivers 0] driver_x driver_y
+    set load_x [expr { [tcl::mathop::+ {*}[lrange $xs 1 end]] / double([llength $loads]) }]
+    set load_y [expr { [tcl::mathop::+ {*}[lrange $ys 1 end]] / double([llength $loads]) }]
+    set target {}
+    foreach point [list [list [expr { min(max($x, $x_min), $x_max) }] [expr { min(max($y, $y_min), $y_max) }]] \
+        [list [expr { ($driver_x + $load_x) / 2.0 }] [expr { ($driver_y + $load_y) / 2.0 }]]] {
+      lassign $point target_x target_y
+      set covered 0
+      foreach box $block_boxes {
+        lassign $box box_x_min box_y_min box_x_max box_y_max
+        if { $target_x > $box_x_min && $target_x < $box_x_max && $target_y > $box_y_min && $target_y < $box_y_max } {
+          set covered 1
+          break
+        }
+      }
+      if { !$covered } {
+        set target $point
+        break
+      }
+    }
+    if { $target eq {} } {
+      incr left
+      puts [format "detour: %s is %.1f um off its net's box, and its path lies over a macro: left" \
+        [$inst getName] [expr { $outside / double($dbu) }]]
+      continue
+    }
+    lassign $target target_x target_y
+    $inst setLocation [expr { round($target_x - [$master getWidth] / 2.0) }] \
+      [expr { round($target_y - [$master getHeight] / 2.0) }]
+    lappend moves $inst
+    incr moved
+    puts [format "detour: %s was %.1f um off its net's box, moved back to (%.1f, %.1f) um" \
+      [$inst getName] [expr { $outside / double($dbu) }] [expr { $target_x / $dbu }] [expr { $target_y / $dbu }]]
+  }
+  puts "detour: $moved repeaters moved back onto their path, $left left where their path lies over a macro"
+  return $moves
+}
+
+# clock leaf split around its farthest sink
+# The sinks within radius_um of the sink farthest from the driver, and nearer
+# to it than to the driver, move to a copy of the driver, placed among them and
+# fed from the driver's own input net, so that they keep the depth of the tree.
+# Returns the copy, the input net and the copy's net.
+proc split_clock_leaf { net radius_um copy_name net_name } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set radius [expr { $radius_um * $dbu }]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    error "clock net [$net getName] has no buffer driver to copy"
+  }
+  set driver_inst [$driver getInst]
+  set parent [[$driver_inst findITerm A] getNet]
+  lassign [$driver getAvgXY] found dx dy
+  set sinks {}
+  set far ""
+  set far_distance -1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $iterm $x $y]
+    set distance [expr { abs($x - $dx) + abs($y - $dy) }]
+    if { $distance > $far_distance } {
+      set far_distance $distance
+      set far [list $x $y]
+    }
+  }
+  lassign $far fx fy
+  set group {}
+  set sx 0
+  set sy 0
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set to_far [expr { abs($x - $fx) + abs($y - $fy) }]
+    set to_driver [expr { abs($x - $dx) + abs($y - $dy) }]
+    if { $to_far <= $radius && $to_far < $to_driver } {
+      lappend group $iterm
+      set sx [expr { $sx + $x }]
+      set sy [expr { $sy + $y }]
+    }
+  }
+  if { [llength $group] == 0 || [llength $group] == [llength $sinks] } {
+    error "clock net [$net getName] can't be split around its farthest sink"
+  }
+  set master [$driver_inst getMaster]
+  set copy [odb::dbInst_create $block $master $copy_name]
+  set copy_net [odb::dbNet_create $block $net_name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $parent
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  set n [llength $group]
+  $copy setLocation [expr { round($sx / $n - [$master getWidth] / 2.0) }] \
+    [expr { round($sy / $n - [$master getHeight] / 2.0) }]
+  $copy setPlacementStatus PLACED
+  puts "clock net [$net getName] split, $n of [llength $sinks] sinks to $copy_name\
+    ([$master getName]) [format %.1f [expr { $far_distance / double($dbu) }]] um from the driver"
+  return [list $copy $parent $copy_net]
 }

@@ -292,6 +292,109 @@ foreach entry [lsort -integer -decreasing -index 0 $tree_buffers] {
   puts [format "cts: %s moved %.1f um off a macro" [$inst getName] [expr { double($distance) / $dbu }]]
 }
 
+# leaf buffers among their registers
+# The tree builder can leave a leaf buffer at a branch point of its H-tree far
+# from the registers it clocks: in the top's channel between the rows, leaves of
+# 16 registers around x = 120 um were driven from the column channel at 219 um,
+# and their clock pins saw 170 ps of slew at the typical corner. Each leaf buffer
+# farther than CTS_CLUSTER_DIAMETER from the middle of its registers is moved
+# there, unless a macro covers that point. The builder's dummy loads (clkload)
+# stay where they are.
+set leaf_reach [expr { $::env(CTS_CLUSTER_DIAMETER) * $dbu }]
+set leaf_moves 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { [$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set registers 0
+  set others 0
+  foreach iterm [$net getITerms] {
+    if { $iterm eq $driver } {
+      continue
+    }
+    set load [$iterm getInst]
+    if { [[$iterm getMTerm] getName] eq "CLK" && [string match *DF* [[$load getMaster] getName]] } {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      incr registers
+    } elseif { ![string match clkload* [$load getName]] } {
+      incr others
+    }
+  }
+  if { $registers == 0 || $others > 0 } {
+    continue
+  }
+  set x [expr { $sum_x / $registers }]
+  set y [expr { $sum_y / $registers }]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if { abs($driver_x - $x) + abs($driver_y - $y) <= $leaf_reach || [covering_macro $macros $x $y] ne {} } {
+    continue
+  }
+  set buffer [$driver getInst]
+  $buffer setLocation [expr { $x - [[$buffer getMaster] getWidth] / 2 }] [expr { $y - [[$buffer getMaster] getHeight] / 2 }]
+  puts [format "cts: %s moved %.1f um to the middle of its %d registers" [$buffer getName] \
+    [expr { double(abs($driver_x - $x) + abs($driver_y - $y)) / $dbu }] $registers]
+  incr leaf_moves
+}
+puts "cts: $leaf_moves leaf buffers moved among their registers"
+detailed_placement
+
+# leaves over the slew target split
+# With CTS_LEAF_SLEW (ps), a leaf whose slowest register clock pin sees more
+# than that at the slow corner on placement parasitics is split around its
+# farthest register, and each half checked again. The sign-off limit of 60 ps
+# holds at the typical corner on extracted wires.
+if { [info exists ::env(CTS_LEAF_SLEW)] } {
+  set_propagated_clock [all_clocks]
+  set splits 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    estimate_parasitics -placement
+    set over {}
+    foreach pin [get_pins -quiet -hierarchical */CLK] {
+      set slew [get_property $pin slew_max]
+      if { [string is double -strict $slew] && $slew > $::env(CTS_LEAF_SLEW) } {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if { $net ne "NULL" && [$net getSigType] eq "CLOCK" && ![dict exists $over [$net getName]] } {
+          set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+          dict set over [$net getName] [list $net [get_property $driver_pin slew_max]]
+        }
+      }
+    }
+    if { [dict size $over] == 0 } {
+      break
+    }
+    dict for { name entry } $over {
+      lassign $entry net driver_slew
+      set driver [$net getFirstOutput]
+      if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        puts "cts: $name is over the slew target and has no buffer driver to copy: left"
+        continue
+      }
+      # a copy keeps the leaf's name pattern, so that the balancing below finds it
+      set copy_net [regsub {^clknet_(leaf_[0-9]+)_} $name "clknet_\\1_split_${splits}_"]
+      if { $copy_net eq $name } {
+        set copy_net clknet_split_${splits}_$name
+      }
+      if { $driver_slew > $::env(CTS_LEAF_SLEW) / 2.0 } {
+        puts "cts: $name is over the slew target with a slow input: left"
+        continue
+      }
+      if { [catch { split_clock_leaf $net [expr { $::env(CTS_CLUSTER_DIAMETER) / 2.0 }] \
+                      [regsub {^clknet_} $copy_net clkbuf_] $copy_net } message] } {
+        puts "cts: $message: left"
+        continue
+      }
+      incr splits
+    }
+    detailed_placement
+  }
+  puts "cts: $splits leaves split for clock slew over $::env(CTS_LEAF_SLEW) ps"
+}
+
 # leaves of the tree
 # A leaf drives register clock pins and no buffer. Each is filed under the net
 # at the top of its buffer chain, the clock port or a clock gate's output, so
@@ -676,7 +779,7 @@ report_stage_timing "cts before repair"
 # up to 100 um away, out to the south strip and a die corner.
 hold_clock_tree
 repair_design -slew_margin $::env(SLEW_MARGIN)
-repair_timing -setup -hold \
+repair_timing -setup -hold -skip_buffer_removal \
   -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN)
 legalize CTS_MAX_DISPLACEMENT

@@ -67,7 +67,9 @@ set markers [llength [lsearch -all [split [read $file] "\n"] "violation type:*"]
 close $file
 puts "route: $markers markers after detailed routing"
 
+# Markers left here stay in the database for sign-off's routing check, which
+# fails on them, so the build goes on to the views and the sign-off run.
 write_db [stage_path 5_route.odb]
 if { $markers > 0 } {
-  error "route: detailed routing left $markers markers, see $reports/5_route_drc.rpt"
+  puts "route: WARNING detailed routing left $markers markers, see $reports/5_route_drc.rpt"
 }

@@ -152,171 +152,21 @@ foreach bterm $ports {
   puts "eco: input port [$bterm getName] buffered, [llength $loads] loads of which [llength $bare] were not buffers"
 }
 
-set radius [expr { $::env(CTS_CLUSTER_DIAMETER) * $dbu / 2.0 }]
+set radius [expr { $::env(CTS_CLUSTER_DIAMETER) / 2.0 }]
 set split 0
 dict for { name net } $over {
-  set driver [$net getFirstOutput]
-  if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
-    error "eco: clock net $name is over the slew target and has no buffer driver to copy"
-  }
-  set driver_inst [$driver getInst]
-  set parent [[$driver_inst findITerm A] getNet]
-  lassign [$driver getAvgXY] found dx dy
-  set sinks {}
-  set far ""
-  set far_distance -1
-  foreach iterm [$net getITerms] {
-    if { ![$iterm isInputSignal] } {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $iterm $x $y]
-    set distance [expr { abs($x - $dx) + abs($y - $dy) }]
-    if { $distance > $far_distance } {
-      set far_distance $distance
-      set far [list $x $y]
-    }
-  }
-  lassign $far fx fy
-  set group {}
-  set sx 0
-  set sy 0
-  foreach sink $sinks {
-    lassign $sink iterm x y
-    set to_far [expr { abs($x - $fx) + abs($y - $fy) }]
-    set to_driver [expr { abs($x - $dx) + abs($y - $dy) }]
-    if { $to_far <= $radius && $to_far < $to_driver } {
-      lappend group $iterm
-      set sx [expr { $sx + $x }]
-      set sy [expr { $sy + $y }]
-    }
-  }
-  if { [llength $group] == 0 || [llength $group] == [llength $sinks] } {
-    error "eco: clock net $name can't be split around its farthest sink"
-  }
-  set master [$driver_inst getMaster]
-  set copy [odb::dbInst_create $block $master eco_clkbuf_$split]
-  set copy_net [odb::dbNet_create $block eco_clknet_$split]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect $parent
-  [$copy findITerm Y] connect $copy_net
-  foreach iterm $group {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  set n [llength $group]
-  $copy setLocation [expr { round($sx / $n - [$master getWidth] / 2.0) }] \
-    [expr { round($sy / $n - [$master getHeight] / 2.0) }]
-  $copy setPlacementStatus PLACED
+  lassign [split_clock_leaf $net $radius eco_clkbuf_$split eco_clknet_$split] copy parent copy_net
   lappend new_insts $copy
   lappend touched_nets $net $parent $copy_net
-  puts "eco: clock net $name split, $n of [llength $sinks] sinks to eco_clkbuf_$split\
-    ([$master getName]) [format %.1f [expr { $far_distance / double($dbu) }]] um from the driver"
   incr split
 }
 
 # repeaters off their path
-# Legalizing the repeaters that repair puts over a partition can take one far
-# off its net's path: in one top build 100 um north to the die's edge and back,
-# for -430 ps. If ECO_DETOUR is set, a placed signal buffer farther than that
-# many um outside the box of its driver and loads goes back to the nearest
-# point of that box, or else to the middle between them, if that point is off
-# the macros. (A partition meeting its timing leaves it unset: its detours,
-# around its own SRAMs, cost it no slack.)
-proc pin_points { net side } {
-  set points {}
-  foreach iterm [$net getITerms] {
-    if { ($side eq "driver" && [$iterm isOutputSignal]) || ($side eq "loads" && [$iterm isInputSignal]) } {
-      lassign [$iterm getAvgXY] found x y
-      lappend points [list $x $y]
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if { ($side eq "driver") == ([$bterm getIoType] eq "INPUT") } {
-      set box [$bterm getBBox]
-      lappend points [list [$box xMin] [$box yMin]]
-    }
-  }
-  return $points
-}
 if { [info exists ::env(ECO_DETOUR)] } {
-  set detour [expr { $::env(ECO_DETOUR) * $dbu }]
-  set block_boxes {}
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] } {
-      set box [$inst getBBox]
-      lappend block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  set moved 0
-  set left 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { ![is_buffer $inst] || [$inst getPlacementStatus] ne "PLACED" || $inst in $new_insts } {
-      continue
-    }
-    set in [[$inst findITerm A] getNet]
-    set out [[$inst findITerm Y] getNet]
-    if { $in eq "NULL" || $out eq "NULL" || [$in getSigType] ne "SIGNAL" || [$out getSigType] ne "SIGNAL" } {
-      continue
-    }
-    set drivers [pin_points $in driver]
-    set loads [pin_points $out loads]
-    if { [llength $drivers] != 1 || [llength $loads] == 0 } {
-      continue
-    }
-    set xs [lmap point [concat $drivers $loads] { lindex $point 0 }]
-    set ys [lmap point [concat $drivers $loads] { lindex $point 1 }]
-    lassign [$inst getLocation] x y
-    set x [expr { $x + [$master getWidth] / 2 }]
-    set y [expr { $y + [$master getHeight] / 2 }]
-    set outside [expr { max(0, [tcl::mathfunc::min {*}$xs] - $x, $x - [tcl::mathfunc::max {*}$xs]) \
-      + max(0, [tcl::mathfunc::min {*}$ys] - $y, $y - [tcl::mathfunc::max {*}$ys]) }]
-    if { $outside <= $detour } {
-      continue
-    }
-    # the nearest point of the box, else the middle between driver and loads,
-    # whichever first lies off the partitions and macros
-    set x_min [tcl::mathfunc::min {*}$xs]
-    set x_max [tcl::mathfunc::max {*}$xs]
-    set y_min [tcl::mathfunc::min {*}$ys]
-    set y_max [tcl::mathfunc::max {*}$ys]
-    lassign [lindex $drivers 0] driver_x driver_y
-    set load_x [expr { [tcl::mathop::+ {*}[lrange $xs 1 end]] / double([llength $loads]) }]
-    set load_y [expr { [tcl::mathop::+ {*}[lrange $ys 1 end]] / double([llength $loads]) }]
-    set target {}
-    foreach point [list [list [expr { min(max($x, $x_min), $x_max) }] [expr { min(max($y, $y_min), $y_max) }]] \
-        [list [expr { ($driver_x + $load_x) / 2.0 }] [expr { ($driver_y + $load_y) / 2.0 }]]] {
-      lassign $point target_x target_y
-      set covered 0
-      foreach box $block_boxes {
-        lassign $box box_x_min box_y_min box_x_max box_y_max
-        if { $target_x > $box_x_min && $target_x < $box_x_max && $target_y > $box_y_min && $target_y < $box_y_max } {
-          set covered 1
-          break
-        }
-      }
-      if { !$covered } {
-        set target $point
-        break
-      }
-    }
-    if { $target eq {} } {
-      incr left
-      puts [format "eco: %s is %.1f um off its net's box, and its path lies over a macro: left" \
-        [$inst getName] [expr { $outside / double($dbu) }]]
-      continue
-    }
-    lassign $target target_x target_y
-    $inst setLocation [expr { round($target_x - [$master getWidth] / 2.0) }] \
-      [expr { round($target_y - [$master getHeight] / 2.0) }]
+  foreach inst [return_detours $::env(ECO_DETOUR) $new_insts] {
     lappend new_insts $inst
-    lappend touched_nets $in $out
-    incr moved
-    puts [format "eco: %s was %.1f um off its net's box, moved back to (%.1f, %.1f) um" \
-      [$inst getName] [expr { $outside / double($dbu) }] [expr { $target_x / $dbu }] [expr { $target_y / $dbu }]]
+    lappend touched_nets [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
   }
-  puts "eco: $moved repeaters moved back onto their path, $left left where their path lies over a macro"
 }
 
 if { [llength $new_insts] == 0 } {

@@ -70,7 +70,11 @@ puts [format "floorplan: top cells %.1f um2, SRAMs %.1f um2, needs %.1f um2; sid
 set margin [um $::env(CORE_MARGIN)]
 set core_x0 $margin
 set core_y0 $margin
-set partition_x0 [expr { $core_x0 + $side }]
+# The partitions' M5 tracks, on which their clk pins stand, meet the top's
+# 48 nm M5 tracks only when the west edge lies on a multiple of the pitch. At
+# 23.112 um they missed by 24 nm, and the router reached the north row's pins
+# through the M6 blocked over it, with 3 markers left.
+set partition_x0 [snap_up [expr { $core_x0 + $side }] [um 0.048]]
 set partition_y0 [snap_up [expr { $core_y0 + $south }] [um 0.192]]
 set partition_y1 [expr { $partition_y0 + $partition_h + $channel }]
 # A mirrored partition's M4 pins fall on the top's 48 nm M4 tracks when its top

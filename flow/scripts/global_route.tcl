@@ -88,17 +88,41 @@ proc repair_then_legalize { name command } {
     puts "route: $name stopped at its own legalization ($message); legalized below"
   }
 }
+# With ROUTE_DETOUR (um), repeaters that legalizing took that far off their
+# path go back onto it, and only they are legalized again.
+proc return_detours_and_legalize {} {
+  if { ![info exists ::env(ROUTE_DETOUR)] } {
+    return
+  }
+  set moved [return_detours $::env(ROUTE_DETOUR) {}]
+  if { [llength $moved] == 0 } {
+    return
+  }
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] eq "PLACED" && $inst ni $moved } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  legalize ROUTE_MAX_DISPLACEMENT
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
 repair_then_legalize repair_design { repair_design -slew_margin $::env(SLEW_MARGIN) {*}$wire_args }
 global_route -start_incremental
 legalize ROUTE_MAX_DISPLACEMENT
+return_detours_and_legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-repair_then_legalize repair_timing { repair_timing -setup -hold \
+repair_then_legalize repair_timing { repair_timing -setup -hold -skip_buffer_removal \
   -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN) }
 global_route -start_incremental
 legalize ROUTE_MAX_DISPLACEMENT
+return_detours_and_legalize
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair_timing.rpt
 check_placement -verbose
 
@@ -108,6 +132,7 @@ foreach box $lifted {
 
 global_connect
 check_supplies
+check_port_buffers $block
 name_port_nets $block
 write_db [stage_path 5_1_grt.odb]
 

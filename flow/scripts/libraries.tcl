@@ -121,3 +121,32 @@ proc check_constraints {} {
     error "timing setup is incomplete: [join $missing {, }]"
   }
 }
+
+# Every input port other than a clock reaches buffers only. Returns the number
+# of ports so buffered.
+proc check_port_buffers { block } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set buffered 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in $clock_ports } {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    foreach iterm $loads {
+      if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        error "input port [$bterm getName] reaches [[$iterm getInst] getName] without a buffer"
+      }
+    }
+    incr buffered
+  }
+  return $buffered
+}

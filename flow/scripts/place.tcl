@@ -61,11 +61,17 @@ if { [info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global" } {
   exit
 }
 
+# input ports through a buffer of their own
+# Timing repair would remove a port buffer that it finds redundant, so every
+# stage runs it with -skip_buffer_removal.
+buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
+puts "place: [check_port_buffers [ord::get_db_block]] input ports buffered"
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design
 # the scan_en tree starts 55% of a period late and needs sizing beyond slew repair
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 
 # threshold-voltage mix
 # Synthesis leaves about 30% of the cells in SLVT against a limit of 25%, so SLVT

@@ -1,6 +1,8 @@
+# names are matched without the escapes that the database keeps before brackets
 proc scan_skipped { inst } {
+  set name [string map {\\ {}} [$inst getName]]
   foreach pattern $::env(SCAN_SKIP) {
-    if { [string match $pattern [$inst getName]] } {
+    if { [string match $pattern $name] } {
       return 1
     }
   }
