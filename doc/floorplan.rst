@@ -235,23 +235,55 @@ detailed routing, which then keeps to the reserved tracks.
      - rails and straps in the top's strips and channels only, never over a
        partition
    * - M7
-     - VDD and VSS pairs of 0.544 um at 10.8 um over the whole die, joined to
-       the partitions' M6 wires and to the top's M6 straps
+     - VDD and VSS pairs of 0.416 um at 10.863 um over the whole die, one pair
+       centred on the middle of each partition, joined to the partitions' M6
+       wires and to the top's M6 straps
    * - M8
-     - pairs of 1.6 um at 12 um
+     - VDD and VSS straps of 2 um, 1 um apart (a pair every 6 um)
    * - M9
-     - a landing of 12 um under every bump column
+     - four straps of 2 um, 1 um apart, under every bump column, and a strap
+       stacked on every M8 strap up to 1 um from the other rail's columns
 
 The VDD and VSS bumps form an array at 48 um pitch, centred on the core, at
 x = 7.53 + 48i (i = 0 to 9) and y = 13.89 + 48j um (j = 0 to 4), with VDD and
 VSS in alternate columns (VDD in the first), so each rail has one bump per
-48 x 96 um and each side strip has a column of each rail within 32 um. Landings
-of 12 um let ten columns fit within the core. The power analysis is fed at
-these points, which ``scripts/bump_sources.tcl`` prints for the sign-off
-configuration from the same rule as the grid (``flow/scripts/bumps.tcl``). Over each partition the M7 straps land on its M6 wires through about
-1,450 vias a net, with about 10,000 V6 cuts, well above the 300 that the SRAM
-current of a partition needs. V6 cuts stand at a pitch of 78 nm and V7 and V8 cuts at 114 nm, as the
-deck's cut spacing requires.
+48 x 96 um and each side strip has a column of each rail within 32 um. Bumps
+of 12 um let ten columns fit within the core. M8 and M9 straps are 2 um wide,
+the deck's maximum, and 1 um apart, the spacing that the deck asks between
+long wires. Each bump lands on the four M9 straps under it, and the power
+analysis is fed with one point on each of them, which
+``scripts/bump_sources.tcl`` prints for the sign-off configuration from the
+top's database.
+
+A rail's bump columns stand 96 um apart, and only M8 runs across them, so an
+M9 strap is stacked on every M8 strap of the same rail and stops 1 um short of
+the other rail's columns. pdngen builds no strap across M9's direction, so the
+power grid script draws these straps and joins each to its M8 strap by V8
+arrays of 6 by 6 cuts every 3 um.
+
+The sign-off IR analysis of the top loads each partition copy at the middle of
+its M6 supply wires, where it places the pin's single terminal, so the whole
+52.5 mW of a copy enters the top's grid within a few microns of that line and
+M8, with the M9 stacked on it, carries it to the nearest bump column of its
+rail, 31.2 um away for VSS over the west column of partitions and for VDD over
+the east one. A real partition draws its current along the whole length of
+those wires, so this loading is the pessimistic one. The M7 pitch is the
+206.4 um between the two columns of partitions divided by 19, so all four
+copies have the same landings, and its offset puts a VDD/VSS pair on each
+partition's middle, each strap 0.256 um off it. The offset changes nothing in
+the layout's own resistance, but it is worth about 1% of the figure in that
+analysis, which then finds no M6 between the terminal and the strap. The
+figure is therefore quoted with that caveat, and the project's in-place check,
+which draws each copy's current at the top's V6 landings from the partition's
+own analysis, stands beside it.
+
+Over each partition the M7 straps land on its M6 wires through 1,411 vias a
+net with 7,055 V6 cuts, well above the 300 that the SRAM current of a
+partition needs. V6 cuts stand at a pitch of 78 nm and V7 and V8 cuts at
+114 nm, within the deck's cut spacing. The grid takes 7.7% of the M7 width
+(about 10% of the M7 tracks, with the spacing that a signal wire keeps from a
+strap), against 10.1% (12.6% of the tracks) with the former pairs of 0.544 um
+at 10.8 um.
 
 Scan chains
 -----------

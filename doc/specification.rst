@@ -531,10 +531,10 @@ Power grid and IR budget
 
 VDD and VSS bumps form an array at 48 um pitch over the whole die, the two
 rails alternating, so each bump of a rail serves 2 x 48 x 48 = 4,608 um2.
-M8 and M9 carry power only and their straps are wide, with an M9 landing as
-wide as the bump under each one. M7 straps join the top's grid to the top's
-own M6 grid and, through V6 cuts, to the partitions' M6 supply wires. A
-partition has M1 rails, M5 straps that are wider and denser over the
+M8 and M9 carry power only and their straps are as wide as the kit allows
+(2 um), with four M9 straps under each bump. M7 straps join the top's grid to
+the top's own M6 grid and, through V6 cuts, to the partitions' M6 supply
+wires. A partition has M1 rails, M5 straps that are wider and denser over the
 multiplier clusters, minimum-width M6 supply wires on free tracks, and macro
 grids from the SRAMs' M4 pins. Its supply pins are its M6 wires. M6 between
 reserved tracks allows only the minimum width, so the width of the

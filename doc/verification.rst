@@ -461,19 +461,24 @@ its own figure. The final netlists of both levels have not been run.
 In-place IR
 ...........
 
-``make check-ir-in-place`` solves each rail of the top, fed only at its bump
-landings, with each partition copy's supply pins disconnected and its
+``make check-ir-in-place`` solves each rail of the top, fed only on the M9
+straps under its bumps (a square as wide as the strap on each, as in the
+sign-off sources), with each partition copy's supply pins disconnected and its
 measured current drawn at the top's V6 landings on its M6 wires, then solves
 each partition with its sources only at those landings (mapped into its own
 coordinates for R0 and MX copies), so the drop along its M6 wires between
-landings (R21) is counted. Each partition cell gets its own drop plus the
+landings (R21) is counted. Each landing is fed over 0.35 um of its wire either
+side of its middle, since the solver merges M6 nodes closer than 0.32 um and
+feeds a pin only at the nodes inside it. Each partition cell gets its own drop plus the
 top's drop at its nearest landing, and every cell is held to 2.4% and every
 clock buffer and clock gate to 2.0% of 0.63 V at the measured power, with the
 shares of 1.6% (top), 0.8% (partition) and 0.4% (partition clock cells)
 reported. Cell power comes from sign-off's ``power/instances.tsv`` of each
-level and SRAM power from the specification's figures. ``make
-check-ir-in-place-fault`` leaves one landing on each copy and rail, and the
-check must fail on the partition's share.
+level and SRAM power from the specification's figures. The kit gives M8 and
+M9 no sheet resistance, so the check takes M7's (0.401 ohm per square) for
+both, as the sign-off analysis does, and states that at the head of its
+summary. ``make check-ir-in-place-fault`` leaves one landing on each copy and
+rail, and the check must fail on the partition's share.
 
 SLVT share
 ..........

@@ -45,22 +45,6 @@ def limits(level):
         return tomllib.load(file)
 
 
-# The extraction rules give a layer's resistance per um at its minimum width,
-# which is its resistance per square times that width.
-def rule_ohms(rules, layers):
-    lines = open(rules).read().splitlines()
-    ohms = {}
-    for index, line in enumerate(lines):
-        for layer in layers:
-            if line.strip() == f"Metal {layer[1:]} RESOVER 0":
-                width = float(lines[index + 1].split()[-1])
-                kilohms_per_um = float(lines[index + 2].split()[3])
-                ohms[layer] = 1e3 * kilohms_per_um * width
-    if set(ohms) != set(layers):
-        fail(f"{rules} gives no resistance for {' '.join(sorted(set(layers) - set(ohms)))}")
-    return ohms
-
-
 def openroad(args, name, environment):
     log = os.path.join(args.work, "logs", f"{name}.log")
     settings = dict(os.environ, IR_WORK=args.work, IR_PARTITION=PARTITION, IR_SUPPLY=str(args.supply), **environment)
@@ -126,9 +110,6 @@ def main():
         for master, milliwatts in limits(level)["power"]["macro_mw"].items():
             macro_watts[master] = 1e-3 * milliwatts
     macro_list = " ".join(f"{master} {watts}" for master, watts in macro_watts.items())
-    if "FLOW_HOME" not in os.environ:
-        fail("FLOW_HOME is not set, so the platform's extraction rules cannot be read")
-    layer_ohms = rule_ohms(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/rcx_patterns.rules"), ["M8", "M9"])
 
     print("ir in place: landings and cell power")
     run_all(args, [
@@ -191,13 +172,13 @@ def main():
     print(f"ir in place: each partition copy draws {1e3 * amps.sum():.2f} mA a rail")
 
     print("ir in place: top fed at the bumps")
-    ohms = " ".join(f"{layer} {value}" for layer, value in layer_ohms.items())
-    run_all(args, [(f"{TOP}_{net}", {"IR_STEP": "top", "IR_DB": args.top_db, "IR_NET": net, "IR_LAYER_OHMS": ohms})
-                   for net in NETS])
+    run_all(args, [(f"{TOP}_{net}", {"IR_STEP": "top", "IR_DB": args.top_db, "IR_NET": net}) for net in NETS])
+    assumptions = [line for line in open(os.path.join(args.work, "logs", f"{TOP}_{NETS[0]}.log")).read().splitlines()
+                   if line.startswith("ir: M8 and M9")]
 
     # each level's share and the sums in place
     percent = 100 / args.supply
-    lines = []
+    lines = [line[len("ir: "):] for line in assumptions]
     verdicts = []
 
     def report(part, drop, limit, where, judged=True):

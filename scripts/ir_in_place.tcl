@@ -252,7 +252,18 @@ if { $step eq "partition" } {
       error "ir: the landing ($box) of the top's abstract is on no $net_name pin wire of $::env(IR_DB)"
     }
   }
-  feed_at $net [$tech findLayer M6] $boxes
+  # The solver feeds a pin at the nodes inside its box, and merges nodes less
+  # than five M6 pitches apart into one that can lie outside a landing. Each
+  # landing is therefore fed over that distance either side of its middle.
+  set m6 [$tech findLayer M6]
+  set reach [expr { 5 * [$m6 getPitch] + [$m6 getWidth] }]
+  set feeds {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set middle [expr { ($x0 + $x1) / 2 }]
+    lappend feeds [list [expr { min($x0, $middle - $reach) }] $y0 [expr { max($x1, $middle + $reach) }] $y1]
+  }
+  feed_at $net $m6 $feeds
   puts [format "ir: %s %s fed at %d landings, %.2f mW" $::env(IR_INSTANCE) $net_name [llength $boxes] [expr { 1e3 * $total }]]
   analyze $net_name [file join $work $::env(IR_INSTANCE).$net_name]
 }
@@ -261,11 +272,17 @@ if { $step eq "top" } {
   set net_name $::env(IR_NET)
   set net [$block findNet $net_name]
 
-  # The platform gives M8 and M9 no resistance, so they take the extraction
-  # rules' values.
-  foreach { layer ohms } $::env(IR_LAYER_OHMS) {
-    [$tech findLayer $layer] setResistance $ohms
+  # The kit gives M8 and M9 no sheet resistance, and the extraction rules'
+  # figures for them are about 50 times below M7's. Both take M7's, which is
+  # also what the sign-off analysis uses.
+  set m7_ohms [[$tech findLayer M7] getResistance]
+  if { $m7_ohms <= 0 } {
+    error "ir: M7 has no resistance in $::env(IR_DB)"
   }
+  foreach layer {M8 M9} {
+    [$tech findLayer $layer] setResistance $m7_ohms
+  }
+  puts [format "ir: M8 and M9 taken at M7's %.3f ohm per square, since the kit gives them none" $m7_ohms]
 
   set total [set_cell_power [file join $work [$block getName].cells.tsv]]
 
@@ -304,7 +321,7 @@ if { $step eq "top" } {
     set drawn [expr { $drawn + $watts }]
   }
 
-  # bump landings on M9
+  # a square as wide as the strap on every M9 strap under each bump
   set half [expr { round($::env(BUMP_LANDING) * $dbu / 2) }]
   set straps {}
   foreach swire [$net getSWires] {
@@ -320,21 +337,21 @@ if { $step eq "top" } {
     if { $site_net ne $net_name } {
       continue
     }
-    set bump [list [expr { $x - $half }] [expr { $y - $half }] [expr { $x + $half }] [expr { $y + $half }]]
     set landed 0
     foreach strap $straps {
       lassign $strap sx0 sy0 sx1 sy1
-      if { $sx0 <= $x - $half && $sx1 >= $x + $half && $sy0 <= $y - $half && $sy1 >= $y + $half } {
-        set landed 1
+      if { $sx0 >= $x - $half && $sx1 <= $x + $half && $sy0 <= $y && $sy1 >= $y } {
+        set width [expr { $sx1 - $sx0 }]
+        lappend bumps [list $sx0 [expr { $y - $width / 2 }] $sx1 [expr { $y + $width / 2 }]]
+        incr landed
       }
     }
-    if { !$landed } {
-      error "ir: the $net_name bump at ([expr { $x / double($dbu) }], [expr { $y / double($dbu) }]) has no M9 landing under it"
+    if { $landed == 0 } {
+      error "ir: the $net_name bump at ([expr { $x / double($dbu) }], [expr { $y / double($dbu) }]) has no M9 strap under it"
     }
-    lappend bumps $bump
   }
   feed_at $net [$tech findLayer M9] $bumps
-  puts [format "ir: top %s fed at %d bumps, own cells %.2f mW, partition landings %.2f mW" \
+  puts [format "ir: top %s fed on %d bump straps, own cells %.2f mW, partition landings %.2f mW" \
           $net_name [llength $bumps] [expr { 1e3 * $total }] [expr { 1e3 * $drawn }]]
   analyze $net_name [file join $work rbf_tx.$net_name]
 }

@@ -1,10 +1,14 @@
 include = "signoff/rbf_antenna.limits.toml"
 design = "designs/rbf_antenna.json"
 
+# build folders, which a run may name with -D
+[vars]
+antenna_dir = "build/rbf_antenna"
+
 [files]
-synth = "build/rbf_antenna/1_synth.v"
-odb = "build/rbf_antenna/final.odb"
-gds = "build/rbf_antenna/final.gds"
+synth = "$antenna_dir/1_synth.v"
+odb = "$antenna_dir/final.odb"
+gds = "$antenna_dir/final.gds"
 
 [[mode]]
 name = "func"

@@ -5,10 +5,15 @@ patience = 4
 # axil_clk is divided from the source of core_clk with rising edges aligned
 related_clocks = [["core_clk", "axil_clk"]]
 
+# build folders, which a run may name with -D
+[vars]
+antenna_dir = "build/rbf_antenna"
+top_dir = "build/rbf_tx"
+
 [files]
-synth = "build/rbf_tx/1_synth.v"
-odb = "build/rbf_tx/final.odb"
-gds = "build/rbf_tx/final.gds"
+synth = "$top_dir/1_synth.v"
+odb = "$top_dir/final.odb"
+gds = "$top_dir/final.gds"
 
 [[mode]]
 name = "func"
@@ -140,9 +145,9 @@ reason = "wstrb is ignored and every write writes the whole register (Interface,
 # so this is the abstract that the layout holds.
 [[macro]]
 name = "rbf_antenna"
-lef = "build/rbf_antenna/rbf_antenna_m6_open.lef"
-gds = "build/rbf_antenna/final.gds"
-lib = { slow = "build/rbf_antenna/rbf_antenna_ss.lib", typical = "build/rbf_antenna/rbf_antenna_tt.lib", fast = "build/rbf_antenna/rbf_antenna_ff.lib" }
+lef = "$antenna_dir/rbf_antenna_m6_open.lef"
+gds = "$antenna_dir/final.gds"
+lib = { slow = "$antenna_dir/rbf_antenna_ss.lib", typical = "$antenna_dir/rbf_antenna_tt.lib", fast = "$antenna_dir/rbf_antenna_ff.lib" }
 
 # memories
 [[macro]]
@@ -167,9 +172,10 @@ patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=bist"
 
 # Power on the power-virus window of the workload run. The top is fed at its
-# bumps; the lines of sources are written by scripts/bump_sources.tcl.
+# bumps, one point on each M9 strap under a bump, as printed by
+# scripts/bump_sources.tcl.
 [power]
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-sources.VDD = [["M9", 7.533, 13.890], ["M9", 7.533, 61.890], ["M9", 7.533, 109.890], ["M9", 7.533, 157.890], ["M9", 7.533, 205.890], ["M9", 103.533, 13.890], ["M9", 103.533, 61.890], ["M9", 103.533, 109.890], ["M9", 103.533, 157.890], ["M9", 103.533, 205.890], ["M9", 199.533, 13.890], ["M9", 199.533, 61.890], ["M9", 199.533, 109.890], ["M9", 199.533, 157.890], ["M9", 199.533, 205.890], ["M9", 295.533, 13.890], ["M9", 295.533, 61.890], ["M9", 295.533, 109.890], ["M9", 295.533, 157.890], ["M9", 295.533, 205.890], ["M9", 391.533, 13.890], ["M9", 391.533, 61.890], ["M9", 391.533, 109.890], ["M9", 391.533, 157.890], ["M9", 391.533, 205.890]]
-sources.VSS = [["M9", 55.533, 13.890], ["M9", 55.533, 61.890], ["M9", 55.533, 109.890], ["M9", 55.533, 157.890], ["M9", 55.533, 205.890], ["M9", 151.533, 13.890], ["M9", 151.533, 61.890], ["M9", 151.533, 109.890], ["M9", 151.533, 157.890], ["M9", 151.533, 205.890], ["M9", 247.533, 13.890], ["M9", 247.533, 61.890], ["M9", 247.533, 109.890], ["M9", 247.533, 157.890], ["M9", 247.533, 205.890], ["M9", 343.533, 13.890], ["M9", 343.533, 61.890], ["M9", 343.533, 109.890], ["M9", 343.533, 157.890], ["M9", 343.533, 205.890], ["M9", 439.533, 13.890], ["M9", 439.533, 61.890], ["M9", 439.533, 109.890], ["M9", 439.533, 157.890], ["M9", 439.533, 205.890]]
+sources.VDD = [["M9", 3.533, 13.890], ["M9", 6.533, 13.890], ["M9", 9.533, 13.890], ["M9", 12.533, 13.890], ["M9", 3.533, 61.890], ["M9", 6.533, 61.890], ["M9", 9.533, 61.890], ["M9", 12.533, 61.890], ["M9", 3.533, 109.890], ["M9", 6.533, 109.890], ["M9", 9.533, 109.890], ["M9", 12.533, 109.890], ["M9", 3.533, 157.890], ["M9", 6.533, 157.890], ["M9", 9.533, 157.890], ["M9", 12.533, 157.890], ["M9", 3.533, 205.890], ["M9", 6.533, 205.890], ["M9", 9.533, 205.890], ["M9", 12.533, 205.890], ["M9", 99.533, 13.890], ["M9", 102.533, 13.890], ["M9", 105.533, 13.890], ["M9", 108.533, 13.890], ["M9", 99.533, 61.890], ["M9", 102.533, 61.890], ["M9", 105.533, 61.890], ["M9", 108.533, 61.890], ["M9", 99.533, 109.890], ["M9", 102.533, 109.890], ["M9", 105.533, 109.890], ["M9", 108.533, 109.890], ["M9", 99.533, 157.890], ["M9", 102.533, 157.890], ["M9", 105.533, 157.890], ["M9", 108.533, 157.890], ["M9", 99.533, 205.890], ["M9", 102.533, 205.890], ["M9", 105.533, 205.890], ["M9", 108.533, 205.890], ["M9", 195.533, 13.890], ["M9", 198.533, 13.890], ["M9", 201.533, 13.890], ["M9", 204.533, 13.890], ["M9", 195.533, 61.890], ["M9", 198.533, 61.890], ["M9", 201.533, 61.890], ["M9", 204.533, 61.890], ["M9", 195.533, 109.890], ["M9", 198.533, 109.890], ["M9", 201.533, 109.890], ["M9", 204.533, 109.890], ["M9", 195.533, 157.890], ["M9", 198.533, 157.890], ["M9", 201.533, 157.890], ["M9", 204.533, 157.890], ["M9", 195.533, 205.890], ["M9", 198.533, 205.890], ["M9", 201.533, 205.890], ["M9", 204.533, 205.890], ["M9", 291.533, 13.890], ["M9", 294.533, 13.890], ["M9", 297.533, 13.890], ["M9", 300.533, 13.890], ["M9", 291.533, 61.890], ["M9", 294.533, 61.890], ["M9", 297.533, 61.890], ["M9", 300.533, 61.890], ["M9", 291.533, 109.890], ["M9", 294.533, 109.890], ["M9", 297.533, 109.890], ["M9", 300.533, 109.890], ["M9", 291.533, 157.890], ["M9", 294.533, 157.890], ["M9", 297.533, 157.890], ["M9", 300.533, 157.890], ["M9", 291.533, 205.890], ["M9", 294.533, 205.890], ["M9", 297.533, 205.890], ["M9", 300.533, 205.890], ["M9", 387.533, 13.890], ["M9", 390.533, 13.890], ["M9", 393.533, 13.890], ["M9", 396.533, 13.890], ["M9", 387.533, 61.890], ["M9", 390.533, 61.890], ["M9", 393.533, 61.890], ["M9", 396.533, 61.890], ["M9", 387.533, 109.890], ["M9", 390.533, 109.890], ["M9", 393.533, 109.890], ["M9", 396.533, 109.890], ["M9", 387.533, 157.890], ["M9", 390.533, 157.890], ["M9", 393.533, 157.890], ["M9", 396.533, 157.890], ["M9", 387.533, 205.890], ["M9", 390.533, 205.890], ["M9", 393.533, 205.890], ["M9", 396.533, 205.890]]
+sources.VSS = [["M9", 51.533, 13.890], ["M9", 54.533, 13.890], ["M9", 57.533, 13.890], ["M9", 60.533, 13.890], ["M9", 51.533, 61.890], ["M9", 54.533, 61.890], ["M9", 57.533, 61.890], ["M9", 60.533, 61.890], ["M9", 51.533, 109.890], ["M9", 54.533, 109.890], ["M9", 57.533, 109.890], ["M9", 60.533, 109.890], ["M9", 51.533, 157.890], ["M9", 54.533, 157.890], ["M9", 57.533, 157.890], ["M9", 60.533, 157.890], ["M9", 51.533, 205.890], ["M9", 54.533, 205.890], ["M9", 57.533, 205.890], ["M9", 60.533, 205.890], ["M9", 147.533, 13.890], ["M9", 150.533, 13.890], ["M9", 153.533, 13.890], ["M9", 156.533, 13.890], ["M9", 147.533, 61.890], ["M9", 150.533, 61.890], ["M9", 153.533, 61.890], ["M9", 156.533, 61.890], ["M9", 147.533, 109.890], ["M9", 150.533, 109.890], ["M9", 153.533, 109.890], ["M9", 156.533, 109.890], ["M9", 147.533, 157.890], ["M9", 150.533, 157.890], ["M9", 153.533, 157.890], ["M9", 156.533, 157.890], ["M9", 147.533, 205.890], ["M9", 150.533, 205.890], ["M9", 153.533, 205.890], ["M9", 156.533, 205.890], ["M9", 243.533, 13.890], ["M9", 246.533, 13.890], ["M9", 249.533, 13.890], ["M9", 252.533, 13.890], ["M9", 243.533, 61.890], ["M9", 246.533, 61.890], ["M9", 249.533, 61.890], ["M9", 252.533, 61.890], ["M9", 243.533, 109.890], ["M9", 246.533, 109.890], ["M9", 249.533, 109.890], ["M9", 252.533, 109.890], ["M9", 243.533, 157.890], ["M9", 246.533, 157.890], ["M9", 249.533, 157.890], ["M9", 252.533, 157.890], ["M9", 243.533, 205.890], ["M9", 246.533, 205.890], ["M9", 249.533, 205.890], ["M9", 252.533, 205.890], ["M9", 339.533, 13.890], ["M9", 342.533, 13.890], ["M9", 345.533, 13.890], ["M9", 348.533, 13.890], ["M9", 339.533, 61.890], ["M9", 342.533, 61.890], ["M9", 345.533, 61.890], ["M9", 348.533, 61.890], ["M9", 339.533, 109.890], ["M9", 342.533, 109.890], ["M9", 345.533, 109.890], ["M9", 348.533, 109.890], ["M9", 339.533, 157.890], ["M9", 342.533, 157.890], ["M9", 345.533, 157.890], ["M9", 348.533, 157.890], ["M9", 339.533, 205.890], ["M9", 342.533, 205.890], ["M9", 345.533, 205.890], ["M9", 348.533, 205.890], ["M9", 435.533, 13.890], ["M9", 438.533, 13.890], ["M9", 441.533, 13.890], ["M9", 444.533, 13.890], ["M9", 435.533, 61.890], ["M9", 438.533, 61.890], ["M9", 441.533, 61.890], ["M9", 444.533, 61.890], ["M9", 435.533, 109.890], ["M9", 438.533, 109.890], ["M9", 441.533, 109.890], ["M9", 444.533, 109.890], ["M9", 435.533, 157.890], ["M9", 438.533, 157.890], ["M9", 441.533, 157.890], ["M9", 444.533, 157.890], ["M9", 435.533, 205.890], ["M9", 438.533, 205.890], ["M9", 441.533, 205.890], ["M9", 444.533, 205.890]]

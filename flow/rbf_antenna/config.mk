@@ -62,6 +62,7 @@ export SLVT_LIMIT = 22
 export PLACE_DENSITY = 0.62
 export SCAN_CHAINS = 8
 export SCAN_SKIP = *sync/stage_q?0?*
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export UTILIZATION_LIMIT = 65
 
 # clock tree
@@ -72,7 +73,6 @@ export CTS_CLUSTER_DIAMETER = 20
 # leaves split over this slew (ps) at the slow corner on placement parasitics,
 # against 60 ps at the typical corner at sign-off
 export CTS_LEAF_SLEW = 60
-export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 

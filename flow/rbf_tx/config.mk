@@ -57,12 +57,22 @@ export RESERVED_M6_PERIOD = 3
 
 # power grid
 export BUMP_PITCH = 48
-# 12 um landings let ten columns fit the core, one over each side strip
+# 12 um bumps let ten columns fit the core, one over each side strip
 export BUMP_LANDING = 12
-export M7_STRAP_WIDTH = 0.544
+# 0.416 um keeps each strap of a pair 0.256 um off the partition middle
+export M7_STRAP_WIDTH = 0.416
+export M7_STRAP_SPACING = 0.096
 export M7_STRAP_PITCH = 10.8
-export M8_STRAP_WIDTH = 1.6
-export M8_STRAP_PITCH = 12
+# M8 and M9 straps are as wide as the deck allows (2 um) and 1 um apart, the
+# spacing it asks between long wires. Each column of bumps lands on its four
+# M9 straps, and every M8 strap has an M9 strap stacked on it.
+export M8_STRAP_WIDTH = 2
+export M8_STRAP_SPACING = 1
+export M8_STRAP_PITCH = 6
+export M9_STRAP_WIDTH = 2
+export M9_STRAP_SPACING = 1
+export M9_STRAPS = 4
+export M9_STACK_VIA_PITCH = 3
 
 # placement and routing
 export MIN_ROUTING_LAYER = M2
@@ -72,6 +82,9 @@ export SLVT_LIMIT = 22
 export PLACE_DENSITY = 0.60
 export SCAN_CHAINS = 8
 export SCAN_SKIP = *sync/stage_q?0?*
+export PORT_BUFFER = BUFx4_ASAP7_75t_L
+# input port buffers stand among their loads, off the crowded west ports
+export PORT_BUFFERS_AT_LOADS = 1
 
 # clock tree
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
@@ -96,7 +109,6 @@ export CTS_BALANCE_CLOCKS = axil_clk core_clk
 # lane gates by up to 37 ps)
 export CTS_BALANCE_STEP = 20
 export CTS_MAX_DISPLACEMENT = 2000 400
-export PORT_BUFFER = BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 

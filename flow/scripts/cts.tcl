@@ -502,10 +502,18 @@ detailed_placement
 # wires set much of the skew between branches. They keep twice the spacing on
 # M4 and M5. Twice the width as well left 162 rect-only markers at the
 # wide wires' vias that detailed routing could not clear in 15 iterations.
+# With CTS_TAPS, only the nets of the trunk and of each tap's root keep the
+# rule: the taps' branch nets in the 12 um channel, once their leaf buffers
+# stand among their registers, overflowed global routing with it.
 create_ndr -name clock_trunk -spacing {M4:M5 0.048}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0 } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { [llength $taps] > 0 && ($driver eq "NULL" || ![string match clkbuf_tap_* [[$driver getInst] getName]] \
+      && ![string match clkbuf_top_trunk_* [[$driver getInst] getName]]) } {
     continue
   }
   set leaf 0

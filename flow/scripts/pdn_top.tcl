@@ -20,24 +20,66 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $::env(M7_STRAP_WIDTH) -spacing 0.096 \
-  -pitch $::env(M7_STRAP_PITCH) -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing 0.4 \
+
+# M7 pairs, one centred on the middle of each partition
+# The IR analysis draws a partition's current from the middle of its M6 supply
+# wires and merges M6 nodes less than 0.32 um apart, so a strap that close takes
+# the current without any M6 wire in between. The pitch divides the distance
+# between the two columns of partitions.
+set middles {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "rbf_antenna" } {
+    set wires [[$inst findITerm VDD] getBBox]
+    lappend middles [expr { ([$wires xMin] + [$wires xMax]) / 2.0 / $dbu }]
+  }
+}
+set middles [lsort -real -unique $middles]
+set m7_width $::env(M7_STRAP_WIDTH)
+set m7_spacing $::env(M7_STRAP_SPACING)
+set m7_half_pair [expr { ($m7_width + $m7_spacing) / 2 }]
+set span [expr { [lindex $middles end] - [lindex $middles 0] }]
+set m7_pitch [expr { $span / max(1, round($span / $::env(M7_STRAP_PITCH))) }]
+if { $m7_half_pair > 0.3 } {
+  error "pdn: M7 straps of $m7_width um with $m7_spacing um between stand too far off a partition middle"
+}
+foreach middle $middles {
+  set off_pattern [expr { fmod($middle - [lindex $middles 0], $m7_pitch) }]
+  if { min($off_pattern, $m7_pitch - $off_pattern) > 0.01 } {
+    error "pdn: no M7 pitch near $::env(M7_STRAP_PITCH) um meets every partition middle of $middles"
+  }
+}
+set m7_offset [expr { fmod([lindex $middles 0] - $m7_half_pair - $core_x0, $m7_pitch) }]
+if { $m7_offset < $m7_width } {
+  set m7_offset [expr { $m7_offset + $m7_pitch }]
+}
+puts [format "pdn: M7 pairs of %.3f um at %.4f um, over the partition middles %s" $m7_width $m7_pitch $middles]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset $m7_offset -starts_with POWER
+
+add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::env(M8_STRAP_SPACING) \
   -pitch $::env(M8_STRAP_PITCH) -offset 2.0
 
-# M9 landings
-# Each column of bumps gets an M9 strap as wide as its bump.
+# M9 straps in a group under each column of bumps
+# pdngen drops a strap that comes within about 2 um of a strap of another
+# add_pdn_stripe, so each net's groups are one add_pdn_stripe with the net
+# repeated.
 source [file join [file dirname [info script]] bumps.tcl]
 set bump $::env(BUMP_PITCH)
-set landing $::env(BUMP_LANDING)
+set m9_width $::env(M9_STRAP_WIDTH)
+set m9_spacing $::env(M9_STRAP_SPACING)
+set m9_straps $::env(M9_STRAPS)
+set group [expr { $m9_straps * ($m9_width + $m9_spacing) - $m9_spacing }]
 set first_column [expr { double([lindex [bump_sites $block] 0 1]) / $dbu }]
-add_pdn_stripe -grid core -layer M9 -width $landing -spacing [expr { $bump - $landing }] \
-  -pitch [expr { 2 * $bump }] -offset [expr { $first_column - $core_x0 }] -starts_with POWER
+foreach net_name {VDD VSS} column [list $first_column [expr { $first_column + $bump }]] {
+  set first_strap [expr { $column - $group / 2 + $m9_width / 2 }]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch [expr { 2 * $bump }] \
+    -offset [expr { $first_strap - $core_x0 }] -nets [lrepeat $m9_straps $net_name]
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# the deck wants 45 nm between V6 cuts and 74 nm between V7 and V8 cuts
+# cut pitches within the deck's spacing, 45 nm on V6 and V7 and 57 nm on V8
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
@@ -53,6 +95,109 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# M9 stacked on the M8 straps
+# A rail's bump columns stand 96 um apart and M8 is the only layer across them,
+# so every M8 strap gets an M9 strap over it, held 1 um off the other rail's
+# groups. pdngen builds no strap across M9's direction, so these and their V8
+# arrays are drawn here. An array stays within 0.74 um, below the IR solver's
+# 0.8 um node pitch on M8 and M9, which takes a larger via cut by cut.
+set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
+set v8 [[ord::get_db_tech] findLayer V8]
+set cut [$v8 getWidth]
+set cut_pitch [expr { round(0.114 * $dbu) }]
+set cuts 6
+set half_size [expr { round(0.37 * $dbu) }]
+set stack_via [odb::dbVia_create $block rbf_v8_stack]
+odb::dbBox_create $stack_via $m8 -$half_size -$half_size $half_size $half_size
+odb::dbBox_create $stack_via $m9 -$half_size -$half_size $half_size $half_size
+for { set row 0 } { $row < $cuts } { incr row } {
+  for { set column 0 } { $column < $cuts } { incr column } {
+    set x [expr { ($column - ($cuts - 1) / 2.0) * $cut_pitch - $cut / 2 }]
+    set y [expr { ($row - ($cuts - 1) / 2.0) * $cut_pitch - $cut / 2 }]
+    odb::dbBox_create $stack_via $v8 [expr { round($x) }] [expr { round($y) }] \
+      [expr { round($x) + $cut }] [expr { round($y) + $cut }]
+  }
+}
+
+set groups {}
+foreach net_name {VDD VSS} {
+  set spans {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [$box getTechLayer] eq $m9 } {
+        lappend spans [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if { [llength $merged] > 0 && $low - [lindex $merged end 1] <= round($m9_spacing * $dbu) } {
+      lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  dict set groups $net_name $merged
+}
+
+set clearance [expr { round($m9_spacing * $dbu) }]
+set via_pitch [expr { round($::env(M9_STACK_VIA_PITCH) * $dbu) }]
+set stacked 0
+foreach net_name {VDD VSS} other {VSS VDD} {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [$box getTechLayer] eq $m8 } {
+        lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach strap $straps {
+    lassign $strap x0 y0 x1 y1
+    set pieces {}
+    set start $x0
+    foreach group [dict get $groups $other] {
+      lassign $group low high
+      if { $high + $clearance <= $start || $low - $clearance >= $x1 } {
+        continue
+      }
+      if { $low - $clearance > $start } {
+        lappend pieces [list $start [expr { $low - $clearance }]]
+      }
+      set start [expr { max($start, $high + $clearance) }]
+    }
+    if { $start < $x1 } {
+      lappend pieces [list $start $x1]
+    }
+    set middle [expr { ($y0 + $y1) / 2 }]
+    foreach piece $pieces {
+      lassign $piece low high
+      if { $high - $low < 2 * $clearance } {
+        continue
+      }
+      odb::dbSBox_create $wire $m9 $low $y0 $high $y1 STRIPE
+      incr stacked
+      # pdngen's own V8 arrays already join the strap where it crosses its rail's group
+      for { set x [expr { $low + $clearance }] } { $x <= $high - $clearance } { incr x $via_pitch } {
+        set own 0
+        foreach group [dict get $groups $net_name] {
+          if { $x + $half_size + $clearance > [lindex $group 0] && $x - $half_size - $clearance < [lindex $group 1] } {
+            set own 1
+          }
+        }
+        if { !$own } {
+          odb::dbSBox_create $wire $stack_via $x $middle STRIPE
+        }
+      }
+    }
+  }
+}
+puts "pdn: $stacked M9 straps stacked on the M8 straps"
 
 # every supply pin on its net
 set open 0

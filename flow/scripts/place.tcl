@@ -67,6 +67,40 @@ if { [info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global" } {
 buffer_ports -inputs -buffer_cell $::env(PORT_BUFFER)
 puts "place: [check_port_buffers [ord::get_db_block]] input ports buffered"
 
+# With PORT_BUFFERS_AT_LOADS, each port buffer goes to the middle of its loads.
+# At the top, buffer_ports put 200 of them in the mouth of the channel between
+# the rows, beside the west ports that the staging buffer faces, and global
+# routing no longer converged there.
+if { [info exists ::env(PORT_BUFFERS_AT_LOADS)] && $::env(PORT_BUFFERS_AT_LOADS) } {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if { ![$iterm isInputSignal] || ![string match input* [$buffer getName]] } {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      set loads 0
+      foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if { [$load isInputSignal] } {
+          lassign [$load getAvgXY] found x y
+          set sum_x [expr { $sum_x + $x }]
+          set sum_y [expr { $sum_y + $y }]
+          incr loads
+        }
+      }
+      if { $loads > 0 } {
+        $buffer setLocation [expr { $sum_x / $loads }] [expr { $sum_y / $loads }]
+      }
+    }
+  }
+  detailed_placement
+}
+
 # electrical repair and legalization
 estimate_parasitics -placement
 repair_design
