@@ -159,6 +159,26 @@ corner with the flow SDC; hold is at FF.
      - 3 router markers; DRC deck M4.W.3 x1,120, M9.W.5 x10
      - 20,775 cells, 2,884 cell area
      - The top's first build to GDS
+   * - route-4
+     - rbf_antenna
+     - GDS and views, whole sign-off
+     - +24.1 (flow, extracted)
+     - 0
+     - +8.8 (flow, extracted)
+     - 0
+     - 0 router markers
+     - 55,871 cells, 10,516 cell area
+     - The partition rebuilt with port buffers and held clock cells
+   * - top-2
+     - rbf_tx
+     - global route (detailed routing stopped in its first iteration)
+     - -142.4
+     - -2,146
+     - +11.0
+     - 0 (44 extra iterations)
+     - n/a
+     - 24,679 cells
+     - The top's second build
 
 .. toctree::
 
@@ -170,3 +190,5 @@ corner with the flow SDC; hold is at FF.
    partition_final
    partition_eco
    top_build
+   partition_route4
+   top_build2

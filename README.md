@@ -10,86 +10,87 @@ group-burst deframer, the output alignment buffer and the TAP with the memory
 BIST controller, and four identical hardened antenna partitions
 (`rbf_antenna`), with 26 SRAMs in all.
 
-![routed partition rbf_antenna (run route-2): three group buffers along the north edge, the coefficient table in the south half, the sine/cosine table and delay line to the east](doc/images/rbf_antenna_final.png)
+![routed partition rbf_antenna (run route-4): three group buffers along the north edge, the coefficient table in the south half, the sine/cosine table and delay line to the east](doc/images/rbf_antenna_final.png)
 
 ## Status
 
-The design is **not signed off**. Both levels now have a GDS and a whole
-sign-off run, and both runs fail.
+The partition is **signed off** and the top is **not**, so the design is not
+signed off.
 
-* Partition (`rbf_antenna`): run route-2 (scripts of commit 64b6193), built
-  in place by `make abstract-antenna`. Its whole sign-off run passes 26 checks and fails
-  clocks (TT clock slew 69.6 ps against 60 ps at 6 pins of lane 3) with
-  electrical open (`wb_valid` has no input buffer). The ECO stage that was to
-  mend both (run route-3) left 5 router markers at the split clock nets and
-  is off in the partition; with it off, commit 45b0ceb rebuilds route-2's
-  netlist, DEF, LEFs and Liberty views byte for byte.
-* Top (`rbf_tx`): run top-1, its first build to GDS (commits 38941d1,
-  3f8ec7e and 51cf1f3, with the partition views of route-2), taken past a
-  detailed route that left 3 markers. Its whole sign-off run (every mode and
-  corner, recorded in runs/signoff.csv) fails: see the table and
-  `signoff/pending`.
+* Partition (`rbf_antenna`): run route-4, built by `make abstract-antenna`
+  from commit de15f4d, gives **SIGNOFF PASS** in its whole sign-off run (28
+  checks passed, every mode and corner, recorded in runs/signoff.csv). It
+  mends route-2's two misses: every input port now has a buffer, and the
+  clock cells and registers are held while repair cells are legalized, so
+  that no leaf net is routed again below the clock's M4 floor (clock slew at
+  TT 47.1 ps, from 69.6 ps). Commit c2b20a9 changed scripts that the
+  partition's stages read, without changing what they do there; make would
+  build route-4 again from placement at that commit, which has not been run.
+* Top (`rbf_tx`): run top-1 (commits 38941d1, 3f8ec7e and 51cf1f3, on the
+  views of route-2) stays its latest GDS, and its whole sign-off run fails
+  (see the table and `signoff/pending`). Run top-2 (commit c2b20a9, on the
+  views of route-2) carries the fixes of the causes found in top-1 and
+  reached global route with no overflow and -142.4 ps of setup (top-1 there:
+  -430.7 ps); its detailed routing was stopped in its first iteration, so it
+  has no GDS or sign-off run yet. runs/top_build2.rst has each cause and fix.
 
 The figures below come from those runs (runs/index.rst names each); the RTL
 is frozen from commit 43ee2d0 (see the verification chapter).
 
-| target | bar | `rbf_antenna` (route-2) | `rbf_tx` (top-1) | source |
+| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-1) | source |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +38.9 ps | **-382.3 ps** (`s_wb_tdata[109]` to `wb_data[109]`; 214 endpoints at SS, 2 at TT and FF) | sign-off `slack` |
-| hold slack, FF (and SS) | 0 ps or more | +10.1 ps | +1.1 ps, met in every mode and corner; flat across the hierarchy -2.9 ps at FF | sign-off `slack`; `make check-flat-timing` |
-| SLVT share of cells | 25% at most | 20.0% | 17.8% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 69.9 ps | 95.9 ps across the hierarchy (flat, func, SS); 85.4 ps at the top's own registers | `make check-skew`; top's final report |
-| clock slew at TT | 60 ps | **69.6 ps at 6 pins** | **173.6 ps, 260 of 2,981 pins** | sign-off `clocks` |
-| static IR drop | 0.8% partition, 1.6% top | 0.52% | **6.59% VDD, 7.87% VSS** at the north-row partitions | sign-off `ir` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | pass on the final pair: worst 2.18% VSS in u_antenna3, clock cells 1.95% (top share 2.29% VSS against 1.6%) | `make check-ir-in-place` |
-| cells after synthesis | 27,000 and 14,000 planned | 52,149 at `GROUPS` = 4 | 20,775 after routing | place-1, top-1 |
+| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | **-382.3 ps** (`s_wb_tdata[109]` to `wb_data[109]`; 214 endpoints at SS, 2 at TT and FF); top-2 at global route -142.4 ps | sign-off `slack`; top-2's flow report |
+| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | +1.1 ps, met in every mode and corner; flat across the hierarchy -2.9 ps at FF (with route-2) | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.1% | 17.8% | flow report; `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps | 95.9 ps across the hierarchy (flat, func, SS, with route-2); 85.4 ps at the top's own registers | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | 47.1 ps | **173.6 ps, 260 of 2,981 pins** | sign-off `clocks` |
+| static IR drop | 0.8% partition, 1.6% top | 0.51% | **6.59% VDD, 7.87% VSS**; top-2's grid computes to 2.43% and 2.51% by the same method (estimate, not a sign-off run) | sign-off `ir`; runs/top_build2.rst |
+| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | **fails** on top-1 with route-2: worst 2.45% VSS, clock cells 2.20% (top share 2.59% VSS); top-2's grid on the placed top passes (worst 1.29%) | `make check-ir-in-place` |
+| cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 20,775 after routing | sign-off `size`, top-1 |
 | cycles per output sample | 9.0 at most | 9 | | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | | bench, workload run |
 | testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% and 99.6% | 99.3% and 97.7% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
-| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | **3 router markers** at the north-row partitions' edges; LVS (traced) passes | sign-off `routing`, `lvs` |
-| whole sign-off | SIGNOFF PASS | FAIL: 26 passed; clocks failed, electrical open | FAIL: 8 passed, 12 open; 12 failed only on pending rows that their passing items made stale (removed since) | runs/signoff.csv, runs/top_build.rst |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
+| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | **3 router markers** at the north-row partitions' edges; DRC M4.W.3 x1,120 (the SRAM abstracts' pins) and M9.W.5 x10; LVS (traced) passes | sign-off `routing`, `drc`, `lvs` |
+| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-1); the five configuration items since passed in a run of those checks alone | runs/signoff.csv, runs/top_build.rst |
 
-Closed: both levels built to GDS with their views by make, and a whole
-sign-off run of each; the partition with timing met in every mode and corner,
-skew within 80 ps, gate-level bench, equivalence, DRC and LVS passing; the top
-with hold met, its skew within 100 ps across the hierarchy, its scan
-chains shifting on the final netlists (`make check-scan`), the in-place IR
-check passing on the final pair, and the gate-level bench (with `bist` and
-`bist_fault`), LVS by tracing, antenna, power and parasitics passing; the testbench with
-its figures, also at 6 and 8 groups; coverage and mutants in CI; memory BIST
-seen to fail on a faulty SRAM model; RTL freeze.
+Closed: the partition, signed off by its whole run on route-4, with timing,
+clock slew, skew, IR drop, DRC, LVS, gate-level bench, equivalence, coverage
+and mutants all passing; both levels built to GDS with their views by make;
+the top with hold met and its scan chains shifting on the final netlists
+(`make check-scan`); the top's equivalence, RTL, structure, crossings and
+macros items (configuration entries with their reasons, passed in a run of
+those five checks on top-1); the testbench with its figures, also at 6 and 8
+groups; coverage and mutants in CI; memory BIST seen to fail on a faulty SRAM
+model; RTL freeze.
 
-Open (each with its figure in `signoff/pending`): the top's setup (a
-repeater on the `s_wb_tdata` paths that legalization took 134 um off its path,
-and the `m_duc_tready` input through a hold buffer); the top's clock slew;
-the top's static IR drop at the north-row partitions; the top's 3 router
-markers where wires meet the north-row partitions' edges; the top's 96 input
-ports without a buffer; the partition's TT clock slew and `wb_valid`; the
-top's DRC (M4.W.3 at 1,120 places, and the 12 um bump landings against M9's
-2 um maximum width); the top's equivalence at the partitions' scan inputs, its
-structure and crossings entries and the M6 bands of its partition abstract;
-flat timing across the hierarchy (setup, and hold -2.9 ps at FF); the
-surviving mutants listed in the verification chapter; `make signoff` from a
-clean checkout, which would stop where the top's detailed routing leaves its
-markers (top-1 went on with `make abstract-top -o route-top -o
-abstract-antenna`) and was not run whole this time.
+Open (each with its figure in `signoff/pending`): the top's setup, clock
+slew, static IR drop, router markers, input port buffers and DRC, whose fixes
+are in top-2 but not yet routed or signed off; the top's check of levels,
+which needs a top built on route-4; the in-place IR check on the final pair;
+flat timing across the hierarchy; the surviving mutants listed in the
+verification chapter; `make signoff` from a clean checkout, which was not
+run this time.
 
-Known weaknesses, not yet mended: repair at the top's global route places
-repeaters over the partitions, and legalizing them can take one far off its
-path (the ECO stage can move them back, but an ECO routes the whole die again,
-so the move belongs in global routing); the channels between the partitions
-are full; the north row's reserved M6 tracks cannot line up with the top's
-tracks when its pins do, so the top's buses cross the south row only, and the
-north row's edges hold the top's last router markers; sign-off adds each
-SRAM's stated power to its Liberty power, so SRAM power is counted above the
-stated figures; the floorplan check's scan-chain trace fails on a routed
-database; a partition takes a group sample only about every eight cycles; the
-testbench waits a fixed time for dispatch in two places; mutant 8 of the
-partition survives when its equivalence proof does not finish in time; the
-ECO stage's repeated code for a port buffer resembles the clock stage's
-scan-out buffer.
+Known weaknesses, not yet mended: the sign-off IR analysis of the top loads
+each partition copy at the middle of its M6 supply wires, where the pin's one
+terminal lies, and the offset of top-2's M7 straps puts a pair there, which
+is worth about 1% of that figure and nothing in the layout; splitting the
+partition's supply pins along its width in the abstract would load it as it
+draws (1.40% computed), and is the next step. Sign-off counts each SRAM's
+stated power on top of its Liberty power (52.5 mW a partition against the
+33.8 mW that the in-place check draws). The M4.W.3 markers lie on the M4
+supply pins of the fakeram7_256x32 abstracts, which the design cannot change,
+and the partition's own run sampled no window over them. At top-2's global
+route, 160 repeaters stay off their path where every point back onto it lies
+over a partition, and global routing needed 44 extra iterations. The
+channels between the partitions are full; the north row's reserved M6 tracks
+cannot line up with the top's tracks, so the top's buses cross the south row
+only; the floorplan check's scan-chain trace fails on a routed database; a
+partition takes a group sample only about every eight cycles; the testbench
+waits a fixed time for dispatch in two places; mutant 8 of the partition
+survives when its equivalence proof does not finish in time.
 
 ![routed top rbf_tx (run top-1): four partitions (hatched), the side strips and channels of the top's cells (dark), the M9 bump landings](doc/images/rbf_tx_final.png)
 
@@ -126,9 +127,10 @@ partition copies in place) and on `rbf_antenna`, the
 partition's flow through global placement with the floorplan check, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
-`make ci` ran to its end in a fresh clone of commit 45b0ceb with an empty
-HOME in 28 minutes on a loaded machine, with no failing target (its exit
-status was not captured). `build/` holds every result and is not
+`make ci` ran to its end in a fresh clone of commit c2b20a9 with an empty
+HOME in about 35 minutes on a loaded machine, exit status 0. A sign-off run
+reads the build folders named by the `[vars]` of its configuration, which
+`-D antenna_dir=...` or `-D top_dir=...` can point elsewhere. `build/` holds every result and is not
 committed.
 
 ## Layout of the repository
