@@ -58,12 +58,41 @@ foreach band [partition_m6_bands [$die yMax] $dbu] {
 set file [open $lef]
 set lines [split [read $file] "\n"]
 close $file
+
+# The supply pins are written in pieces of at most 11 um along each M6 wire.
+# The IR analysis at the top draws a partition's current from the middle of
+# each pin shape, while the partition takes it along the whole wire from its
+# M5 straps. The pieces keep the wire's own outline.
+set piece_dbu [expr { round(11.0 * $dbu) }]
 set output {}
 set open_output {}
 set in_obs 0
 set in_m6 0
+set supply_pin 0
+set pin_layer ""
 foreach line $lines {
   set word [string trim $line]
+  if { $word in {"PIN VDD" "PIN VSS"} } {
+    set supply_pin 1
+  } elseif { $word in {"END VDD" "END VSS"} } {
+    set supply_pin 0
+  } elseif { $supply_pin && [regexp {^LAYER (\S+)} $word -> layer] } {
+    set pin_layer $layer
+  } elseif { $supply_pin && $pin_layer eq "M6" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $word -> x0 y0 x1 y1] } {
+    set left [expr { round($x0 * $dbu) }]
+    set right [expr { round($x1 * $dbu) }]
+    set pieces [expr { ($right - $left + $piece_dbu - 1) / $piece_dbu }]
+    set indent [string range $line 0 [expr { [string first RECT $line] - 1 }]]
+    for { set k 0 } { $k < $pieces } { incr k } {
+      set piece_left [expr { $left + ($right - $left) * $k / $pieces }]
+      set piece_right [expr { $left + ($right - $left) * ($k + 1) / $pieces }]
+      set rect [format "%sRECT %.3f %s %.3f %s ;" $indent [expr { double($piece_left) / $dbu }] $y0 \
+        [expr { double($piece_right) / $dbu }] $y1]
+      lappend output $rect
+      lappend open_output $rect
+    }
+    continue
+  }
   if { $word eq "OBS" } {
     set in_obs 1
   } elseif { $in_obs && $word eq "END" } {
@@ -90,4 +119,4 @@ foreach { name text } [list $lef $output [stage_path $::env(DESIGN_NAME)_m6_open
   puts -nonewline $file [join $text "\n"]
   close $file
 }
-puts "abstract: M6 obstruction in [llength $bands] bands"
+puts "abstract: M6 obstruction in [llength $bands] bands, supply pins in pieces of at most 11 um"
