@@ -261,25 +261,26 @@ the other rail's columns. pdngen builds no strap across M9's direction, so the
 power grid script draws these straps and joins each to its M8 strap by V8
 arrays of 6 by 6 cuts every 3 um.
 
-The sign-off IR analysis of the top loads each partition copy at the middle of
-its M6 supply wires, where it places the pin's single terminal, so the whole
-52.5 mW of a copy enters the top's grid within a few microns of that line and
-M8, with the M9 stacked on it, carries it to the nearest bump column of its
-rail, 31.2 um away for VSS over the west column of partitions and for VDD over
-the east one. A real partition draws its current along the whole length of
-those wires, so this loading is the pessimistic one. The M7 pitch is the
+The sign-off IR analysis of the top draws a partition copy's current at the
+middle of each shape of its supply pins. Written as one shape for each M6
+wire, the whole 52.5 mW of a copy would enter the top's grid within a few
+microns of the partition's middle, and M8 would carry it sideways to the
+nearest bump column of its rail, while the partition really draws it along
+the whole length of its wires from its M5 straps. The abstract therefore
+writes each M6 supply wire as 18 abutting pieces of at most 11 um, with the
+wire's own outline. On top-2's grid the sign-off method computed 2.43% VDD
+and 2.51% VSS with single shapes and 1.40% and 1.37% with the pieces (a
+scratch run on the placed top, not a sign-off figure). The M7 pitch is the
 206.4 um between the two columns of partitions divided by 19, so all four
-copies have the same landings, and its offset puts a VDD/VSS pair on each
-partition's middle, each strap 0.256 um off it. The offset changes nothing in
-the layout's own resistance, but it is worth about 1% of the figure in that
-analysis, which then finds no M6 between the terminal and the strap. The
-figure is therefore quoted with that caveat, and the project's in-place check,
-which draws each copy's current at the top's V6 landings from the partition's
-own analysis, stands beside it.
+copies have the same landings, and a VDD/VSS pair stands on each
+partition's middle, each strap 0.256 um off it. The project's in-place
+check, which draws each copy's current at the top's V6 landings from the
+partition's own analysis, stands beside the sign-off figure.
 
 Over each partition the M7 straps land on its M6 wires through 1,411 vias a
-net with 7,055 V6 cuts, well above the 300 that the SRAM current of a
-partition needs. V6 cuts stand at a pitch of 78 nm and V7 and V8 cuts at
+net with 6,806 V6 cuts (7,055 when each wire was one pin shape, counted on
+the top's power grid stage of top-2 and top-3),
+well above the 300 that the SRAM current of a partition needs. V6 cuts stand at a pitch of 78 nm and V7 and V8 cuts at
 114 nm, within the deck's cut spacing. The grid takes 7.7% of the M7 width
 (about 10% of the M7 tracks, with the spacing that a signal wire keeps from a
 strap), against 10.1% (12.6% of the tracks) with the former pairs of 0.544 um

@@ -127,12 +127,14 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # fill
 export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-# ECO on the routed database: off for the top's first build. Each ECO routes
-# the whole die again (about 45 minutes over its first two iterations), so the
-# port buffers on the 96 input ports that reach logic (ECO_PORT_BUFFERS = 1),
-# the clock split (ECO_CLOCK_SLEW = 55) and the repeaters moved back onto
-# their path (ECO_DETOUR = 20) wait for the next build, where the moves belong
-# in global routing. New cells move at most this far (microns, across and up)
+# ECO on the routed database: timing repair only. Input port buffers, clock
+# leaves and repeaters off their path are mended at placement, the clock tree
+# and global routing. The ECO routes the whole die again (about 45 minutes
+# over its first two iterations).
+export ECO_TIMING = 1
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 5
+# new cells move at most this far (microns, across and up)
 export ECO_MAX_DISPLACEMENT = 40 20
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3

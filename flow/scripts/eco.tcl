@@ -13,6 +13,10 @@
 #   (ps) is split: its sinks around the sink farthest from the driver move to
 #   a copy of the driver, placed among them and fed from the driver's own
 #   input net, so that they keep the same depth of the tree.
+# - Setup and hold: with ECO_TIMING = 1, timing repair runs at the slow and
+#   fast corners on the extracted wires, to ECO_SETUP_MARGIN and
+#   ECO_HOLD_MARGIN (ps). Its new and resized cells are placed and routed
+#   like the other edits.
 #
 # The stage runs twice: ECO_STEP=measure extracts the routed wires and lists
 # the clock nets over the target, in a session of its own so that the
@@ -21,10 +25,15 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] back_end.tcl]
 
-set_thread_count $::env(THREADS)
-source $::env(PLATFORM_TCL)
-foreach lib $::env(TYPICAL_LIB_FILES) {
-  read_liberty $lib
+set timing_repair [expr { [info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) }]
+if { $::env(ECO_STEP) eq "edit" && $timing_repair } {
+  read_corners
+} else {
+  set_thread_count $::env(THREADS)
+  source $::env(PLATFORM_TCL)
+  foreach lib $::env(TYPICAL_LIB_FILES) {
+    read_liberty $lib
+  }
 }
 read_db [stage_path 5_route.odb]
 set block [ord::get_db_block]
@@ -38,7 +47,14 @@ file mkdir $reports
 set clock_list $reports/5_3_eco_clock_nets.txt
 
 # clock slew on the extracted wires
+# The kit has one set of extraction rules, so the corners share one extraction.
+set routed_spef $reports/5_3_eco_routed.spef
 if { $::env(ECO_STEP) eq "measure" } {
+  if { [info exists ::env(ECO_CLOCK_SLEW)] || $timing_repair } {
+    define_process_corner -ext_model_index 0 rules
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $routed_spef
+  }
   if { ![info exists ::env(ECO_CLOCK_SLEW)] } {
     set file [open $clock_list w]
     puts $file "# clock slew not checked: ECO_CLOCK_SLEW is not set"
@@ -46,10 +62,7 @@ if { $::env(ECO_STEP) eq "measure" } {
     puts "eco: clock slew not checked: ECO_CLOCK_SLEW is not set"
     exit
   }
-  define_process_corner -ext_model_index 0 rules
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $reports/5_3_eco_typical.spef
-  read_spef $reports/5_3_eco_typical.spef
+  read_spef $routed_spef
   set clock_pins [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */clk]]
   if { [llength $clock_pins] == 0 } {
     error "eco: no clock pins found"
@@ -169,6 +182,58 @@ if { [info exists ::env(ECO_DETOUR)] } {
   }
 }
 
+if { [llength $new_insts] == 0 && !$timing_repair } {
+  puts "eco: nothing to mend"
+  write_db [stage_path 5_3_eco.odb]
+  exit
+}
+
+# The global router follows every edit from here on: resizing a cell before
+# it has started ends the session with a segmentation fault in its callback.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach { layer adjustment } $::env(ROUTING_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# setup and hold
+if { $timing_repair } {
+  # repair estimates the nets that it changes from placement
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $routed_spef
+  }
+  report_stage_timing "eco before timing repair"
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters $inst [[$inst getMaster] getName]
+  }
+  # Pin swaps and clones would rewire cells that stay locked, so repair only
+  # sizes cells and adds buffers.
+  repair_timing -setup -hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+    -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+  set added 0
+  set resized 0
+  foreach inst [$block getInsts] {
+    if { ![dict exists $masters $inst] } {
+      incr added
+    } elseif { [dict get $masters $inst] ne [[$inst getMaster] getName] } {
+      incr resized
+    } else {
+      continue
+    }
+    lappend new_insts $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK} } {
+        lappend touched_nets [$iterm getNet]
+      }
+    }
+  }
+  report_stage_timing "eco after timing repair"
+  puts "eco: timing repair added $added cells and resized $resized"
+}
+
 if { [llength $new_insts] == 0 } {
   puts "eco: nothing to mend"
   write_db [stage_path 5_3_eco.odb]
@@ -201,12 +266,6 @@ global_connect
 check_supplies
 
 # routing of the touched nets
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach { layer adjustment } $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 foreach net [lsort -unique $touched_nets] {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
