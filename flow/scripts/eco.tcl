@@ -13,6 +13,8 @@
 #   (ps) is split: its sinks around the sink farthest from the driver move to
 #   a copy of the driver, placed among them and fed from the driver's own
 #   input net, so that they keep the same depth of the tree.
+# - Routing markers: every net named in the routing stage's marker report is
+#   routed again.
 # - Setup and hold: with ECO_TIMING = 1, timing repair runs at the slow and
 #   fast corners on the extracted wires, to ECO_SETUP_MARGIN and
 #   ECO_HOLD_MARGIN (ps). Its new and resized cells are placed and routed
@@ -182,7 +184,19 @@ if { [info exists ::env(ECO_DETOUR)] } {
   }
 }
 
-if { [llength $new_insts] == 0 && !$timing_repair } {
+# nets that detailed routing left a marker on are routed again
+set file [open [stage_path reports/5_route_drc.rpt]]
+foreach { match name } [regexp -all -inline {net:(\S+)} [read $file]] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    error "eco: net $name of a routing marker is not in the database"
+  }
+  lappend touched_nets $net
+  puts "eco: net $name has a routing marker and is routed again"
+}
+close $file
+
+if { [llength $new_insts] == 0 && [llength $touched_nets] == 0 && !$timing_repair } {
   puts "eco: nothing to mend"
   write_db [stage_path 5_3_eco.odb]
   exit
@@ -209,9 +223,11 @@ if { $timing_repair } {
   foreach inst [$block getInsts] {
     dict set masters $inst [[$inst getMaster] getName]
   }
-  # Pin swaps and clones would rewire cells that stay locked, so repair only
-  # sizes cells and adds buffers.
-  repair_timing -setup -hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+  # Pin swaps and clones would rewire cells that stay locked, and rebuffering
+  # builds its trees from global routes, which the routed database holds only
+  # in part (RSZ-0074 on top-3), so setup repair only sizes cells. Hold repair
+  # adds its buffers.
+  repair_timing -setup -hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
   set added 0
   set resized 0
@@ -234,7 +250,7 @@ if { $timing_repair } {
   puts "eco: timing repair added $added cells and resized $resized"
 }
 
-if { [llength $new_insts] == 0 } {
+if { [llength $new_insts] == 0 && [llength $touched_nets] == 0 } {
   puts "eco: nothing to mend"
   write_db [stage_path 5_3_eco.odb]
   exit
