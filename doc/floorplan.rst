@@ -268,9 +268,10 @@ microns of the partition's middle, and M8 would carry it sideways to the
 nearest bump column of its rail, while the partition really draws it along
 the whole length of its wires from its M5 straps. The abstract therefore
 writes each M6 supply wire as 18 abutting pieces of at most 11 um, with the
-wire's own outline. On top-2's grid the sign-off method computed 2.43% VDD
-and 2.51% VSS with single shapes and 1.40% and 1.37% with the pieces (a
-scratch run on the placed top, not a sign-off figure). The M7 pitch is the
+wire's own outline. On top-2's placed grid a scratch run of the same method
+computed 2.43% VDD and 2.51% VSS with single shapes and 1.40% and 1.37% with
+the pieces; the whole sign-off run of top-3, with the pieces, measured 1.41%
+on each rail against 1.6%. The M7 pitch is the
 206.4 um between the two columns of partitions divided by 19, so all four
 copies have the same landings, and a VDD/VSS pair stands on each
 partition's middle, each strap 0.256 um off it. The project's in-place

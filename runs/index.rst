@@ -179,6 +179,26 @@ corner with the flow SDC; hold is at FF.
      - n/a
      - 24,679 cells
      - The top's second build
+   * - top-3
+     - rbf_tx
+     - GDS and views, whole sign-off
+     - -37.2 (sign-off)
+     - -1,857 (sign-off, 266 endpoints)
+     - -2.9 (sign-off, shift)
+     - 0 (37 extra iterations)
+     - 1 router marker; DRC deck, see the record
+     - 20,810 cells, 81,408 die area
+     - The top's third build
+   * - top-3-eco
+     - rbf_tx
+     - ECO (stopped: 87 router markers)
+     - -21.9 (repair's estimate)
+     - -377
+     - +8.4
+     - n/a
+     - 87 router markers
+     - 172 cells resized
+     - The top's third build
 
 .. toctree::
 
@@ -192,3 +212,4 @@ corner with the flow SDC; hold is at FF.
    top_build
    partition_route4
    top_build2
+   top_build3

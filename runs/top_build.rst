@@ -108,7 +108,7 @@ onto registers clocked 81 ps before the port budget's reference; TNS
 to 476.1 ps at SS, a skew of 85.4 ps (it was 50.8 ps after the tree);
 ``axil_clk`` 13.8 ps. 20,775 cells, 17.8% SLVT.
 
-.. image:: ../doc/images/rbf_tx_final.png
+.. image:: ../doc/images/rbf_tx_final_top1.png
    :width: 700
 
 Whole sign-off run of top-1
@@ -164,10 +164,10 @@ because the two model the partitions' current differently; the sign-off's
 figure is the one that counts, and why they part so far was not worked out
 here.
 
-.. image:: ../doc/images/rbf_tx_ir_vdd.png
+.. image:: ../doc/images/rbf_tx_ir_vdd_top1.png
    :width: 600
 
-.. image:: ../doc/images/rbf_tx_ir_vss.png
+.. image:: ../doc/images/rbf_tx_ir_vss_top1.png
    :width: 600
 
 The IR maps are drawn by ``scripts/ir_map.py`` from the sign-off run's pin

@@ -127,13 +127,12 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # fill
 export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-# ECO on the routed database: timing repair only. Input port buffers, clock
-# leaves and repeaters off their path are mended at placement, the clock tree
-# and global routing. The ECO routes the whole die again (about 45 minutes
-# over its first two iterations).
-export ECO_TIMING = 1
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
+# ECO on the routed database: off. Its timing repair (ECO_TIMING = 1, 5 ps
+# margins) sized 172 cells of top-3 and took setup from -37.2 to -21.9 ps in
+# its own estimate, but detailed routing around the resized cells then ended
+# with 87 markers (ECO_ROUTE_MARKERS = 1 routed the edge short again, which
+# stayed). Input port buffers, clock leaves and repeaters off their path are
+# mended at placement, the clock tree and global routing.
 # new cells move at most this far (microns, across and up)
 export ECO_MAX_DISPLACEMENT = 40 20
 # routing rounds, each after destroying the wires at pins left without access

@@ -13,8 +13,8 @@
 #   (ps) is split: its sinks around the sink farthest from the driver move to
 #   a copy of the driver, placed among them and fed from the driver's own
 #   input net, so that they keep the same depth of the tree.
-# - Routing markers: every net named in the routing stage's marker report is
-#   routed again.
+# - Routing markers: with ECO_ROUTE_MARKERS = 1, every net named in the
+#   routing stage's marker report is routed again.
 # - Setup and hold: with ECO_TIMING = 1, timing repair runs at the slow and
 #   fast corners on the extracted wires, to ECO_SETUP_MARGIN and
 #   ECO_HOLD_MARGIN (ps). Its new and resized cells are placed and routed
@@ -184,17 +184,19 @@ if { [info exists ::env(ECO_DETOUR)] } {
   }
 }
 
-# nets that detailed routing left a marker on are routed again
-set file [open [stage_path reports/5_route_drc.rpt]]
-foreach { match name } [regexp -all -inline {net:(\S+)} [read $file]] {
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    error "eco: net $name of a routing marker is not in the database"
+# nets that detailed routing left a marker on
+if { [info exists ::env(ECO_ROUTE_MARKERS)] && $::env(ECO_ROUTE_MARKERS) } {
+  set file [open [stage_path reports/5_route_drc.rpt]]
+  foreach { match name } [regexp -all -inline {net:(\S+)} [read $file]] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "eco: net $name of a routing marker is not in the database"
+    }
+    lappend touched_nets $net
+    puts "eco: net $name has a routing marker and is routed again"
   }
-  lappend touched_nets $net
-  puts "eco: net $name has a routing marker and is routed again"
+  close $file
 }
-close $file
 
 if { [llength $new_insts] == 0 && [llength $touched_nets] == 0 && !$timing_repair } {
   puts "eco: nothing to mend"

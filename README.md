@@ -24,75 +24,82 @@ signed off.
   clock cells and registers are held while repair cells are legalized, so
   that no leaf net is routed again below the clock's M4 floor (clock slew at
   TT 47.1 ps, from 69.6 ps). Commit c2b20a9 changed scripts that the
-  partition's stages read, without changing what they do there; make would
-  build route-4 again from placement at that commit, which has not been run.
-* Top (`rbf_tx`): run top-1 (commits 38941d1, 3f8ec7e and 51cf1f3, on the
-  views of route-2) stays its latest GDS, and its whole sign-off run fails
-  (see the table and `signoff/pending`). Run top-2 (commit c2b20a9, on the
-  views of route-2) carries the fixes of the causes found in top-1 and
-  reached global route with no overflow and -142.4 ps of setup (top-1 there:
-  -430.7 ps); its detailed routing was stopped in its first iteration, so it
-  has no GDS or sign-off run yet. runs/top_build2.rst has each cause and fix.
+  partition's stages read, without changing what they do there. A rebuild
+  at commit bea32d2 in a folder of its own, at 4 threads, matched route-4's
+  placement and clock tree figures exactly and reached global route 0.7 ps
+  better; it was stopped in detailed routing for time. Route-4's views were
+  written again at bea32d2, with the supply pins in pieces; its GDS is
+  unchanged.
+* Top (`rbf_tx`): run top-3, built by `make abstract-top` on route-4's GDS
+  and views (placement to routing at commit bea32d2; `make` at the closing
+  commit writes the same final DEF and netlist), is its latest GDS. Its
+  whole sign-off run fails on setup (-37.2 ps), one router marker, slew at
+  20 pins and the DRC deck (see the table and `signoff/pending`); IR drop
+  (1.41% on each rail) and clock slew now pass. A timing ECO on its routed
+  database was tried and left 87 router markers, so it is off.
+  runs/top_build3.rst has the changes, the trials and the figures.
 
 The figures below come from those runs (runs/index.rst names each); the RTL
 is frozen from commit 43ee2d0 (see the verification chapter).
 
-| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-1) | source |
+| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-3) | source |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | **-382.3 ps** (`s_wb_tdata[109]` to `wb_data[109]`; 214 endpoints at SS, 2 at TT and FF); top-2 at global route -142.4 ps | sign-off `slack`; top-2's flow report |
-| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | +1.1 ps, met in every mode and corner; flat across the hierarchy -2.9 ps at FF (with route-2) | sign-off `slack`; `make check-flat-timing` |
-| SLVT share of cells | 25% at most | 20.1% | 17.8% | flow report; `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps | 95.9 ps across the hierarchy (flat, func, SS, with route-2); 85.4 ps at the top's own registers | sign-off `clocks`; `make check-skew` |
-| clock slew at TT | 60 ps | 47.1 ps | **173.6 ps, 260 of 2,981 pins** | sign-off `clocks` |
-| static IR drop | 0.8% partition, 1.6% top | 0.51% | **6.59% VDD, 7.87% VSS**; top-2's grid computes to 2.43% and 2.51% by the same method (estimate, not a sign-off run) | sign-off `ir`; runs/top_build2.rst |
-| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | **fails** on top-1 with route-2: worst 2.45% VSS, clock cells 2.20% (top share 2.59% VSS); top-2's grid on the placed top passes (worst 1.29%) | `make check-ir-in-place` |
-| cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 20,775 after routing | sign-off `size`, top-1 |
-| cycles per output sample | 9.0 at most | 9 | | bench, workload run |
-| wideband latency beyond programmed delays | 12 cycles at most | 8 | | bench, workload run |
+| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | **-37.2 ps** (`sample_lane[0]` to `grp_data[83]` in the dispatch; 266 of 6,775 endpoints, 1.86 ns in all, func and mbist); flat across the hierarchy -39.7 ps | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | **-2.9 ps** in shift (`scan_in[8]` to a scan input), met in func and mbist; flat the same | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.1% | 18.6% | `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps (sign-off); 79.6 ps (own check) | **108.4 ps across the hierarchy** (flat, func, SS); 57.6 ps at the top's own registers | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | 47.1 ps | within 60 ps (sign-off `clocks` passes) | sign-off `clocks` |
+| static IR drop | 0.8% partition, 1.6% top | 0.51% | 1.41% VDD, 1.41% VSS | sign-off `ir` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | worst 1.28% (VDD, u_antenna2), clock cells 1.28%; the top's share 0.84% VDD and 0.94% VSS | `make check-ir-in-place` |
+| cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 20,810 after routing | sign-off `size`; flow report |
+| cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
+| wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
 | testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
-| coverage | 90% of lines and branches | 100% and 99.6% | 99.3% and 97.7% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
-| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | **3 router markers** at the north-row partitions' edges; DRC M4.W.3 x1,120 (the SRAM abstracts' pins) and M9.W.5 x10; LVS (traced) passes | sign-off `routing`, `drc`, `lvs` |
-| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-1); the five configuration items since passed in a run of those checks alone | runs/signoff.csv, runs/top_build.rst |
+| coverage | 90% of lines and branches | 100% and 99.6% | passes (99.3% and 97.7% in top-1's recorded run, same RTL) | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | passes, control survivors 90, 95 and 98 | sign-off `mutants` |
+| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | **1 router marker** (M6 short at u_antenna1's west edge); DRC deck M4.W.3 x1,120 (the SRAM abstracts' pins), M9.W.5 gone; LVS (traced) passes | sign-off `routing`, `drc`, `lvs` |
+| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-3): 23 checks pass; slack, electrical, routing and drc open | runs/signoff.csv, runs/top_build3.rst |
 
 Closed: the partition, signed off by its whole run on route-4, with timing,
 clock slew, skew, IR drop, DRC, LVS, gate-level bench, equivalence, coverage
 and mutants all passing; both levels built to GDS with their views by make;
-the top with hold met and its scan chains shifting on the final netlists
-(`make check-scan`); the top's equivalence, RTL, structure, crossings and
-macros items (configuration entries with their reasons, passed in a run of
-those five checks on top-1); the testbench with its figures, also at 6 and 8
-groups; coverage and mutants in CI; memory BIST seen to fail on a faulty SRAM
-model; RTL freeze.
+in top-3's whole run, the top's static IR drop, clock slew, equivalence, RTL,
+structure, crossings, macros, LVS (traced), gate-level bench, coverage and
+mutants; on the final pair (top-3 with route-4), the scan chains shifting
+(`make check-scan`), the SLVT shares (`make check-slvt`) and the in-place IR
+drop (`make check-ir-in-place`); the testbench with its figures, also at 6 and
+8 groups; coverage and mutants in CI; memory BIST seen to fail on a faulty
+SRAM model; RTL freeze.
 
-Open (each with its figure in `signoff/pending`): the top's setup, clock
-slew, static IR drop, router markers, input port buffers and DRC, whose fixes
-are in top-2 but not yet routed or signed off; the top's check of levels,
-which needs a top built on route-4; the in-place IR check on the final pair;
-flat timing across the hierarchy; the surviving mutants listed in the
-verification chapter; `make signoff` from a clean checkout, which was not
-run this time.
+Open (each with its figure in `signoff/pending`): the top's setup (-37.2 ps)
+and hold in shift (-2.9 ps), its one router marker, slew at 20 pins, and the
+DRC deck on the SRAM abstracts' pins; skew across the hierarchy (108.4 ps) and
+flat timing (-39.7 ps); the surviving mutants listed in the verification
+chapter; `make signoff` from a clean checkout, which has not been run to its
+end (about six hours).
 
-Known weaknesses, not yet mended: the sign-off IR analysis of the top loads
-each partition copy at the middle of its M6 supply wires, where the pin's one
-terminal lies, and the offset of top-2's M7 straps puts a pair there, which
-is worth about 1% of that figure and nothing in the layout; splitting the
-partition's supply pins along its width in the abstract would load it as it
-draws (1.40% computed), and is the next step. Sign-off counts each SRAM's
-stated power on top of its Liberty power (52.5 mW a partition against the
-33.8 mW that the in-place check draws). The M4.W.3 markers lie on the M4
-supply pins of the fakeram7_256x32 abstracts, which the design cannot change,
-and the partition's own run sampled no window over them. At top-2's global
-route, 160 repeaters stay off their path where every point back onto it lies
-over a partition, and global routing needed 44 extra iterations. The
-channels between the partitions are full; the north row's reserved M6 tracks
-cannot line up with the top's tracks, so the top's buses cross the south row
-only; the floorplan check's scan-chain trace fails on a routed database; a
-partition takes a group sample only about every eight cycles; the testbench
-waits a fixed time for dispatch in two places; mutant 8 of the partition
-survives when its equivalence proof does not finish in time.
+Known weaknesses, not yet mended: global routing's estimate hides most of
+the top's routed setup misses (TNS -38 ps at global route against -6.36 ns
+extracted), so repair there does not see them; a timing ECO on the routed
+database sized 172 cells but its routing ended with 87 markers; 143
+repeaters stay off their path where every point back onto it lies over a
+partition, and global routing needed 37 extra iterations. The sign-off IR
+analysis draws a partition copy's current at the middle of each pin shape,
+so the abstract writes each M6 supply wire in 18 pieces; the figure rests on
+that model. Sign-off counts each SRAM's stated power on top of its Liberty
+power (52.5 mW a partition against the 33.8 mW that the in-place check
+draws). The M4.W.3 markers lie on the M4 supply pins of the fakeram7_256x32
+abstracts, which the design cannot change, and the partition's own run
+sampled no window over them. The channels between the partitions are full;
+the north row's reserved M6 tracks cannot line up with the top's tracks, so
+the top's buses cross the south row only, and the one router marker sits on
+the north row's west edge; the floorplan check's scan-chain trace fails on a
+routed database; a partition takes a group sample only about every eight
+cycles; the testbench waits a fixed time for dispatch in two places; mutant 8
+of the partition survives when its equivalence proof does not finish in
+time.
 
-![routed top rbf_tx (run top-1): four partitions (hatched), the side strips and channels of the top's cells (dark), the M9 bump landings](doc/images/rbf_tx_final.png)
+![routed top rbf_tx (run top-3): four partitions (hatched), the side strips and channels of the top's cells (dark), the M9 straps](doc/images/rbf_tx_final.png)
 
 ## Building and testing
 
@@ -127,8 +134,10 @@ partition copies in place) and on `rbf_antenna`, the
 partition's flow through global placement with the floorplan check, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
-`make ci` ran to its end in a fresh clone of commit c2b20a9 with an empty
-HOME in about 35 minutes on a loaded machine, exit status 0. A sign-off run
+`make ci` ran to its end in a fresh clone of commit c3ccc5d with an empty
+HOME in about 45 minutes on a loaded machine, with no failing step in its
+log (its exit status was not captured; the run before, at c2b20a9, ended
+with status 0). A sign-off run
 reads the build folders named by the `[vars]` of its configuration, which
 `-D antenna_dir=...` or `-D top_dir=...` can point elsewhere. `build/` holds every result and is not
 committed.
