@@ -33,8 +33,8 @@ signed off.
 * Top (`rbf_tx`): run top-3, built by `make abstract-top` on route-4's GDS
   and views (placement to routing at commit bea32d2; `make` at the closing
   commit writes the same final DEF and netlist), is its latest GDS. Its
-  whole sign-off run fails on setup (-37.2 ps), one router marker, slew at
-  20 pins and the DRC deck (see the table and `signoff/pending`); IR drop
+  whole sign-off run fails on setup (-37.2 ps), hold in scan shift
+  (-2.9 ps), one router marker, slew at 20 pins and the DRC deck (see the table and `signoff/pending`); IR drop
   (1.41% on each rail) and clock slew now pass. A timing ECO on its routed
   database was tried and left 87 router markers, so it is off.
   runs/top_build3.rst has the changes, the trials and the figures.
