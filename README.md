@@ -134,10 +134,8 @@ partition copies in place) and on `rbf_antenna`, the
 partition's flow through global placement with the floorplan check, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
-`make ci` ran to its end in a fresh clone of commit c3ccc5d with an empty
-HOME in about 45 minutes on a loaded machine, with no failing step in its
-log (its exit status was not captured; the run before, at c2b20a9, ended
-with status 0). A sign-off run
+`make ci` ran in a fresh clone of commit 5df79db with an empty HOME in
+about 25 minutes, exit status 0. A sign-off run
 reads the build folders named by the `[vars]` of its configuration, which
 `-D antenna_dir=...` or `-D top_dir=...` can point elsewhere. `build/` holds every result and is not
 committed.
