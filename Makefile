@@ -210,7 +210,7 @@ signoff:
 	signoff run signoff/rbf_antenna.toml || failed="$$failed rbf_antenna"; \
 	$(MAKE) --no-print-directory abstract-top; \
 	signoff run signoff/rbf_tx.toml || failed="$$failed rbf_tx"; \
-	for check in check-scan check-skew check-slvt check-reset-x check-flat-timing check-ir-in-place; do \
+	for check in check-scan check-skew check-slvt check-reset-x check-flat-timing check-ir-in-place check-macro-pins; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
@@ -426,6 +426,27 @@ check-scan-fault:
 	sed "s/\.SI(scan_in\[4\])/.SI(1'b0)/" $(SCAN_ANTENNA_NETLIST) > $(CHECK_WORK)/fault/scan_in_open.v
 	! python3 scripts/check_scan.py --work $(CHECK_WORK)/fault/scan_in_open --partition $(CHECK_WORK)/fault/scan_in_open.v
 	! python3 scripts/check_scan.py --work $(CHECK_WORK)/fault/scan_enable_tied --partition $(CHECK_WORK)/fault/scan_enable_tied.v
+
+# DRC markers of the SRAM abstracts
+# Sign-off's deck flags the kit's fakeram7_256x32 M4 pins (M4.W.3), which no
+# edit of the design can change. Every marker of the rule must lie on a pin
+# shape of a kit SRAM.
+MACRO_PIN_VIOLATIONS ?= build/signoff/rbf_tx/drc/violations.txt
+MACRO_PIN_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram7_128x64.lef fakeram_256x64.lef)
+
+.PHONY: check-macro-pins check-macro-pins-fault
+check-macro-pins:
+	python3 scripts/check_macro_pin_markers.py --violations $(MACRO_PIN_VIOLATIONS) --rule M4.W.3 --layer M4 \
+	  --macro-lef $(MACRO_PIN_LEFS) --partition-def $(ANTENNA_DIR)/final.def \
+	  --partition-lef $(ANTENNA_DIR)/rbf_antenna.lef --top-def $(TOP_DIR)/final.def
+
+# one marker moved 1 um off its pin
+check-macro-pins-fault:
+	@mkdir -p $(CHECK_WORK)/fault
+	awk '$$1 == "M4.W.3" && !moved { $$3 += 1; $$5 += 1; moved = 1 } { print }' $(MACRO_PIN_VIOLATIONS) \
+	  > $(CHECK_WORK)/fault/moved_marker.txt
+	! cmp -s $(MACRO_PIN_VIOLATIONS) $(CHECK_WORK)/fault/moved_marker.txt
+	! $(MAKE) --no-print-directory check-macro-pins MACRO_PIN_VIOLATIONS=$(CHECK_WORK)/fault/moved_marker.txt
 
 # Static IR drop in place at the power-virus power. Each partition copy is fed
 # only where the top's M7 straps land on its M6 wires, and the top's drop at

@@ -240,7 +240,10 @@ left undecided, it survives and the counts over all modules are one lower.
        same reset clears, and its clock gate stays open for the two cycles
        of that clear. A lane that was already stopped was cleared when it
        stopped, and a disabled lane adds zero to the sum. Only the gate's
-       state during the reset differs.
+       state during the reset differs. The rule that every clock gate is
+       open during reset would catch it, but the bench does not check it,
+       because the sign-off rules keep the bench at the ports and the same
+       bench runs on flattened netlists, which have no lane hierarchy.
    * - 95, reset value of the forwarder's ``working_enable`` inverted
      - The register is loaded at every request before it is read, so its
        reset value is never used.
