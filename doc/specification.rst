@@ -526,6 +526,12 @@ and balances ``axil_clk`` against ``core_clk``. The skew targets are 80 ps
 inside a partition and 100 ps across the hierarchy, measured from both
 levels' trees by a project script.
 
+The top's taps are balanced on placement parasitics, and routing moves their
+arrivals apart by up to 40 ps. The ECO on the routed database therefore
+balances the taps again on the extracted wires. A register that timing
+repair leaves short of setup margin there is clocked later through a buffer
+beside it, as far as the paths that it launches and its own hold slack allow.
+
 Power grid and IR budget
 ------------------------
 

@@ -127,12 +127,23 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # fill
 export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-# ECO on the routed database: off. Its timing repair (ECO_TIMING = 1, 5 ps
-# margins) sized 172 cells of top-3 and took setup from -37.2 to -21.9 ps in
-# its own estimate, but detailed routing around the resized cells then ended
-# with 87 markers (ECO_ROUTE_MARKERS = 1 routed the edge short again, which
-# stayed). Input port buffers, clock leaves and repeaters off their path are
-# mended at placement, the clock tree and global routing.
+# ECO on the routed database
+# Routing moved the taps of the clock tree apart and left setup, slew and
+# hold misses that timing repair at global route did not see. The ECO balances
+# the taps on the extracted wires, repairs slew and timing by sizing and hold
+# buffers (5 ps margins on top-3 gave -21.9 ps in its estimate), and routes
+# every wire again from the global routes, since routing around the kept wires
+# of top-3 stopped at 87 markers.
+export ECO_TIMING = 1
+export ECO_TAP_BALANCE = 1
+export ECO_SETUP_MARGIN = 10
+# Routed again, two paths over the west partitions came out 21 ps below the
+# estimate and one input 10 ps short of hold (top-4), so the registers under
+# 30 ps are clocked later where their other paths allow it.
+export ECO_HOLD_MARGIN = 12
+export ECO_SKEW_TARGET = 30
+export ECO_ROUTE_MARKERS = 1
+export ECO_REROUTE_ALL = 1
 # new cells move at most this far (microns, across and up)
 export ECO_MAX_DISPLACEMENT = 40 20
 # routing rounds, each after destroying the wires at pins left without access

@@ -15,10 +15,14 @@
 #   input net, so that they keep the same depth of the tree.
 # - Routing markers: with ECO_ROUTE_MARKERS = 1, every net named in the
 #   routing stage's marker report is routed again.
-# - Setup and hold: with ECO_TIMING = 1, timing repair runs at the slow and
-#   fast corners on the extracted wires, to ECO_SETUP_MARGIN and
-#   ECO_HOLD_MARGIN (ps). Its new and resized cells are placed and routed
-#   like the other edits.
+# - Clock taps: with ECO_TAP_BALANCE = 1, the top's clock taps are balanced
+#   again on the extracted wires.
+# - Setup and hold: with ECO_TIMING = 1, slew repair and then timing repair
+#   run at the slow and fast corners on the extracted wires, to
+#   ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps). Their new and resized cells
+#   are placed and routed like the other edits.
+# - Routing: only the touched nets are routed again, or with
+#   ECO_REROUTE_ALL = 1 every net from its global route.
 #
 # The stage runs twice: ECO_STEP=measure extracts the routed wires and lists
 # the clock nets over the target, in a session of its own so that the
@@ -213,6 +217,73 @@ foreach { layer adjustment } $::env(ROUTING_LAYER_ADJUSTMENTS) {
 }
 global_route -start_incremental
 
+# clock taps balanced on the extracted wires
+# The tree step balances the top's taps on placement parasitics. Routing then
+# spread the mean arrivals of their registers from 441 to 480 ps at the slow
+# corner (top-3), and the early taps in the side strips cost the port paths
+# up to 40 ps. With ECO_TAP_BALANCE = 1, each tap whose registers come a step
+# or more before the latest tap is delayed at its input by a chain of
+# CTS_ROOT_BUF buffers of about CTS_BALANCE_STEP ps each.
+if { [info exists ::env(ECO_TAP_BALANCE)] && $::env(ECO_TAP_BALANCE) } {
+  if { !$timing_repair } {
+    error "eco: ECO_TAP_BALANCE needs ECO_TIMING, which reads the extracted wires"
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $routed_spef
+  }
+  set tap_times {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      while { ![string match clknet_tap_* [$net getName]] } {
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" || ![is_buffer [$driver getInst]] } {
+          break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      if { [string match clknet_tap_* [$net getName]] } {
+        dict lappend tap_times [$net getName] [expr { [dict get $corners slow] * 1e12 }]
+      }
+    }
+  }
+  if { [dict size $tap_times] == 0 } {
+    error "eco: ECO_TAP_BALANCE found no register below a clknet_tap_* net"
+  }
+  set tap_means [dict map {name times} $tap_times { expr { [tcl::mathop::+ {*}$times] / [llength $times] } }]
+  set latest [tcl::mathfunc::max {*}[dict values $tap_means]]
+  set delay_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+  set step $::env(CTS_BALANCE_STEP)
+  dict for {name mean} $tap_means {
+    set count [expr { int(round(($latest - $mean) / $step)) }]
+    puts [format "eco: %s registers at %.1f ps, %.1f ps before the latest tap, %d buffers added" \
+      $name $mean [expr { $latest - $mean }] $count]
+    if { $count <= 0 } {
+      continue
+    }
+    set pin [[[[$block findNet $name] getFirstOutput] getInst] findITerm A]
+    lassign [$pin getAvgXY] found x y
+    set net [$pin getNet]
+    lappend touched_nets $net
+    for { set k 0 } { $k < $count } { incr k } {
+      # a net named like an instance breaks its SPEF nodes (name:index reads as a pin)
+      set buffer [odb::dbInst_create $block $delay_master eco_clkbuf_[string range $name 7 end]_delay_$k]
+      set output [odb::dbNet_create $block eco_clknet_[string range $name 7 end]_delay_$k]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend new_insts $buffer
+      lappend touched_nets $output
+      set net $output
+    }
+    $pin disconnect
+    $pin connect $net
+  }
+}
+
 # setup and hold
 if { $timing_repair } {
   # repair estimates the nets that it changes from placement
@@ -225,12 +296,76 @@ if { $timing_repair } {
   foreach inst [$block getInsts] {
     dict set masters $inst [[$inst getMaster] getName]
   }
+  # slew first, since the extracted wires put 20 pins of top-3 over the limit
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   # Pin swaps and clones would rewire cells that stay locked, and rebuffering
   # builds its trees from global routes, which the routed database holds only
   # in part (RSZ-0074 on top-3), so setup repair only sizes cells. Hold repair
   # adds its buffers.
   repair_timing -setup -hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+
+  # late clocks for the registers that sizing leaves short
+  # Routing every wire again moves the slack of paths over the partitions by
+  # up to 20 ps, so a register whose setup slack stays under ECO_SKEW_TARGET
+  # (ps) gets its clock pin behind a chain of CTS_ROOT_BUF buffers, as long as
+  # the paths that it launches keep that target and its hold slack keeps
+  # ECO_HOLD_MARGIN.
+  if { [info exists ::env(ECO_SKEW_TARGET)] } {
+    set target $::env(ECO_SKEW_TARGET)
+    set step $::env(CTS_BALANCE_STEP)
+    set delay_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+    # Each edit invalidates the timer's path ends, so every register is
+    # measured before the first chain goes in.
+    set plans {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $target -group_path_count 1000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      set db_pin [sta::sta_to_db_pin [get_property $path_end endpoint]]
+      if { $db_pin ne "NULL" } {
+        lappend plans [list $db_pin [get_property $path_end slack]]
+      }
+    }
+    set measured {}
+    foreach plan $plans {
+      lassign $plan db_pin setup
+      set register [$db_pin getInst]
+      set clock_pin [$register findITerm CLK]
+      if { [[$register getMaster] isBlock] || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" } {
+        continue
+      }
+      set launched [find_timing_paths -path_delay max -from [sta::find_pin [$clock_pin getName]] -group_path_count 1]
+      set outgoing [expr { [llength $launched] ? [get_property [lindex $launched 0] slack] : 1e6 }]
+      set held [find_timing_paths -path_delay min -to [sta::find_pin [$db_pin getName]] -group_path_count 1]
+      set hold [expr { [llength $held] ? [get_property [lindex $held 0] slack] : 1e6 }]
+      set count [expr { min(int(ceil(($target - $setup) / $step)), int(floor(($outgoing - $target) / $step)), \
+        int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / $step))) }]
+      puts [format "eco: %s setup %.1f ps, launches at %.1f ps, hold %.1f ps: clock delayed by %d buffers" \
+        [$register getName] $setup $outgoing $hold [expr { max(0, $count) }]]
+      if { $count > 0 } {
+        lappend measured [list $clock_pin $count]
+      }
+    }
+    set skewed 0
+    foreach entry $measured {
+      lassign $entry clock_pin count
+      lassign [$clock_pin getAvgXY] found x y
+      set net [$clock_pin getNet]
+      for { set k 0 } { $k < $count } { incr k } {
+        set buffer [odb::dbInst_create $block $delay_master eco_clkbuf_skew_${skewed}_$k]
+        set output [odb::dbNet_create $block eco_clknet_skew_${skewed}_$k]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+      incr skewed
+    }
+    puts "eco: $skewed registers clocked later"
+  }
   set added 0
   set resized 0
   foreach inst [$block getInsts] {
@@ -292,6 +427,60 @@ foreach net [lsort -unique $touched_nets] {
 }
 puts "eco: [llength [lsort -unique $touched_nets]] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+
+# every wire routed again
+# Detailed routing that kept the other wires of top-3 stopped at 87 markers,
+# 57 of them on clock nets against the M1 and M2 rails beside resized cells,
+# and a pass over the kept wires took as long as one over a bare design. With
+# ECO_REROUTE_ALL = 1 every signal and clock wire is destroyed, and detailed
+# routing starts again from the global routes.
+if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) } {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed nets destroyed, detailed routing starts from the global routes"
+}
+
+# M7 off the edges of the partitions whose M6 is blocked whole
+# A top wire that came down from M7 to M6 on the track just outside the west
+# edge of the north-row u_antenna1 put its M6 via enclosure 11 nm into the
+# blockage, and detailed routing kept that short through every iteration. The
+# M7 tracks within two pitches of each such edge are blocked.
+set m6 [[ord::get_db_tech] findLayer M6]
+set m7 [[ord::get_db_tech] findLayer M7]
+set m7_pitch [$m7 getPitch]
+set edge_blocks 0
+set partition_masters [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {} }]
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box getTechLayer] ne $m6 } {
+    continue
+  }
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partition_masters } {
+      continue
+    }
+    set partition [$inst getBBox]
+    if { [$box xMin] != [$partition xMin] || [$box xMax] != [$partition xMax] \
+        || [$box yMin] != [$partition yMin] || [$box yMax] != [$partition yMax] } {
+      continue
+    }
+    foreach edge [list [$partition xMin] [$partition xMax]] {
+      odb::dbObstruction_create $block $m7 [expr { $edge - 2 * $m7_pitch }] [$partition yMin] \
+        [expr { $edge + 2 * $m7_pitch }] [$partition yMax]
+      incr edge_blocks
+    }
+  }
+}
+puts "eco: $edge_blocks M7 blockages along the edges of partitions with M6 blocked whole"
 
 # The router can stop on a pin of a net that was not touched, finding no access
 # point for it among the wires already there (DRT-1231). That net's wire is
