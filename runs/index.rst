@@ -199,6 +199,46 @@ corner with the flow SDC; hold is at FF.
      - 87 router markers
      - 172 cells resized
      - The top's third build
+   * - top-4
+     - rbf_tx
+     - ECO on top-3, GDS and views; sign-off stopped before DRC
+     - -27.1 (sign-off)
+     - -81 (sign-off, 8 endpoints)
+     - met (sign-off)
+     - n/a
+     - 0 router markers
+     - 20,962 cells
+     - The top's ECO on the extracted wires
+   * - top-5
+     - rbf_tx
+     - ECO on top-3, GDS and views, whole sign-off
+     - -15.4 (sign-off)
+     - -21 (sign-off, 3 endpoints)
+     - -20.2 (sign-off, 15 endpoints)
+     - n/a
+     - 0 router markers; DRC deck, see the record
+     - 21,416 cells
+     - The top's ECO on the extracted wires
+   * - top-6
+     - rbf_tx
+     - ECO on top-3, GDS and views; sign-off run after these figures
+     - -37.2 (flow)
+     - -50 (flow)
+     - -3.8 (flow, inputs)
+     - n/a
+     - 0 router markers
+     - 21,040 cells
+     - The top's ECO on the extracted wires
+   * - clean-1
+     - both
+     - ``make signoff`` from a clean clone of c484f0b; stopped in the top's detailed routing
+     - partition as route-4
+     - partition as route-4
+     - partition as route-4
+     - top as top-3 at global route
+     - partition 0
+     - same databases as route-4 and top-3
+     - The top's ECO on the extracted wires
 
 .. toctree::
 
@@ -213,3 +253,4 @@ corner with the flow SDC; hold is at FF.
    partition_route4
    top_build2
    top_build3
+   top_build4

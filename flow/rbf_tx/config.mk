@@ -139,9 +139,12 @@ export ECO_TAP_BALANCE = 1
 export ECO_SETUP_MARGIN = 10
 # Routed again, two paths over the west partitions came out 21 ps below the
 # estimate and one input 10 ps short of hold (top-4), so the registers under
-# 30 ps are clocked later where their other paths allow it.
+# 25 ps are clocked later where their other paths allow it.
 export ECO_HOLD_MARGIN = 12
-export ECO_SKEW_TARGET = 30
+export ECO_SKEW_TARGET = 25
+export ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
+# one BUFx4 driving a register's clock pin at the slow corner
+export ECO_SKEW_STEP = 15
 export ECO_ROUTE_MARKERS = 1
 export ECO_REROUTE_ALL = 1
 # new cells move at most this far (microns, across and up)

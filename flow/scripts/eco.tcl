@@ -123,6 +123,29 @@ proc is_buffer { inst } {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
+# Puts a chain of count buffers of master between pin and its net, and
+# returns the buffers.
+proc delay_pin { block master name pin count } {
+  lassign [$pin getAvgXY] found x y
+  set net [$pin getNet]
+  set buffers {}
+  for { set k 0 } { $k < $count } { incr k } {
+    # a net named like an instance breaks its SPEF nodes (name:index reads as a pin)
+    set buffer [odb::dbInst_create $block $master eco_clkbuf_${name}_$k]
+    set output [odb::dbNet_create $block eco_clknet_${name}_$k]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
+    set net $output
+  }
+  $pin disconnect
+  $pin connect $net
+  return $buffers
+}
+
 proc safe_name { name } {
   return [regsub -all {[^A-Za-z0-9_]} $name _]
 }
@@ -263,24 +286,11 @@ if { [info exists ::env(ECO_TAP_BALANCE)] && $::env(ECO_TAP_BALANCE) } {
       continue
     }
     set pin [[[[$block findNet $name] getFirstOutput] getInst] findITerm A]
-    lassign [$pin getAvgXY] found x y
-    set net [$pin getNet]
-    lappend touched_nets $net
-    for { set k 0 } { $k < $count } { incr k } {
-      # a net named like an instance breaks its SPEF nodes (name:index reads as a pin)
-      set buffer [odb::dbInst_create $block $delay_master eco_clkbuf_[string range $name 7 end]_delay_$k]
-      set output [odb::dbNet_create $block eco_clknet_[string range $name 7 end]_delay_$k]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+    lappend touched_nets [$pin getNet]
+    foreach buffer [delay_pin $block $delay_master [string range $name 7 end]_delay $pin $count] {
       lappend new_insts $buffer
-      lappend touched_nets $output
-      set net $output
+      lappend touched_nets [[$buffer findITerm Y] getNet]
     }
-    $pin disconnect
-    $pin connect $net
   }
 }
 
@@ -308,13 +318,16 @@ if { $timing_repair } {
   # late clocks for the registers that sizing leaves short
   # Routing every wire again moves the slack of paths over the partitions by
   # up to 20 ps, so a register whose setup slack stays under ECO_SKEW_TARGET
-  # (ps) gets its clock pin behind a chain of CTS_ROOT_BUF buffers, as long as
-  # the paths that it launches keep that target and its hold slack keeps
-  # ECO_HOLD_MARGIN.
+  # (ps) gets its clock pin behind a chain of ECO_SKEW_BUFFER cells of about
+  # ECO_SKEW_STEP ps each, as long as the paths that it launches keep that
+  # target and every data input, scan input included, keeps ECO_HOLD_MARGIN.
+  # A small buffer keeps the leaf's load: BUFx16f chains beside 421
+  # registers slowed whole leaves and spread the top's registers to 98 ps
+  # (top-5).
   if { [info exists ::env(ECO_SKEW_TARGET)] } {
     set target $::env(ECO_SKEW_TARGET)
-    set step $::env(CTS_BALANCE_STEP)
-    set delay_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+    set step $::env(ECO_SKEW_STEP)
+    set skew_master [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)]
     # Each edit invalidates the timer's path ends, so every register is
     # measured before the first chain goes in.
     set plans {}
@@ -335,8 +348,16 @@ if { $timing_repair } {
       }
       set launched [find_timing_paths -path_delay max -from [sta::find_pin [$clock_pin getName]] -group_path_count 1]
       set outgoing [expr { [llength $launched] ? [get_property [lindex $launched 0] slack] : 1e6 }]
-      set held [find_timing_paths -path_delay min -to [sta::find_pin [$db_pin getName]] -group_path_count 1]
-      set hold [expr { [llength $held] ? [get_property [lindex $held 0] slack] : 1e6 }]
+      set hold 1e6
+      foreach input [$register getITerms] {
+        if { $input eq $clock_pin || ![$input isInputSignal] || [$input getNet] eq "NULL" } {
+          continue
+        }
+        set held [find_timing_paths -path_delay min -to [sta::find_pin [$input getName]] -group_path_count 1]
+        if { [llength $held] } {
+          set hold [expr { min($hold, [get_property [lindex $held 0] slack]) }]
+        }
+      }
       set count [expr { min(int(ceil(($target - $setup) / $step)), int(floor(($outgoing - $target) / $step)), \
         int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / $step))) }]
       puts [format "eco: %s setup %.1f ps, launches at %.1f ps, hold %.1f ps: clock delayed by %d buffers" \
@@ -348,20 +369,7 @@ if { $timing_repair } {
     set skewed 0
     foreach entry $measured {
       lassign $entry clock_pin count
-      lassign [$clock_pin getAvgXY] found x y
-      set net [$clock_pin getNet]
-      for { set k 0 } { $k < $count } { incr k } {
-        set buffer [odb::dbInst_create $block $delay_master eco_clkbuf_skew_${skewed}_$k]
-        set output [odb::dbNet_create $block eco_clknet_skew_${skewed}_$k]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set net $output
-      }
-      $clock_pin disconnect
-      $clock_pin connect $net
+      delay_pin $block $skew_master skew_$skewed $clock_pin $count
       incr skewed
     }
     puts "eco: $skewed registers clocked later"
