@@ -221,10 +221,10 @@ corner with the flow SDC; hold is at FF.
      - The top's ECO on the extracted wires
    * - top-6
      - rbf_tx
-     - ECO on top-3, GDS and views; sign-off run after these figures
-     - -37.2 (flow)
-     - -50 (flow)
-     - -3.8 (flow, inputs)
+     - ECO on top-3, GDS and views, whole sign-off
+     - -37.2 (sign-off)
+     - -71 (sign-off, 6 endpoints)
+     - met (sign-off)
      - n/a
      - 0 router markers
      - 21,040 cells

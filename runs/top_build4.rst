@@ -92,7 +92,9 @@ Results
      - -6.1 / +12.0
      - -37.2 / -50
      - -3.8
-     - 0 markers; the sign-off run had not ended when this record was written
+     - setup -37.2 ps (6 endpoints, 71.4 ps in all), hold met, IR 1.42%,
+       port skew met, 0 markers; the DRC deck had not ended when this record
+       was written
 
 Top-4 named each new delay net like its buffer (``eco_tap_channel_4_delay_0``
 for both), so the SPEF's internal nodes of those 11 nets (``name:8``) read
@@ -113,9 +115,12 @@ holds every data input, scan input included, to the hold margin, and targets
 25 ps; only 47 registers qualified.
 
 Routed again, top-6 read the same worst path 37.2 ps short in the flow's
-final report (``grp_data[71]`` -12.5 ps next), so the late clocks did not reach it, and two input ports missed hold
-at FF by up to 3.8 ps there (top-4's sign-off met hold where its flow report
-read -2.1 ps).
+final report (``grp_data[71]`` -12.5 ps next), so the late clocks did not
+reach it, and two input ports missed hold at FF by up to 3.8 ps there. Sign-off read setup -37.2 ps on 6 endpoints and
+met hold in every mode and corner, as it had for top-4. Its IR drop came back
+to 1.42% on VDD and 1.41% on VSS, port skew passed, and the flat skew across
+the hierarchy fell to 96.6 ps (``make check-skew``, against 100 ps; top-3
+108.4 ps). Top-6 is the top's run of record.
 
 Top-5's IR maps, drawn by ``scripts/ir_map.py`` from its sign-off run's pin
 voltages (red at 2.4% and above), show the drop gathered in the east strip

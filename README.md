@@ -35,15 +35,14 @@ signed off.
   rebuild from a clean clone reproduced exactly through global route) through
   the new ECO stage: the clock taps balanced again on the extracted wires,
   slew and timing repair, late clocks for registers left short, and every
-  wire routed again. Top-5 (ECO of commit 2e531b4) is the latest whole
-  sign-off run. It routes with no marker and misses setup by 15.4 ps on 3
-  endpoints (top-3: 37.2 ps on 266), but its 421 late clocks through BUFx16f
-  chains broke hold on scan inputs (-20.2 ps at FF), port skew (63.5 ps
-  against 45.2 ps) and the top's IR share (1.98% on VDD against 1.6%).
-  Top-6 (this commit's ECO: BUFx4 chains, every input held to the hold
-  margin, 47 registers) routes with no marker, but its flow report reads
-  the same dispatch path 37.2 ps short, which the late clocks cannot reach;
-  its sign-off run had not ended when these figures were written. runs/top_build4.rst has the cause, the changes and the figures.
+  wire routed again. Top-6 (the ECO of commit 03487eb) is the run of record.
+  It routes with no marker, meets hold in every mode and corner, passes the
+  top's IR share (1.42%), clock and port skew, and skew across the hierarchy
+  (96.6 ps), and misses setup by 37.2 ps on 6 endpoints (top-3: 37.2 ps on
+  266), all on one 186 um net over the west partitions that has no repeater,
+  and slew at 8 pins. Top-5 reached -15.4 ps, but its late clocks broke hold,
+  port skew and IR. runs/top_build4.rst has the cause, the changes and the
+  figures.
 * `make signoff` from a clean clone of commit c484f0b at 8 threads rebuilt
   the partition with the same routed database and DEF as route-4 and gave
   SIGNOFF PASS; the top then matched top-3's clock tree and global route
@@ -51,54 +50,52 @@ signed off.
   whole target has not yet run to its end.
 
 The figures below come from those runs (runs/index.rst names each; the
-top's from top-5, whose ECO is that of commit 2e531b4); the RTL is frozen
+top's from top-6, whose ECO is that of commit 03487eb); the RTL is frozen
 from commit 43ee2d0 (see the verification chapter).
 
-| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-5) | source |
+| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-6) | source |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | **-15.4 ps** (`sample_lane[0]` to `grp_data[88]` in the dispatch, over the west partitions; 3 of 6,775 endpoints, 21.1 ps in all, func and mbist); flat the same; top-3 -37.2 ps | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | **-20.2 ps** at FF, -5.7 ps at SS, every mode (15 scan inputs behind clocks that the ECO delayed); flat the same; top-4 met hold | sign-off `slack`; `make check-flat-timing` |
-| SLVT share of cells | 25% at most | 20.1% | 18.3% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps (sign-off); 79.6 ps (own check) | **106.8 ps across the hierarchy** (flat, func, SS); **port registers 63.5 ps from their mean** against 45.2 ps | sign-off `clocks`; `make check-skew` |
+| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | **-37.2 ps** (`sample_lane[0]` to `grp_data[88]` in the dispatch, over the west partitions; 6 of 6,775 endpoints, 71.4 ps in all, func and mbist); flat the same; top-3 -37.2 ps on 266 endpoints | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | met in every mode and corner; flat +6.6 ps at FF | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.1% | 18.6% | `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps (sign-off); 79.6 ps (own check) | 96.6 ps across the hierarchy (flat, func, SS); 68.5 ps at the top's own registers; port registers within sign-off's bound | sign-off `clocks`; `make check-skew` |
 | clock slew at TT | 60 ps | 47.1 ps | within 60 ps | sign-off `clocks` |
-| static IR drop | 0.8% partition, 1.6% top | 0.51% | **1.98% VDD**, **1.64% VSS** (top-3: 1.41% each) | sign-off `ir` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | worst 1.89% (VDD, a late-clock buffer of the top), clock cells 1.89%; the top's share to the partition pins 0.85% VDD and 0.94% VSS | `make check-ir-in-place` |
-| cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 21,416 after the ECO | sign-off `size`; flow report |
+| static IR drop | 0.8% partition, 1.6% top | 0.51% | 1.42% VDD, 1.41% VSS | sign-off `ir` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | not yet run on top-6 at this commit (top-5: worst 1.89%, pass) | `make check-ir-in-place` |
+| cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 21,040 after the ECO | sign-off `size`; flow report |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
 | testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% and 99.6% | passes (99.3% and 97.7% in top-1's recorded run, same RTL) | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | passes, control survivors 90, 95 and 98 | sign-off `mutants` |
-| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | 0 router markers; DRC deck M4.W.3 x1,120, all on the kit SRAM abstracts' pins (`tool:` row, `make check-macro-pins` passes); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
-| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-5): 24 checks pass; slack, electrical, clocks, ir and drc open; routing and record failed only on the stale pending row and figures, since mended | runs/signoff.csv, runs/top_build4.rst |
+| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | 0 router markers; DRC deck still running at this commit (top-5: M4.W.3 x1,120, all on the kit SRAM abstracts' pins); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
+| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | not yet ended at this commit; slack and electrical open, every other check that has ended passes except rows left stale in `signoff/pending` | runs/signoff.csv, runs/top_build4.rst |
 
 Closed: the partition, signed off by its whole run on route-4, with timing,
 clock slew, skew, IR drop, DRC, LVS, gate-level bench, equivalence, coverage
 and mutants all passing, and rebuilt by `make signoff` from a clean clone
 with the same routed database; both levels built to GDS with their views by
-make; in top-5's whole run, the top's routing (no marker), clock slew,
-equivalence, parasitics, RTL, structure, crossings, macros, LVS (traced),
-gate-level bench, coverage and mutants; on the pair of top-5 and route-4, the
-scan chains shifting (`make check-scan`), the SLVT shares (`make
-check-slvt`) and the in-place IR drop (`make check-ir-in-place`); the
-testbench with its figures, also at 6 and 8 groups; coverage and mutants in
-CI; memory BIST seen to fail on a faulty SRAM model; RTL freeze.
+make; in top-6's whole run, the top's hold, routing (no marker), IR drop,
+clock slew and port skew, equivalence, parasitics, RTL, structure,
+crossings, macros, LVS (traced), gate-level bench, coverage and mutants; on
+the pair of top-6 and route-4, skew across the hierarchy (`make
+check-skew`), the scan chains shifting (`make check-scan`) and the SLVT
+shares (`make check-slvt`); the testbench with its figures, also at 6 and 8
+groups; coverage and mutants in CI; memory BIST seen to fail on a faulty
+SRAM model; RTL freeze.
 
-Open (each with its figure in `signoff/pending`): the top's setup (-15.4 ps)
-and hold (-20.2 ps), slew at 7 pins, port skew (63.5 ps), its IR share
-(1.98%), and the DRC deck on the kit SRAM abstracts' pins, which is a fault
-of the sign-off command's list of stock rules (`tool:` row; `make
-check-macro-pins` stands in and passes); skew across the hierarchy
-(106.8 ps) and flat timing; the surviving mutants listed in the verification
-chapter; `make signoff` to its end.
+Open (each with its figure in `signoff/pending`): the top's setup (-37.2 ps
+on 6 endpoints) and slew at 8 pins, both on long nets over the partitions;
+the DRC deck on the kit SRAM abstracts' pins, which is a fault of the
+sign-off command's list of stock rules (`tool:` row; `make check-macro-pins`
+stands in and passes); flat timing (the same setup miss); the surviving
+mutants listed in the verification chapter; `make signoff` to its end.
 
 Known weaknesses, not yet mended: the worst setup path and the worst slew
 share one 186 um net that runs over the west partitions from the channel
 between the rows to the column channel with no repeater, and the ECO's
-estimate on the old wires read it 40 ps better than the routed result;
-the late clocks of top-5 were built from BUFx16f chains and loaded their
-leaves, and its hold check read only D inputs (both mended in top-6's
-ECO); 143 repeaters stay off their path where
+estimate on the old wires read it 40 to 61 ps better than each routed
+result, so every run of the ECO lands it somewhere else; 143 repeaters stay off their path where
 every point back onto it lies over a partition. The sign-off IR analysis
 draws a partition copy's current at the middle of each pin shape, so the
 abstract writes each M6 supply wire in 18 pieces; the figure rests on that
