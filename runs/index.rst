@@ -226,7 +226,7 @@ corner with the flow SDC; hold is at FF.
      - -71 (sign-off, 6 endpoints)
      - met (sign-off)
      - n/a
-     - 0 router markers
+     - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
      - 21,040 cells
      - The top's ECO on the extracted wires
    * - clean-1

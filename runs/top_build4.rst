@@ -93,8 +93,8 @@ Results
      - -37.2 / -50
      - -3.8
      - setup -37.2 ps (6 endpoints, 71.4 ps in all), hold met, IR 1.42%,
-       port skew met, 0 markers; the DRC deck had not ended when this record
-       was written
+       port skew met, 0 markers, DRC deck M4.W.3 x1,120 on the kit SRAM
+       pins only
 
 Top-4 named each new delay net like its buffer (``eco_tap_channel_4_delay_0``
 for both), so the SPEF's internal nodes of those 11 nets (``name:8``) read
@@ -102,7 +102,11 @@ as pins of the buffer. Sign-off's parasitics check failed on them, and Yosys
 refused the written netlist ("Cannot add cell ... because a signal with the
 same name was already created"), which stopped equivalence, crossings, the
 gate-level runs and the IR analysis. The run was stopped before its DRC. The
-nets now take an ``eco_clknet_`` prefix.
+nets now take an ``eco_clknet_`` prefix. Its ECO session also ended on a Tcl
+error after the database was written, because a comment in ``eco.tcl`` was
+edited while the stage ran and OpenROAD reads its script as it goes; the
+stage's hash was then written by hand. Top-5 and top-6 ran with their
+scripts untouched.
 
 Top-5 clocked 421 registers later, each through its own BUFx16f. The
 estimate met setup, but the large buffers loaded their leaf nets and whole
@@ -120,7 +124,20 @@ reach it, and two input ports missed hold at FF by up to 3.8 ps there. Sign-off 
 met hold in every mode and corner, as it had for top-4. Its IR drop came back
 to 1.42% on VDD and 1.41% on VSS, port skew passed, and the flat skew across
 the hierarchy fell to 96.6 ps (``make check-skew``, against 100 ps; top-3
-108.4 ps). Top-6 is the top's run of record.
+108.4 ps). Its DRC deck found only the 1,120 M4.W.3 markers on the kit SRAM
+pins (``make check-macro-pins`` passes), and the in-place IR check passes
+at 1.28% (clock cells 1.28%). Its verdict was ``SIGNOFF FAIL rbf_tx (not
+signed off): 25 passed; failed: ir, clocks, record; open: drc, slack,
+electrical``, where ir, clocks and record failed only on pending rows and
+recorded figures left from top-5, which now follow top-6. Top-6 is the
+top's run of record, and its IR maps are these:
+
+.. image:: ../doc/images/rbf_tx_ir_vdd_top6.png
+   :width: 45%
+
+.. image:: ../doc/images/rbf_tx_ir_vss_top6.png
+   :width: 45%
+
 
 Top-5's IR maps, drawn by ``scripts/ir_map.py`` from its sign-off run's pin
 voltages (red at 2.4% and above), show the drop gathered in the east strip

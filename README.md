@@ -61,15 +61,15 @@ from commit 43ee2d0 (see the verification chapter).
 | clock skew | 80 ps in a partition, 100 ps across | 68.9 ps (sign-off); 79.6 ps (own check) | 96.6 ps across the hierarchy (flat, func, SS); 68.5 ps at the top's own registers; port registers within sign-off's bound | sign-off `clocks`; `make check-skew` |
 | clock slew at TT | 60 ps | 47.1 ps | within 60 ps | sign-off `clocks` |
 | static IR drop | 0.8% partition, 1.6% top | 0.51% | 1.42% VDD, 1.41% VSS | sign-off `ir` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | not yet run on top-6 at this commit (top-5: worst 1.89%, pass) | `make check-ir-in-place` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | worst 1.28% (VDD, u_antenna2), clock cells 1.28%; the top's share to the partition pins 0.84% VDD and 0.94% VSS | `make check-ir-in-place` |
 | cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 21,040 after the ECO | sign-off `size`; flow report |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
 | testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% and 99.6% | passes (99.3% and 97.7% in top-1's recorded run, same RTL) | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | passes, control survivors 90, 95 and 98 | sign-off `mutants` |
-| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | 0 router markers; DRC deck still running at this commit (top-5: M4.W.3 x1,120, all on the kit SRAM abstracts' pins); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
-| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | not yet ended at this commit; slack and electrical open, every other check that has ended passes except rows left stale in `signoff/pending` | runs/signoff.csv, runs/top_build4.rst |
+| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | 0 router markers; DRC deck M4.W.3 x1,120, all on the kit SRAM abstracts' pins (`tool:` row, `make check-macro-pins` passes); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
+| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-6): 25 checks pass; slack, electrical and drc open; ir, clocks and record failed only on pending rows and recorded figures of top-5, since mended | runs/signoff.csv, runs/top_build4.rst |
 
 Closed: the partition, signed off by its whole run on route-4, with timing,
 clock slew, skew, IR drop, DRC, LVS, gate-level bench, equivalence, coverage
@@ -81,7 +81,8 @@ crossings, macros, LVS (traced), gate-level bench, coverage and mutants; on
 the pair of top-6 and route-4, skew across the hierarchy (`make
 check-skew`), the scan chains shifting (`make check-scan`) and the SLVT
 shares (`make check-slvt`); the testbench with its figures, also at 6 and 8
-groups; coverage and mutants in CI; memory BIST seen to fail on a faulty
+groups; the in-place IR drop (`make check-ir-in-place`); coverage and
+mutants in CI; memory BIST seen to fail on a faulty
 SRAM model; RTL freeze.
 
 Open (each with its figure in `signoff/pending`): the top's setup (-37.2 ps
@@ -148,8 +149,8 @@ partition copies in place) and on `rbf_antenna`, the
 partition's flow through global placement with the floorplan check, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
-`make ci` ran in a fresh clone of commit 5df79db with an empty HOME in
-about 25 minutes, exit status 0. A sign-off run
+`make ci` ran in a fresh clone of commit 03487eb with an empty HOME in
+about 27 minutes, exit status 0. A sign-off run
 reads the build folders named by the `[vars]` of its configuration, which
 `-D antenna_dir=...` or `-D top_dir=...` can point elsewhere. `build/` holds every result and is not
 committed.
