@@ -514,10 +514,14 @@ repeater. The ECO on the routed database puts a repeater halfway along such a
 wire: where a load's slew on the extracted wires exceeds 256 ps (the 320 ps
 limit less the 20% repair margin), or where a wire longer than 140 um lies on
 a path with less than 40 ps of setup slack. The halfway point is taken along
-whichever L-shaped path keeps it off the partitions and macros, or else just
-past the edge of the macro under it, and the repeater takes the loads that lie
-nearer to it than to the driver. A wire fed straight from an input port is
-measured from the port.
+whichever L-shaped path keeps it clear of the partitions, the macros and
+their halos, or else just past the edge of the macro under it, inside the
+core. The repeater takes the loads that lie nearer to it than to the driver.
+A wire fed straight from an input port is measured from the port. The
+repeaters are legalized before timing repair, so that repair sees them where
+they stay, and one whose legal place lengthens the wire from driver to
+farthest load by more than 20 um beyond its point is taken out again, since
+that detour would cost more than the split saves.
 
 Clock tree
 ----------

@@ -153,6 +153,8 @@ export ECO_REPEATER_BUFFER = BUFx12f_ASAP7_75t_SL
 export ECO_LOAD_SLEW = 256
 export ECO_REPEATER_LENGTH = 140
 export ECO_REPEATER_SLACK = 40
+# a repeater whose legal place lengthens its wire by more than this (um) is taken out again
+export ECO_REPEATER_DETOUR = 20
 # the worst tenth of the nets routed again go onto the layers of least resistance
 export ECO_CRITICAL_NETS = 10
 export ECO_ROUTE_MARKERS = 1

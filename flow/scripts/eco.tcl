@@ -151,8 +151,9 @@ proc delay_pin { block master name pin count } {
 
 # The point halfway along an L-shaped path from (x0, y0) to (x1, y1), taking
 # whichever of the two paths puts it off the macros, or else the first one
-# moved just past the nearest edge of the macro under it. Coordinates in DBU.
-proc halfway_point { boxes margin x0 y0 x1 y1 } {
+# moved just past the nearest edge of the macro under it that lies inside
+# the core. Coordinates in DBU.
+proc halfway_point { boxes margin core x0 y0 x1 y1 } {
   set half [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / 2.0 }]
   set step_x [expr { $x1 >= $x0 ? 1 : -1 }]
   set step_y [expr { $y1 >= $y0 ? 1 : -1 }]
@@ -176,9 +177,19 @@ proc halfway_point { boxes margin x0 y0 x1 y1 } {
     lassign $box x_min y_min x_max y_max
     set moves [list [list [expr { $x_min - $margin }] $y] [list [expr { $x_max + $margin }] $y] \
       [list $x [expr { $y_min - $margin }]] [list $x [expr { $y_max + $margin }]]]
-    set moves [lsort -real -index 0 [lmap move $moves { list [expr { abs([lindex $move 0] - $x) \
-      + abs([lindex $move 1] - $y) }] {*}$move }]]
-    lassign [lindex $moves 0] distance x y
+    lassign $core core_x0 core_y0 core_x1 core_y1
+    set inside {}
+    foreach move $moves {
+      lassign $move move_x move_y
+      if { $move_x > $core_x0 + $margin && $move_x < $core_x1 - $margin \
+          && $move_y > $core_y0 + $margin && $move_y < $core_y1 - $margin } {
+        lappend inside [list [expr { abs($move_x - $x) + abs($move_y - $y) }] $move_x $move_y]
+      }
+    }
+    if { [llength $inside] == 0 } {
+      break
+    }
+    lassign [lindex [lsort -real -index 0 $inside] 0] distance x y
   }
   return [list $x $y]
 }
@@ -191,6 +202,30 @@ proc covering_box { boxes margin x y } {
     }
   }
   return {}
+}
+
+# Legalizes the given cells with every other placed cell locked.
+proc place_only { block insts } {
+  set keep {}
+  foreach inst $insts {
+    dict set keep $inst 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if { [dict exists $keep $inst] } {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if { $status in {PLACED FIRM} } {
+      lappend held [list $inst $status]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+  foreach pair $held {
+    lassign $pair inst status
+    $inst setPlacementStatus $status
+  }
 }
 
 proc safe_name { name } {
@@ -377,6 +412,13 @@ if { $timing_repair } {
         lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       }
     }
+    # A point inside a halo has no free site. Top-8's eco_repeater_62, asked for
+    # 2.1 um beside the staging buffer, was legalized 133 um away, and its
+    # detour put the worst path 13 ps short.
+    set halo [expr { [info exists ::env(MACRO_HALO)] ? round($::env(MACRO_HALO) * $dbu) : 0 }]
+    set clearance [expr { $halo + [$repeater_master getWidth] }]
+    set core_box [$block getCoreArea]
+    set core [list [$core_box xMin] [$core_box yMin] [$core_box xMax] [$core_box yMax]]
     set length_limit [expr { $::env(ECO_REPEATER_LENGTH) * $dbu }]
     set splits {}
     foreach net [$block getNets] {
@@ -427,10 +469,11 @@ if { $timing_repair } {
       }
     }
     set repeaters 0
+    set inserted {}
     dict for { net split } $splits {
       lassign $split target driver_x driver_y reason
       lassign [$target getAvgXY] found target_x target_y
-      lassign [halfway_point $macro_boxes $dbu $driver_x $driver_y $target_x $target_y] x y
+      lassign [halfway_point $macro_boxes $clearance $core $driver_x $driver_y $target_x $target_y] x y
       set repeater [odb::dbInst_create $block $repeater_master eco_repeater_$repeaters]
       set output [odb::dbNet_create $block eco_repeater_net_$repeaters]
       foreach iterm [$net getITerms] {
@@ -448,13 +491,46 @@ if { $timing_repair } {
       $repeater setLocation [expr { round($x - [$repeater_master getWidth] / 2.0) }] \
         [expr { round($y - [$repeater_master getHeight] / 2.0) }]
       $repeater setPlacementStatus PLACED
-      # the split net would keep its extracted wire, and the new one none
-      foreach split_net [list $net $output] {
-        est::estimate_parasitic_net [sta::find_net [$split_net getName]]
-      }
+      lappend inserted [list $repeater $net $output $x $y $driver_x $driver_y $target_x $target_y]
       puts [format "eco: net %s (%s) split by %s at (%.1f, %.1f) um" [$net getName] $reason \
         [$repeater getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
       incr repeaters
+    }
+
+    # legal places before timing repair
+    # Timing repair then sees each repeater where it stays. One whose legal
+    # place makes the path from driver to farthest load longer than its own
+    # point did by more than ECO_REPEATER_DETOUR (um) is taken out again, since
+    # that detour costs more than the split saves.
+    place_only $block [lmap record $inserted { lindex $record 0 }]
+    set limit [expr { $::env(ECO_REPEATER_DETOUR) * $dbu }]
+    foreach record $inserted {
+      lassign $record repeater net output point_x point_y driver_x driver_y target_x target_y
+      set box [$repeater getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2.0 }]
+      set y [expr { ([$box yMin] + [$box yMax]) / 2.0 }]
+      set detour [expr { abs($x - $driver_x) + abs($y - $driver_y) + abs($target_x - $x) + abs($target_y - $y) \
+        - abs($point_x - $driver_x) - abs($point_y - $driver_y) - abs($target_x - $point_x) - abs($target_y - $point_y) }]
+      if { $detour > $limit } {
+        foreach iterm [$output getITerms] {
+          if { [$iterm getInst] ne $repeater } {
+            $iterm disconnect
+            $iterm connect $net
+          }
+        }
+        puts [format "eco: %s legalized at (%.1f, %.1f) um, %.1f um longer, taken out" [$repeater getName] \
+          [expr { $x / $dbu }] [expr { $y / $dbu }] [expr { $detour / $dbu }]]
+        odb::dbInst_destroy $repeater
+        odb::dbNet_destroy $output
+        incr repeaters -1
+        set split_nets [list $net]
+      } else {
+        set split_nets [list $net $output]
+      }
+      # the split net would keep its extracted wire, and the new one none
+      foreach split_net $split_nets {
+        est::estimate_parasitic_net [sta::find_net [$split_net getName]]
+      }
     }
     puts "eco: $repeaters repeaters on long wires"
   }
@@ -543,6 +619,7 @@ if { $timing_repair } {
     }
   }
   report_stage_timing "eco after timing repair"
+  report_checks -path_delay max -group_path_count 5 -format end
   puts "eco: timing repair added $added cells and resized $resized"
 }
 
@@ -553,22 +630,7 @@ if { [llength $new_insts] == 0 && [llength $touched_nets] == 0 } {
 }
 
 # placement of the new cells only
-set held {}
-foreach inst [$block getInsts] {
-  if { $inst in $new_insts } {
-    continue
-  }
-  set status [$inst getPlacementStatus]
-  if { $status in {PLACED FIRM} } {
-    lappend held [list $inst $status]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
-foreach pair $held {
-  lassign $pair inst status
-  $inst setPlacementStatus $status
-}
+place_only $block $new_insts
 check_placement -verbose
 foreach inst $new_insts {
   lassign [$inst getLocation] x y
