@@ -279,6 +279,26 @@ corner with the flow SDC; hold is at FF.
      - partition 0
      - same databases as route-4 and top-3
      - The top's ECO on the extracted wires
+   * - top-11
+     - rbf_tx
+     - ECO on top-3 with repeaters clear of the halos (trial version), GDS and views
+     - +8.3 (flow, extracted)
+     - 0 (flow)
+     - -8.7 (flow report)
+     - n/a
+     - 0 router markers
+     - n/a
+     - Repeaters clear of the halos
+   * - clean-2
+     - both
+     - ``make signoff`` to its end; partition as route-4, top ECO of 912d368 on top-3's routes, whole sign-off of both and the own checks
+     - -5.2 (sign-off)
+     - -11.9 (sign-off, 3 endpoints)
+     - +0.8 (sign-off)
+     - n/a
+     - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
+     - 21,168 cells, 2,956 cell area
+     - Repeaters clear of the halos
 
 .. toctree::
 
@@ -295,3 +315,4 @@ corner with the flow SDC; hold is at FF.
    top_build3
    top_build4
    top_build5
+   top_build6

@@ -30,85 +30,87 @@ signed off.
   better; it was stopped in detailed routing for time. Route-4's views were
   written again at bea32d2, with the supply pins in pieces; its GDS is
   unchanged.
-* Top (`rbf_tx`): runs top-4 to top-8 take top-3's routed database
-  (commit bea32d2's placement, clock tree and routing, which a rebuild from a
-  clean clone reproduced exactly through global route) through the ECO
-  stage: the clock taps balanced again on the extracted wires, slew and
-  timing repair, repeaters halfway along long or slow wires, late clocks for
-  registers left short, and every wire routed again. Top-8 (the ECO of
-  commit 90d1c6e) is the run of record. It routes with no marker, meets
-  hold in every mode and corner, passes the top's IR share (1.42%), clock
-  and port skew, and misses setup by 13.0 ps on 4 endpoints at the staging
-  buffer's write data (top-6: 37.2 ps on 6) and slew at one pin (top-6: 8).
-  A last ECO pass on top-8's database (top-9) estimated setup +13.3 ps, but
-  its routing among the kept wires did not settle and was stopped, and the
-  pass was taken out of the flow again. runs/top_build5.rst has the cause,
-  the changes and the figures; runs/top_build4.rst those of top-4 to top-6.
-* `make signoff` from a clean clone of commit c484f0b at 8 threads rebuilt
-  the partition with the same routed database and DEF as route-4 and gave
-  SIGNOFF PASS; the top then matched top-3's clock tree and global route
-  exactly (same databases) and was stopped in detailed routing for time. The
-  whole target has not yet run to its end. A clean clone of commit 43001d5,
-  given that run's build folder, found every partition stage up to date (its
-  ECO ran again and wrote the same database) and the top up to date through
-  global route, and was in the top's detailed routing at 14 threads when
-  these figures were written.
+* Top (`rbf_tx`): runs top-4 to top-11 and clean-2 take top-3's routed
+  database (commit bea32d2's placement, clock tree and routing, which
+  rebuilds from clean clones reproduced exactly) through the ECO stage: the
+  clock taps balanced again on the extracted wires, slew and timing repair,
+  repeaters halfway along long or slow wires, late clocks for registers
+  left short, and every wire routed again. Clean-2, whose ECO is that of
+  commit 912d368 (repeaters clear of the SRAM halos and legalized before
+  timing repair), is the run of record. It routes with no marker, meets
+  hold in every mode and corner, slew at every pin, the top's IR share
+  (1.42%), clock and port skew, and misses setup by 5.2 ps on 3 endpoints,
+  from the output port's `m_duc_tready` to the output skid registers
+  (top-8: 13.0 ps on 4 endpoints and slew at one pin). runs/top_build6.rst
+  has the cause, the changes and the figures; runs/top_build5.rst those of
+  top-7 to top-10.
+* `make signoff` ran to its end in clean-2: a clean clone of commit
+  8d986bf, pulled to 912d368 before the top's ECO stage began, at 10
+  threads, with the build folder of the earlier clean runs. It found every
+  partition stage and the top through global routing up to date by content,
+  routed the top again (the same database as top-3), ran the ECO, final
+  stage, GDS and views, both whole sign-off runs and every own check, and
+  failed on `rbf_tx` (setup as above, and the stale pending row of the slew
+  miss, since removed) and `check-flat-timing` (the same setup miss). The
+  partition's run in it gave SIGNOFF PASS with route-4's figures.
 
 The figures below come from those runs (runs/index.rst names each; the
-top's from top-8, whose ECO is that of commit 90d1c6e); the RTL is frozen
+top's from clean-2, whose ECO is that of commit 912d368); the RTL is frozen
 from commit 43ee2d0 (see the verification chapter).
 
-| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-8) | source |
+| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (clean-2) | source |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | **-13.0 ps** (`u_bist_controller/destination_enable[4]` to the staging buffer's `wd_in[80]`; 4 of 6,775 endpoints, 17.9 ps in all, func and mbist); flat -13.0 ps, TNS -24.1 ps; top-6 -37.2 ps on 6 endpoints | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | met in every mode and corner (+3.1 ps); flat +8.8 ps (+9.1 ps at FF) | sign-off `slack`; `make check-flat-timing` |
+| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | **-5.2 ps** (`m_duc_tready` to the output skid register `u_output_align/skid[232]`; 3 of 6,775 endpoints, 11.9 ps in all, func and mbist); flat -5.1 ps, TNS -11.7 ps; top-8 -13.0 ps on 4 endpoints | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | met in every mode and corner (+0.8 ps, FF); flat +4.7 ps (shift at SS), +8.0 ps at FF | sign-off `slack`; `make check-flat-timing` |
 | SLVT share of cells | 25% at most | 20.1% | 18.8% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps (sign-off); 79.6 ps (own check) | 91.8 ps across the hierarchy (flat, func, SS; top-6 96.6 ps); 78.9 ps inside a partition in place; port registers within sign-off's bound | sign-off `clocks`; `make check-skew` |
+| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps (sign-off); 79.6 ps (own check) | 90.3 ps across the hierarchy (flat, func, SS; top-8 91.8 ps); 78.9 ps inside a partition in place; port registers within sign-off's bound | sign-off `clocks`; `make check-skew` |
 | clock slew at TT | 60 ps | 47.1 ps | within 60 ps | sign-off `clocks` |
-| static IR drop | 0.8% partition, 1.6% top | 0.51% | 1.42% VDD, 1.41% VSS (maps: doc/images/rbf_tx_ir_vdd_top8.png, rbf_tx_ir_vss_top8.png) | sign-off `ir` |
+| static IR drop | 0.8% partition, 1.6% top | 0.51% | 1.42% VDD, 1.41% VSS (maps: doc/images/rbf_tx_ir_vdd_clean2.png, rbf_tx_ir_vss_clean2.png) | sign-off `ir` |
 | IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | worst 1.28% (VDD, u_antenna2), clock cells 1.28%; the top's share to the partition pins 0.84% VDD and 0.94% VSS | `make check-ir-in-place` |
-| cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 21,178 after the ECO, less fill and taps | sign-off `size`; flow report |
+| cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 21,168 after the ECO, less fill and taps | sign-off `size`; flow report |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
 | testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% and 99.6% | passes (99.3% and 97.7% in top-1's recorded run, same RTL) | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | passes, control survivors 90, 95 and 98 | sign-off `mutants` |
 | routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | 0 router markers; DRC deck M4.W.3 x1,120, all on the kit SRAM abstracts' pins (`tool:` row, `make check-macro-pins` passes); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
-| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-8): 27 checks pass; slack, electrical and drc open; record failed only on the recorded figures of top-6, since mended | runs/signoff.csv, runs/top_build5.rst |
+| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (clean-2): 27 checks pass; slack and drc open; electrical failed only on its stale pending row, since removed | runs/signoff.csv, runs/top_build6.rst |
 
 Closed: the partition, signed off by its whole run on route-4, with timing,
 clock slew, skew, IR drop, DRC, LVS, gate-level bench, equivalence, coverage
 and mutants all passing, and rebuilt by `make signoff` from a clean clone
 with the same routed database; both levels built to GDS with their views by
-make; in top-8's whole run, the top's hold, routing (no marker), IR drop,
-clock slew and port skew, equivalence, parasitics, RTL, structure,
-crossings, macros, LVS (traced), gate-level bench, coverage and mutants; on
-the pair of top-8 and route-4, skew across the hierarchy (`make
-check-skew`), the scan chains shifting (`make check-scan`) and the SLVT
-shares (`make check-slvt`); the testbench with its figures, also at 6 and 8
-groups; the in-place IR drop (`make check-ir-in-place`); coverage and
-mutants in CI; memory BIST seen to fail on a faulty
-SRAM model; RTL freeze.
+make; `make signoff` run to its end (clean-2); in clean-2's whole run, the
+top's hold, slew, routing (no marker), IR drop, clock slew and port skew,
+equivalence, parasitics, RTL, structure, crossings, macros, LVS (traced),
+gate-level bench, coverage and mutants; on the pair of clean-2 and route-4,
+skew across the hierarchy (`make check-skew`), the scan chains shifting
+(`make check-scan`), the SLVT shares (`make check-slvt`), reset X (`make
+check-reset-x`) and the SRAM pin markers (`make check-macro-pins`); the
+testbench with its figures, also at 6 and 8 groups; the in-place IR drop
+(`make check-ir-in-place`); coverage and mutants in CI; memory BIST seen to
+fail on a faulty SRAM model; RTL freeze.
 
-Open (each with its figure in `signoff/pending`): the top's setup (-13.0 ps
-on 4 endpoints, at the staging buffer's write data) and slew at one pin at
-the far end of a 48 um wire from an input port;
-the DRC deck on the kit SRAM abstracts' pins, which is a fault of the
-sign-off command's list of stock rules (`tool:` row; `make check-macro-pins`
-stands in and passes); flat timing (the same setup miss); the surviving
-mutants listed in the verification chapter; `make signoff` to its end.
+Open (each with its figure in `signoff/pending`): the top's setup (-5.2 ps
+on 3 endpoints, from `m_duc_tready` to the output skid registers); the DRC
+deck on the kit SRAM abstracts' pins, which is a fault of the sign-off
+command's list of stock rules (`tool:` row; `make check-macro-pins` stands
+in and passes); flat timing (the same setup miss); the surviving mutants
+listed in the verification chapter.
 
 Known weaknesses, not yet mended: the ECO's estimate is made on the old
 wires, and routing every wire again moves paths over the partitions by up
 to 20 ps either way, so each run of the ECO lands its worst paths somewhere
 else (top-7 and top-8 differ only in the layers of the touched nets and
 ended at -23.1 and -13.0 ps); a last pass that keeps the routed wires did
-not settle in routing; the repeater step of 90d1c6e skipped wires driven from
-ports and partition pins, which left the slew miss, and the flow now splits
-them too (on top-8's wires it put a repeater 26 um from `s_wb_tdata[101]`
-and the slew at `wire6966/A` fell under the limit in the estimate), but no
-build has used that yet; 143 repeaters stay off their path where
-every point back onto it lies over a partition. The sign-off IR analysis
+not settle in routing; the ECO takes out a repeater that it cannot place
+near its point (5 of 86 in clean-2), which leaves that wire unsplit; the
+output skid registers are clocked 74 ps before the mean arrival that the
+port budgets refer to, and the ECO's skew step is held back by their scan
+inputs' hold; the flow's hold report (-8.1 ps in clean-2) disagrees with
+the sign-off, which finds hold met, and the difference was not traced; 143
+repeaters stay off their path where every point back onto it lies over a
+partition. The sign-off IR analysis
 draws a partition copy's current at the middle of each pin shape, so the
 abstract writes each M6 supply wire in 18 pieces; the figure rests on that
 model. Sign-off counts each SRAM's stated power on top of its Liberty power
@@ -125,7 +127,7 @@ when its equivalence proof does not finish in time, and mutant 90 would be
 caught by a check of the clock gates during reset that the bench, kept at
 the ports, cannot make.
 
-![routed top rbf_tx (run top-8): four partitions (hatched), the side strips and channels of the top's cells (dark), the M9 straps](doc/images/rbf_tx_final.png)
+![routed top rbf_tx (run clean-2): four partitions (hatched), the side strips and channels of the top's cells (dark), the M9 straps](doc/images/rbf_tx_final.png)
 
 ## Building and testing
 
@@ -160,8 +162,10 @@ partition copies in place) and on `rbf_antenna`, the
 partition's flow through global placement with the floorplan check, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
-`make ci` ran in a fresh clone of commit 03487eb with an empty HOME in
-about 27 minutes, exit status 0. A sign-off run
+`make ci` ran in a fresh clone of commit 912d368 with an empty HOME in
+about 23 minutes, exit status 0. `make signoff` takes about three hours
+when the partition and the top's stages before detailed routing are up to
+date (clean-2, 10 threads), and more from an empty build folder. A sign-off run
 reads the build folders named by the `[vars]` of its configuration, which
 `-D antenna_dir=...` or `-D top_dir=...` can point elsewhere. `build/` holds every result and is not
 committed.
