@@ -545,7 +545,11 @@ The top's taps are balanced on placement parasitics, and routing moves their
 arrivals apart by up to 40 ps. The ECO on the routed database therefore
 balances the taps again on the extracted wires. A register that timing
 repair leaves short of setup margin there is clocked later through a buffer
-beside it, as far as the paths that it launches and its own hold slack allow.
+beside it, as far as the paths that it launches and the hold slack of its
+data inputs allow. Its scan input does not limit the delay, because a hold
+buffer on the scan path slows only the shift mode, whose period is 10 ns.
+Hold repair runs again after these delays and buffers any input that they
+leave short.
 
 Power grid and IR budget
 ------------------------

@@ -299,6 +299,16 @@ corner with the flow SDC; hold is at FF.
      - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
      - 21,168 cells, 2,956 cell area
      - Repeaters clear of the halos
+   * - top-12
+     - rbf_tx
+     - ECO of clean-2 with scan inputs out of the skew step's hold limit, GDS and views, whole sign-off
+     - +6.4 (sign-off)
+     - 0 (sign-off)
+     - +3.7 (sign-off)
+     - n/a
+     - 1 router marker (M6 short on a clock net); DRC deck see the record
+     - 21,536 cells
+     - Repeaters clear of the halos
 
 .. toctree::
 

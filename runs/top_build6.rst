@@ -141,6 +141,51 @@ top's sign-off was 1.42% on VDD and 1.41% on VSS against its 1.6% share:
 
 Clean-2 is the top's run of record.
 
+The skew step without the scan inputs (top-12)
+----------------------------------------------
+
+Top-12 runs clean-2's ECO on top-3's routed database at 8 threads with one
+change to the skew step: a register's scan input no longer limits how much
+later it is clocked, and hold repair runs again after the delays and
+buffers any input left short. The ECO's estimate after repair rose from
+-12.3 to +22.4 ps, with 321 registers clocked later (clean-2: 44) and 711
+cells added (343)::
+
+  eco: 321 registers clocked later
+  eco after timing repair: setup WNS 22.36 ps TNS 0.0 ps, hold WNS 12.01 ps TNS 0.0 ps
+
+Its whole sign-off run (build/signoff_top12) closed setup and hold in every
+mode and corner, +6.4 ps and +3.7 ps, and slew at every pin; ``slack``
+failed only on the pending row of clean-2's miss. Two new misses keep it
+from being the run of record:
+
+* Detailed routing ended its 64 iterations with one marker, an M6 short
+  between ``clknet_4_6__leaf_clknet_tap_channel_5`` and the blockage at
+  (423.7, 165.3) um, which the ECO stage reports as an error after writing
+  its database. The final stage and views were made with ``make -o
+  eco-top``::
+
+    FAIL  routing      5 of 6 items passed, 941 s
+            fail rules/Short/M6: 1 in .../routing/violations.txt: clknet_4_6__leaf_clknet_tap_channel_5 and obstruction: and obstruction: at 423.738 165.328 um
+
+* The skew step delayed the lane input register ``wb_data[106]``, which
+  the sign-off bounds as a port register (5% of the period from the mean
+  arrival)::
+
+    FAIL  clocks       31 of 33 items passed, 1262 s
+            fail port_skew/func/SS/core_clk: 0.058879 ns (at most 0.045211), u_wideband_ingress/wb_data[106]$_SDFF_PN0_/CLK at 0.5419, mean 0.4831; 1 of 734 port registers over
+
+The own checks on top-12 with route-4 pass: flat timing (setup +12.0 ps,
+hold +0.9 ps at FF), skew 99.1 ps across the hierarchy (clean-2: 90.3 ps)
+and 78.9 ps inside a partition, scan shift, reset X and SLVT (18.5%). The
+skew across the hierarchy is within 1 ps of its target. The skew step must
+next keep every port register within the port skew bound, and the last
+marker needs routing of its net alone on the routed database. A probe that
+destroyed that net's wire and ran detailed routing again on top-12's
+database found 46 to 63 markers in the first iteration's first half, so
+routing among the kept wires again does not settle quickly. The probe's
+outcome is not part of any run.
+
 Unchecked and failed
 --------------------
 

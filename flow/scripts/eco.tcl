@@ -547,7 +547,11 @@ if { $timing_repair } {
   # up to 20 ps, so a register whose setup slack stays under ECO_SKEW_TARGET
   # (ps) gets its clock pin behind a chain of ECO_SKEW_BUFFER cells of about
   # ECO_SKEW_STEP ps each, as long as the paths that it launches keep that
-  # target and every data input, scan input included, keeps ECO_HOLD_MARGIN.
+  # target and every data input keeps ECO_HOLD_MARGIN. The scan input does not
+  # limit the delay: in clean-2 the output skid registers stayed 5 ps short
+  # of setup from m_duc_tready because the scan path from their neighbor in
+  # the chain held 22 ps, and hold repair afterwards buffers any scan input
+  # that the later clock leaves short.
   # A small buffer keeps the leaf's load: BUFx16f chains beside 421
   # registers slowed whole leaves and spread the top's registers to 98 ps
   # (top-5).
@@ -577,7 +581,8 @@ if { $timing_repair } {
       set outgoing [expr { [llength $launched] ? [get_property [lindex $launched 0] slack] : 1e6 }]
       set hold 1e6
       foreach input [$register getITerms] {
-        if { $input eq $clock_pin || ![$input isInputSignal] || [$input getNet] eq "NULL" } {
+        if { $input eq $clock_pin || ![$input isInputSignal] || [$input getNet] eq "NULL" \
+            || [[$input getMTerm] getName] eq "SI" } {
           continue
         }
         set held [find_timing_paths -path_delay min -to [sta::find_pin [$input getName]] -group_path_count 1]
@@ -600,6 +605,8 @@ if { $timing_repair } {
       incr skewed
     }
     puts "eco: $skewed registers clocked later"
+    repair_timing -hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering \
+      -hold_margin $::env(ECO_HOLD_MARGIN)
   }
   set added 0
   set resized 0

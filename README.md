@@ -41,9 +41,14 @@ signed off.
   hold in every mode and corner, slew at every pin, the top's IR share
   (1.42%), clock and port skew, and misses setup by 5.2 ps on 3 endpoints,
   from the output port's `m_duc_tready` to the output skid registers
-  (top-8: 13.0 ps on 4 endpoints and slew at one pin). runs/top_build6.rst
-  has the cause, the changes and the figures; runs/top_build5.rst those of
-  top-7 to top-10.
+  (top-8: 13.0 ps on 4 endpoints and slew at one pin). Top-12 is clean-2's
+  ECO with the scan inputs taken out of the skew step's hold limit, which
+  is the flow as committed now: its whole sign-off met setup (+6.4 ps) and
+  hold (+3.7 ps) in every mode and corner, but routing left one M6 short on
+  a clock net, and one lane input register was clocked 58.9 ps from the mean
+  arrival against the 45.2 ps port skew bound, so it is not the run of
+  record. runs/top_build6.rst has the cause, the changes and the figures;
+  runs/top_build5.rst those of top-7 to top-10.
 * `make signoff` ran to its end in clean-2: a clean clone of commit
   8d986bf, pulled to 912d368 before the top's ECO stage began, at 10
   threads, with the build folder of the earlier clean runs. It found every
@@ -106,8 +111,9 @@ ended at -23.1 and -13.0 ps); a last pass that keeps the routed wires did
 not settle in routing; the ECO takes out a repeater that it cannot place
 near its point (5 of 86 in clean-2), which leaves that wire unsplit; the
 output skid registers are clocked 74 ps before the mean arrival that the
-port budgets refer to, and the ECO's skew step is held back by their scan
-inputs' hold; the flow's hold report (-8.1 ps in clean-2) disagrees with
+port budgets refer to; the flow's ECO (top-12's) clocks registers later
+without minding the port skew bound, and its routing left one marker that
+routing among the kept wires did not clear quickly in a probe; the flow's hold report (-8.1 ps in clean-2) disagrees with
 the sign-off, which finds hold met, and the difference was not traced; 143
 repeaters stay off their path where every point back onto it lies over a
 partition. The sign-off IR analysis
