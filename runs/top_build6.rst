@@ -154,10 +154,14 @@ cells added (343)::
   eco: 321 registers clocked later
   eco after timing repair: setup WNS 22.36 ps TNS 0.0 ps, hold WNS 12.01 ps TNS 0.0 ps
 
-Its whole sign-off run (build/signoff_top12) closed setup and hold in every
-mode and corner, +6.4 ps and +3.7 ps, and slew at every pin; ``slack``
-failed only on the pending row of clean-2's miss. Two new misses keep it
-from being the run of record:
+Its whole sign-off run closed setup and hold in every mode and corner,
++6.4 ps and +3.7 ps, and slew at every pin; ``slack`` failed only on the
+pending row of clean-2's miss. IR drop was 1.43% and the DRC deck gave the
+same 1,120 M4.W.3 markers as before::
+
+  SIGNOFF FAIL rbf_tx (not signed off): 27 passed; failed: routing, slack, clocks; open: drc; not applicable: frozen, antenna, rebuilt
+
+Two new misses keep it from being the run of record:
 
 * Detailed routing ended its 64 iterations with one marker, an M6 short
   between ``clknet_4_6__leaf_clknet_tap_channel_5`` and the blockage at
@@ -177,14 +181,15 @@ from being the run of record:
 
 The own checks on top-12 with route-4 pass: flat timing (setup +12.0 ps,
 hold +0.9 ps at FF), skew 99.1 ps across the hierarchy (clean-2: 90.3 ps)
-and 78.9 ps inside a partition, scan shift, reset X and SLVT (18.5%). The
+and 78.9 ps inside a partition, scan shift, reset X, SLVT (18.5%), in-place
+IR (1.28% at worst) and the SRAM pin markers. The
 skew across the hierarchy is within 1 ps of its target. The skew step must
 next keep every port register within the port skew bound, and the last
 marker needs routing of its net alone on the routed database. A probe that
 destroyed that net's wire and ran detailed routing again on top-12's
-database found 46 to 63 markers in the first iteration's first half, so
-routing among the kept wires again does not settle quickly. The probe's
-outcome is not part of any run.
+database, at 4 threads, ended its first iteration with 81 markers and was
+stopped in the second, so routing among the kept wires does not settle
+quickly here either. The probe's outcome is not part of any run.
 
 Unchecked and failed
 --------------------
