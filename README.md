@@ -30,7 +30,7 @@ signed off.
   better; it was stopped in detailed routing for time. Route-4's views were
   written again at bea32d2, with the supply pins in pieces; its GDS is
   unchanged.
-* Top (`rbf_tx`): runs top-4 to top-11 and clean-2 take top-3's routed
+* Top (`rbf_tx`): runs top-4 to top-12 and clean-2 take top-3's routed
   database (commit bea32d2's placement, clock tree and routing, which
   rebuilds from clean clones reproduced exactly) through the ECO stage: the
   clock taps balanced again on the extracted wires, slew and timing repair,
