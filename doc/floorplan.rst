@@ -225,9 +225,11 @@ layer wherever the macro has an obstruction on it, even one narrower than a
 track, so the global route stage lifts the bands, cuts the M6 capacity over
 each south-row partition to the reserved third, and puts the bands back before
 detailed routing, which then keeps to the reserved tracks. A wire that drops
-from M7 to M6 on the track beside a north-row partition puts its via's M6
-enclosure inside that partition's blockage, so the ECO stage keeps M7 two
-pitches away from each edge of a partition whose M6 is blocked whole.
+from M7 to M6 over a north-row partition, or on the track beside it, puts its
+via's M6 enclosure inside that partition's blockage. While the ECO stage
+routes, V6 is therefore blocked over each north-row partition and two M7
+pitches beyond its edges. These blockages are removed before the database is
+written, since they only steer the router.
 
 .. list-table::
    :header-rows: 1

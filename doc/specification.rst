@@ -548,6 +548,8 @@ repair leaves short of setup margin there is clocked later through a buffer
 beside it, as far as the paths that it launches and the hold slack of its
 data inputs allow. Its scan input does not limit the delay, because a hold
 buffer on the scan path slows only the shift mode, whose period is 10 ns.
+A register on a port path is also kept within 5% of the period of the mean
+clock arrival, less 6 ps, since the port budgets count from that mean.
 Hold repair runs again after these delays and buffers any input that they
 leave short.
 

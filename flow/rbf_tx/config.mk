@@ -143,8 +143,13 @@ export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 12
 export ECO_SKEW_TARGET = 25
 export ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
-# one BUFx4 driving a register's clock pin at the slow corner
-export ECO_SKEW_STEP = 15
+# one BUFx4 driving a register's clock pin at the slow corner: 22.5 to 22.8 ps
+# with the early derate in top-12's sign-off (15 had been assumed)
+export ECO_SKEW_STEP = 23
+# the sign-off's port skew bound (percent of the period) and a margin (ps)
+# for the mean's own shift and for routing
+export ECO_PORT_SKEW = 5
+export ECO_PORT_SKEW_MARGIN = 6
 # Repair left four loads at the far end of long wires over the slew limit
 # (320 ps less SLEW_MARGIN), and top-6's worst path ran on a 186 um wire
 # without a repeater, so such wires get one halfway along. Split, a wire of

@@ -569,6 +569,30 @@ if { $timing_repair } {
         lappend plans [list $db_pin [get_property $path_end slack]]
       }
     }
+    # A register on a port path keeps its clock within ECO_PORT_SKEW percent
+    # of the period of the mean arrival, the sign-off's port skew bound, less
+    # ECO_PORT_SKEW_MARGIN (ps). In top-12 the input register
+    # u_wideband_ingress/wb_data[106] was delayed by three buffers and came
+    # 58.9 ps after the mean, against 45.2 ps.
+    set port_inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if { [get_full_name $port] ni {scan_en test_mode} } {
+        lappend port_inputs $port
+      }
+    }
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    set means {}
+    dict for {clock pins} $latencies {
+      set by_corner {}
+      dict for {pin corners} $pins {
+        dict for {corner time} $corners {
+          dict lappend by_corner $corner $time
+        }
+      }
+      dict for {corner times} $by_corner {
+        dict set means $clock $corner [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+      }
+    }
     set measured {}
     foreach plan $plans {
       lassign $plan db_pin setup
@@ -580,20 +604,44 @@ if { $timing_repair } {
       set launched [find_timing_paths -path_delay max -from [sta::find_pin [$clock_pin getName]] -group_path_count 1]
       set outgoing [expr { [llength $launched] ? [get_property [lindex $launched 0] slack] : 1e6 }]
       set hold 1e6
+      set data_inputs {}
       foreach input [$register getITerms] {
         if { $input eq $clock_pin || ![$input isInputSignal] || [$input getNet] eq "NULL" \
             || [[$input getMTerm] getName] eq "SI" } {
           continue
         }
-        set held [find_timing_paths -path_delay min -to [sta::find_pin [$input getName]] -group_path_count 1]
+        lappend data_inputs [sta::find_pin [$input getName]]
+        set held [find_timing_paths -path_delay min -to [lindex $data_inputs end] -group_path_count 1]
         if { [llength $held] } {
           set hold [expr { min($hold, [get_property [lindex $held 0] slack]) }]
         }
       }
+      set room 1e6
+      set sta_clock_pin [sta::find_pin [$clock_pin getName]]
+      set from_port [expr { [llength $data_inputs] \
+        && [llength [find_timing_paths -path_delay max -from $port_inputs -to $data_inputs -group_path_count 1]] }]
+      if { $from_port || [llength [find_timing_paths -path_delay max -from $sta_clock_pin -to [all_outputs] \
+          -group_path_count 1]] } {
+        set measured_clocks 0
+        dict for {clock pins} $latencies {
+          if { ![dict exists $pins $sta_clock_pin] } {
+            continue
+          }
+          incr measured_clocks
+          set bound [expr { $::env(ECO_PORT_SKEW) / 100.0 * [[sta::find_clock $clock] period] }]
+          dict for {corner time} [dict get $pins $sta_clock_pin] {
+            set room [expr { min($room, ([dict get $means $clock $corner] + $bound - $time) * 1e12 \
+              - $::env(ECO_PORT_SKEW_MARGIN)) }]
+          }
+        }
+        if { $measured_clocks == 0 } {
+          error "eco: no clock arrival at [$clock_pin getName], a register on a port path"
+        }
+      }
       set count [expr { min(int(ceil(($target - $setup) / $step)), int(floor(($outgoing - $target) / $step)), \
-        int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / $step))) }]
-      puts [format "eco: %s setup %.1f ps, launches at %.1f ps, hold %.1f ps: clock delayed by %d buffers" \
-        [$register getName] $setup $outgoing $hold [expr { max(0, $count) }]]
+        int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / $step)), int(floor($room / $step))) }]
+      puts [format "eco: %s setup %.1f ps, launches at %.1f ps, hold %.1f ps, port skew room %.1f ps: clock delayed by %d buffers" \
+        [$register getName] $setup $outgoing $hold $room [expr { max(0, $count) }]]
       if { $count > 0 } {
         lappend measured [list $clock_pin $count]
       }
@@ -607,6 +655,11 @@ if { $timing_repair } {
     puts "eco: $skewed registers clocked later"
     repair_timing -hold -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -skip_buffering \
       -hold_margin $::env(ECO_HOLD_MARGIN)
+    foreach entry [clock_arrivals] {
+      lassign $entry clock corner count earliest mean latest port_offset port_pin
+      puts [format "eco: %s at %s, mean %.1f ps, port registers within %.1f ps of it (%s)" \
+        $clock $corner $mean $port_offset $port_pin]
+    }
   }
   set added 0
   set resized 0
@@ -684,15 +737,18 @@ if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) } {
   puts "eco: wires of $destroyed nets destroyed, detailed routing starts from the global routes"
 }
 
-# M7 off the edges of the partitions whose M6 is blocked whole
-# A top wire that came down from M7 to M6 on the track just outside the west
-# edge of the north-row u_antenna1 put its M6 via enclosure 11 nm into the
-# blockage, and detailed routing kept that short through every iteration. The
-# M7 tracks within two pitches of each such edge are blocked.
+# no V6 over the partitions whose M6 is blocked whole
+# The router may run a top wire on M7 over such a partition and come down to
+# M6 just inside its edge, where the via's M6 lands in the blockage: top-12
+# kept one such short on a clock net through every iteration, at the east edge
+# of u_antenna3, and an earlier run one at the west edge of u_antenna1. V6 is
+# blocked over each of these partitions and two M7 pitches beyond its edges
+# while the router runs, and the blockages are taken out again before the
+# database is written, since they only steer the router.
 set m6 [[ord::get_db_tech] findLayer M6]
-set m7 [[ord::get_db_tech] findLayer M7]
-set m7_pitch [$m7 getPitch]
-set edge_blocks 0
+set v6 [[ord::get_db_tech] findLayer V6]
+set margin [expr { 2 * [[[ord::get_db_tech] findLayer M7] getPitch] }]
+set via_blocks {}
 set partition_masters [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {} }]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -708,14 +764,11 @@ foreach obstruction [$block getObstructions] {
         || [$box yMin] != [$partition yMin] || [$box yMax] != [$partition yMax] } {
       continue
     }
-    foreach edge [list [$partition xMin] [$partition xMax]] {
-      odb::dbObstruction_create $block $m7 [expr { $edge - 2 * $m7_pitch }] [$partition yMin] \
-        [expr { $edge + 2 * $m7_pitch }] [$partition yMax]
-      incr edge_blocks
-    }
+    lappend via_blocks [odb::dbObstruction_create $block $v6 [expr { [$partition xMin] - $margin }] \
+      [expr { [$partition yMin] - $margin }] [expr { [$partition xMax] + $margin }] [expr { [$partition yMax] + $margin }]]
   }
 }
-puts "eco: $edge_blocks M7 blockages along the edges of partitions with M6 blocked whole"
+puts "eco: V6 blocked over [llength $via_blocks] partitions with M6 blocked whole"
 
 # The router can stop on a pin of a net that was not touched, finding no access
 # point for it among the wires already there (DRT-1231). That net's wire is
@@ -755,6 +808,9 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
 }
 if { !$routed } {
   error "eco: detailed routing still stopped after $::env(ECO_ROUTE_ROUNDS) rounds"
+}
+foreach via_block $via_blocks {
+  odb::dbObstruction_destroy $via_block
 }
 set file [open $reports/5_3_eco_drc.rpt]
 set markers [llength [lsearch -all [split [read $file] "\n"] "violation type:*"]]
