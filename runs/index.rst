@@ -309,6 +309,26 @@ corner with the flow SDC; hold is at FF.
      - 1 router marker (M6 short on a clock net); DRC deck see the record
      - 21,536 cells
      - Repeaters clear of the halos
+   * - top-13
+     - rbf_tx
+     - ECO of e37f332 (port registers within the port skew bound, V6 blockage) on top-3's routes, GDS and views, whole sign-off and own checks
+     - +4.1 (sign-off)
+     - 0 (sign-off)
+     - +4.1 (sign-off)
+     - n/a
+     - 1 router marker (M6 short at the west edge of u_antenna1); DRC deck M4.W.3 x1,120 on kit SRAM pins
+     - 21,524 cells, 2,990 cell area
+     - Port skew in the skew step, and the north row's edges
+   * - top-14
+     - rbf_tx
+     - ECO of top-13 with the M7 edge blockages as well, stopped at the ECO's routing error
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 1 router marker (top-12's), 1 against the temporary V6 blockage
+     - n/a
+     - Port skew in the skew step, and the north row's edges
 
 .. toctree::
 
@@ -326,3 +346,4 @@ corner with the flow SDC; hold is at FF.
    top_build4
    top_build5
    top_build6
+   top_build7
