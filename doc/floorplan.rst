@@ -224,12 +224,14 @@ blockage over each north-row partition. The global router closes a macro's
 layer wherever the macro has an obstruction on it, even one narrower than a
 track, so the global route stage lifts the bands, cuts the M6 capacity over
 each south-row partition to the reserved third, and puts the bands back before
-detailed routing, which then keeps to the reserved tracks. A wire that drops
-from M7 to M6 over a north-row partition, or on the track beside it, puts its
-via's M6 enclosure inside that partition's blockage. While the ECO stage
-routes, V6 is therefore blocked over each north-row partition and two M7
-pitches beyond its edges. These blockages are removed before the database is
-written, since they only steer the router.
+detailed routing, which then keeps to the reserved tracks. The top's M7
+supply straps stand within 0.11 um of the east and west edges of the
+north-row partitions, so a wire that comes down from M7 to M6 near such an
+edge puts its via's M6 enclosure inside the partition's blockage. The ECO
+stage therefore blocks M7 from two pitches outside each of these edges to
+1.2 um inside it, which takes M7 out of the global router's cells (0.57 um)
+that straddle the edge, so that detailed routing finds no M7 track near the
+edge to come down from.
 
 .. list-table::
    :header-rows: 1

@@ -166,5 +166,7 @@ export ECO_ROUTE_MARKERS = 1
 export ECO_REROUTE_ALL = 1
 # new cells move at most this far (microns, across and up)
 export ECO_MAX_DISPLACEMENT = 40 20
+# M7 blocked this far (um) inside the east and west edges of the north-row partitions
+export ECO_EDGE_BAND = 1.2
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3

@@ -737,18 +737,20 @@ if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) } {
   puts "eco: wires of $destroyed nets destroyed, detailed routing starts from the global routes"
 }
 
-# no V6 over the partitions whose M6 is blocked whole
-# The router may run a top wire on M7 over such a partition and come down to
-# M6 just inside its edge, where the via's M6 lands in the blockage: top-12
-# kept one such short on a clock net through every iteration, at the east edge
-# of u_antenna3, and an earlier run one at the west edge of u_antenna1. V6 is
-# blocked over each of these partitions and two M7 pitches beyond its edges
-# while the router runs, and the blockages are taken out again before the
-# database is written, since they only steer the router.
+# M7 off the east and west edges of the partitions whose M6 is blocked whole
+# The top's M7 supply straps run beside these edges, 0.1 um outside the east
+# ones and up to 0.1 um from the west ones, so no M7 track near an edge can
+# come down to M6 without its via's M6 enclosure reaching into the
+# partition's blockage, and the router kept such a short through every
+# iteration (top-12 and top-14 at the east edge of u_antenna3, top-13 at the
+# west edge of u_antenna1). M7 is blocked from two pitches outside each edge
+# to ECO_EDGE_BAND um inside it, which covers the global router's cells
+# across the edge, so that no route plans a descent there.
 set m6 [[ord::get_db_tech] findLayer M6]
-set v6 [[ord::get_db_tech] findLayer V6]
-set margin [expr { 2 * [[[ord::get_db_tech] findLayer M7] getPitch] }]
-set via_blocks {}
+set m7 [[ord::get_db_tech] findLayer M7]
+set outside [expr { 2 * [$m7 getPitch] }]
+set inside [expr { round($::env(ECO_EDGE_BAND) * $dbu) }]
+set edge_blocks 0
 set partition_masters [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {} }]
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -764,11 +766,14 @@ foreach obstruction [$block getObstructions] {
         || [$box yMin] != [$partition yMin] || [$box yMax] != [$partition yMax] } {
       continue
     }
-    lappend via_blocks [odb::dbObstruction_create $block $v6 [expr { [$partition xMin] - $margin }] \
-      [expr { [$partition yMin] - $margin }] [expr { [$partition xMax] + $margin }] [expr { [$partition yMax] + $margin }]]
+    odb::dbObstruction_create $block $m7 [expr { [$partition xMin] - $outside }] [$partition yMin] \
+      [expr { [$partition xMin] + $inside }] [$partition yMax]
+    odb::dbObstruction_create $block $m7 [expr { [$partition xMax] - $inside }] [$partition yMin] \
+      [expr { [$partition xMax] + $outside }] [$partition yMax]
+    incr edge_blocks 2
   }
 }
-puts "eco: V6 blocked over [llength $via_blocks] partitions with M6 blocked whole"
+puts "eco: $edge_blocks M7 blockages along the edges of partitions with M6 blocked whole"
 
 # The router can stop on a pin of a net that was not touched, finding no access
 # point for it among the wires already there (DRT-1231). That net's wire is
@@ -808,9 +813,6 @@ for { set round 1 } { $round <= $::env(ECO_ROUTE_ROUNDS) } { incr round } {
 }
 if { !$routed } {
   error "eco: detailed routing still stopped after $::env(ECO_ROUTE_ROUNDS) rounds"
-}
-foreach via_block $via_blocks {
-  odb::dbObstruction_destroy $via_block
 }
 set file [open $reports/5_3_eco_drc.rpt]
 set markers [llength [lsearch -all [split [read $file] "\n"] "violation type:*"]]
