@@ -329,6 +329,16 @@ corner with the flow SDC; hold is at FF.
      - 1 router marker (top-12's), 1 against the temporary V6 blockage
      - n/a
      - Port skew in the skew step, and the north row's edges
+   * - top-15
+     - rbf_tx
+     - ECO of top-13 with M7 blocked along the north row's edges and no V6 blockage, GDS and views, whole sign-off and own checks
+     - +3.8 (sign-off)
+     - 0 (sign-off)
+     - +3.4 (sign-off)
+     - n/a
+     - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
+     - 21,524 cells, 2,990 cell area
+     - Port skew in the skew step, and the north row's edges
 
 .. toctree::
 

@@ -24,11 +24,11 @@ rbf_tx,core_area_um2,96820.4
 rbf_tx,die_area_um2,98256.2
 rbf_tx,excepted_endpoints,222
 rbf_tx,exceptions,9
-rbf_tx,hold_slack_ns,0.004086
+rbf_tx,hold_slack_ns,0.003403
 rbf_tx,max_delays_ns,0.9
 rbf_tx,period_ns,0.90422
 rbf_tx,power_mw,235.029
-rbf_tx,setup_slack_ns,0.004067
+rbf_tx,setup_slack_ns,0.003796
 rbf_tx,synth_cells,18968
 rbf_tx,timed_endpoints,21042
-rbf_tx,wire_length_um,313978
+rbf_tx,wire_length_um,313970

@@ -1,10 +1,11 @@
-Port skew in the skew step, and the north row's edges (top-13 and top-14)
-=========================================================================
+Port skew in the skew step, and the north row's edges (top-13 to top-15)
+========================================================================
 
-Top-13 and top-14 take top-3's routed database through the ECO at 8
+Top-13 to top-15 take top-3's routed database through the ECO at 8
 threads, under ``make abstract-top -o abstract-antenna``. Top-13's ECO is
-that of commit e37f332. Top-14 differs from it only in the blockages that
-steer detailed routing (below). Figures are from the sign-off unless a line
+that of commit e37f332. Top-14 and top-15 differ from it only in the
+blockages that steer detailed routing (below); top-15's is the ECO as
+committed after this record. Figures are from the sign-off unless a line
 names the flow.
 
 Cause
@@ -80,6 +81,12 @@ Results
      - not timed
      - not measured
      - 1 (M6, top-12's), and 1 V6 marker against the temporary blockage
+   * - top-15
+     - M7 from two pitches outside to 1.2 um inside each edge
+     - +3.8 (``m_duc_tready`` to ``u_output_align/credits[1]``)
+     - +3.4 (``s_grp_tdata[45]`` to ``u_deframer/beat_data[45]``)
+     - 40.0 (``u_output_align/skid[259]``)
+     - 0
 
 The router treats the V6 blockage as a cost and not as a bar. In top-13 it
 moved the descent to the track between the VSS strap and the west edge of
@@ -115,8 +122,48 @@ corner (setup +7.3 ps at SS, hold +3.4 ps at FF; inside the partitions
 +24.1 ps and +9.4 ps), skew 91.7 ps across the hierarchy and 78.9 ps inside
 a partition, scan shift through every chain, reset X, SLVT (18.5% and
 20.1%), in-place IR (1.28% at worst, clock cells 1.28%) and the SRAM pin
-markers. Top-13 is the top's run of record. Its setup margin is 4.1 ps, so
-a rebuild that routes differently can miss again.
+markers. Top-13 was the top's run of record until top-15.
+
+M7 off the edges (top-15)
+-------------------------
+
+Without a legal place to come down beside the straps, a route over the
+north row has to leave M7 before it reaches the edge. Top-15 blocks M7 from
+two pitches outside each east and west edge of a north-row partition to
+1.2 um inside it, which takes M7 out of the global router's cells (0.57 um)
+that straddle the edge, and drops the V6 blockage. Its ECO edits are
+top-13's to the cell (the same estimate, +9.59 ps), and detailed routing
+reached no marker in its sixth iteration::
+
+  eco: 4 M7 blockages along the edges of partitions with M6 blocked whole
+  eco: 0 markers after detailed routing
+
+Its whole sign-off passes every check but the DRC deck's ``tool:`` row and
+routing, which failed only on the pending row of top-13's short (since
+removed). The router's checker found no violation, open or short, and
+setup and hold are met in every mode and corner::
+
+  SIGNOFF FAIL rbf_tx (not signed off): 29 passed; failed: routing; open: drc; not applicable: frozen, antenna, rebuilt
+  FAIL  routing      6 of 7 items passed, 629 s
+          fail pending/*: nothing fails under the pending row rbf_tx:routing: remove the row
+
+IR drop was 1.43% on VDD and 1.41% on VSS, as in top-13, and the DRC deck
+gave the same 1,120 M4.W.3 markers on the kit SRAM pins:
+
+.. image:: ../doc/images/rbf_tx_ir_vdd_top15.png
+
+.. image:: ../doc/images/rbf_tx_ir_vss_top15.png
+
+The own checks on top-15 with route-4 all pass: flat timing in every mode
+and corner (setup +10.9 ps at SS, hold +4.9 ps at FF; inside the partitions
++24.1 ps and +9.4 ps), skew 91.8 ps across the hierarchy and 78.9 ps inside
+a partition, scan shift through every chain, reset X, SLVT (18.5% and
+20.1%), in-place IR (1.28% at worst, clock cells 1.28%) and the SRAM pin
+markers.
+
+Top-15 is the top's run of record. Its ECO ran from a separate checkout
+whose eco.tcl and config.mk are those of commit 8f088cc byte for byte, and
+its sign-off and own checks read the same build folder.
 
 The flow's hold report
 ----------------------
@@ -137,8 +184,10 @@ Unchecked and failed
 --------------------
 
 Top-14 stopped at its ECO stage's error and had no final stage or sign-off.
-Clean-3, a ``make abstract-top`` of commit e37f332 in the clean clone at 6
-threads, was stopped in its ECO once top-13 had shown the marker. Its
+No whole ``make signoff`` has run on commit 8f088cc. Top-15's setup margin
+is 3.8 ps and its hold margin 3.4 ps, so a change that routes differently
+can miss again. Clean-3, a ``make abstract-top`` of commit e37f332 in the
+clean clone at 6 threads, was stopped in its ECO once top-13 had shown the marker. Its
 partition ECO found nothing to mend and left every partition result
 unchanged, and its top ECO matched top-13's first routing iteration (9,667
 markers).

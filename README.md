@@ -30,24 +30,23 @@ signed off.
   better; it was stopped in detailed routing for time. Route-4's views were
   written again at bea32d2, with the supply pins in pieces; its GDS is
   unchanged.
-* Top (`rbf_tx`): runs top-4 to top-14 and clean-2 take top-3's routed
+* Top (`rbf_tx`): runs top-4 to top-15 and clean-2 take top-3's routed
   database (commit bea32d2's placement, clock tree and routing, which
   rebuilds from clean clones reproduced exactly) through the ECO stage: the
   clock taps balanced again on the extracted wires, slew and timing repair,
   repeaters halfway along long or slow wires, later clocks for registers
-  left short, and every wire routed again. Top-13, whose ECO is that of
-  commit e37f332 (the flow as committed), is the run of record. Its whole
-  sign-off meets setup (+4.1 ps) and hold (+4.1 ps) in every mode and
-  corner, slew, clock and port skew (port registers within 40.3 ps of the
-  mean arrival, against 45.2 ps), IR drop (1.43%) and every other check but
-  routing, where one M6 short is left: a via that comes down from M7 just
-  outside the west edge of the north-row partition `u_antenna1` puts its M6
-  11 nm into that partition's blockage. The top's M7 supply straps stand
-  within 0.11 um of the east and west edges of the north-row partitions, so
-  no M7 track there can come down to M6 legally, and the router keeps such
-  a short through all its iterations; three ways of steering it failed
-  (runs/top_build7.rst). Clean-2 (commit 912d368's ECO) missed setup by
-  5.2 ps and top-12 missed port skew; runs/top_build6.rst has those.
+  left short (each register on a port path kept within the port skew
+  bound), M7 kept off the east and west edges of the north-row partitions,
+  and every wire routed again. Top-15, whose ECO is that of commit 8f088cc
+  (the flow as committed), is the run of record. Its whole sign-off passes every check but the DRC
+  deck's `tool:` row, and the stale pending row of top-13's routing short,
+  which failed `routing` and is since removed: setup +3.8 ps and hold +3.4 ps
+  in every mode and corner, slew, clock and port skew (port registers within
+  40.0 ps of the mean arrival, against 45.2 ps), routing with no marker, IR
+  drop (1.43%), LVS and the rest. Earlier runs each missed one item: clean-2
+  setup by 5.2 ps, top-12 port skew, top-13 one M6 short where the top's M7
+  straps stand within 0.11 um of a north-row partition's edge
+  (runs/top_build6.rst, runs/top_build7.rst).
 * `make signoff` ran to its end in clean-2: a clean clone of commit
   8d986bf, pulled to 912d368 before the top's ECO stage began, at 10
   threads, with the build folder of the earlier clean runs. It found every
@@ -61,17 +60,17 @@ signed off.
   ECO matched top-13's first routing iteration; it was stopped there.
 
 The figures below come from those runs (runs/index.rst names each; the
-top's from top-13, whose ECO is that of commit e37f332); the RTL is frozen
+top's from top-15, whose ECO is that of commit 8f088cc); the RTL is frozen
 from commit 43ee2d0 (see the verification chapter).
 
-| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-13) | source |
+| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-15) | source |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | +4.1 ps (`m_duc_tready` to `u_output_align/credits[1]`, func and mbist); flat +7.3 ps; clean-2 -5.2 ps on 3 endpoints | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | met in every mode and corner (+4.1 ps, FF, `s_grp_tdata[45]` to `u_deframer/beat_data[45]`); flat +3.4 ps at FF | sign-off `slack`; `make check-flat-timing` |
+| setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | +3.8 ps (`m_duc_tready` to `u_output_align/credits[1]`, func and mbist); flat +10.9 ps; top-13 +4.1 ps; clean-2 -5.2 ps on 3 endpoints | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +8.8 ps | met in every mode and corner (+3.4 ps, FF, `s_grp_tdata[45]` to `u_deframer/beat_data[45]`); flat +4.9 ps at FF | sign-off `slack`; `make check-flat-timing` |
 | SLVT share of cells | 25% at most | 20.1% | 18.5% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps (sign-off); 79.6 ps (own check) | 91.7 ps across the hierarchy (flat, func, SS); 78.9 ps inside a partition in place; port registers within 40.3 ps of the mean (bound 45.2 ps) | sign-off `clocks`; `make check-skew` |
+| clock skew | 80 ps in a partition, 100 ps across | 68.9 ps (sign-off); 79.6 ps (own check) | 91.8 ps across the hierarchy (flat, func, SS); 78.9 ps inside a partition in place; port registers within 40.0 ps of the mean (bound 45.2 ps) | sign-off `clocks`; `make check-skew` |
 | clock slew at TT | 60 ps | 47.1 ps | 31.2 ps | sign-off `clocks` |
-| static IR drop | 0.8% partition, 1.6% top | 0.51% | 1.43% VDD, 1.41% VSS (maps: doc/images/rbf_tx_ir_vdd_top13.png, rbf_tx_ir_vss_top13.png) | sign-off `ir` |
+| static IR drop | 0.8% partition, 1.6% top | 0.51% | 1.43% VDD, 1.41% VSS (maps: doc/images/rbf_tx_ir_vdd_top15.png, rbf_tx_ir_vss_top15.png) | sign-off `ir` |
 | IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | checked in place in the top (right) | worst 1.28% (VDD, u_antenna2), clock cells 1.28%; the top's share to the partition pins 0.84% VDD and 0.94% VSS | `make check-ir-in-place` |
 | cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 21,524 after the ECO, less fill and taps | sign-off `size`; flow report |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
@@ -79,17 +78,17 @@ from commit 43ee2d0 (see the verification chapter).
 | testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
 | coverage | 90% of lines and branches | 100% and 99.6% | passes (99.3% and 97.7% in top-1's recorded run, same RTL) | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | passes, control survivors 90, 95 and 98 | sign-off `mutants` |
-| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | **1 router marker** (M6 short at the west edge of `u_antenna1`); DRC deck M4.W.3 x1,120, all on the kit SRAM abstracts' pins (`tool:` row, `make check-macro-pins` passes); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
-| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-13): 28 checks pass; routing fails; drc open; slack failed only on its stale pending row, since removed | runs/signoff.csv, runs/top_build7.rst |
+| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | 0 router markers (top-13: 1 M6 short); DRC deck M4.W.3 x1,120, all on the kit SRAM abstracts' pins (`tool:` row, `make check-macro-pins` passes); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
+| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-15): 29 checks pass; routing failed only on its stale pending row (top-13's short), since removed; drc open (`tool:` row) | runs/signoff.csv, runs/top_build7.rst |
 
 Closed: the partition, signed off by its whole run on route-4, with timing,
 clock slew, skew, IR drop, DRC, LVS, gate-level bench, equivalence, coverage
 and mutants all passing, and rebuilt by `make signoff` from a clean clone
 with the same routed database; both levels built to GDS with their views by
-make; `make signoff` run to its end (clean-2); in top-13's whole run, the
-top's setup and hold in every mode and corner, slew, IR drop, clock slew and
-port skew, equivalence, parasitics, RTL, structure, crossings, macros, LVS
-(traced), gate-level bench, coverage and mutants; on the pair of top-13 and
+make; `make signoff` run to its end (clean-2); in top-15's whole run, the
+top's setup and hold in every mode and corner, slew, routing with no marker,
+IR drop, clock slew and port skew, equivalence, parasitics, RTL, structure,
+crossings, macros, LVS (traced), gate-level bench, coverage and mutants; on the pair of top-15 and
 route-4, flat timing (`make check-flat-timing`), skew across the hierarchy
 (`make check-skew`), the scan chains shifting (`make check-scan`), the SLVT
 shares (`make check-slvt`), reset X (`make check-reset-x`), the in-place IR
@@ -98,28 +97,28 @@ check-macro-pins`); the testbench with its figures, also at 6 and 8 groups;
 coverage and mutants in CI; memory BIST seen to fail on a faulty SRAM model;
 RTL freeze.
 
-Open (each with its figure in `signoff/pending`): the top's routing, one M6
-short at the west edge of the north-row partition `u_antenna1`; the DRC
-deck on the kit SRAM abstracts' pins, which is a fault of the sign-off
-command's list of stock rules (`tool:` row; `make check-macro-pins` stands
-in and passes); the surviving mutants listed in the verification chapter.
+Open (each with its figure in `signoff/pending`): the DRC deck on the kit
+SRAM abstracts' pins, which is a fault of the sign-off command's list of
+stock rules (`tool:` row; `make check-macro-pins` stands in and passes); the
+surviving mutants listed in the verification chapter. No whole `make
+signoff` has run on the flow as committed: top-15 ran its ECO on top-3's
+routed database, which the clean builds reproduced.
 
 Known weaknesses, not yet mended: the top's M7 supply straps stand within
 0.11 um of the east and west edges of the north-row partitions, so no M7
 track there can come down to M6 without reaching into the partition's
-blockage; the router keeps such a short, and moving the straps means
-building the top again from its power grid. The ECO's estimate is made on
-the old wires, and routing every wire again moves paths over the partitions
-by up to 20 ps either way, so each run of the ECO lands its worst paths
-somewhere else; top-13's setup margin is 4.1 ps. The ECO's V6 blockage over
-the north row does not keep the router off (top-13, top-14), and the router
-reports a marker against it that the written database no longer has. A last
-pass that keeps the routed wires did not settle in routing. The ECO takes
-out a repeater that it cannot place near its point (5 of 86), which leaves
-that wire unsplit, and 143 repeaters stay off their path where every point
-back onto it lies over a partition. The flow's final report reads hold at
-input ports about 9 ps worse at FF than the sign-off (-2.2 ps against
-+4.1 ps in top-13), because with two corners loaded the SDC helper takes
+blockage; the ECO keeps M7 off a band along those edges instead of moving
+the straps, which would mean building the top again from its power grid.
+The ECO's estimate is made on the old wires, and routing every wire again
+moves paths over the partitions by up to 20 ps either way, so each run of
+the ECO lands its worst paths somewhere else (top-13 and top-15 share their
+edits and differ by 0.3 ps in setup). A last pass that keeps the routed
+wires did not settle in routing. The ECO takes out a repeater that it
+cannot place near its point (5 of 86), which leaves that wire unsplit, and
+143 repeaters stay off their path where every point back onto it lies over
+a partition. The flow's final report reads hold at
+input ports about 9 ps worse at FF than the sign-off (-3.0 ps against
++3.4 ps in top-15), because with two corners loaded the SDC helper takes
 another register as the ports' reference (runs/top_build7.rst). The
 partition's own drop at its clock cells is 0.58%, over the 0.4% that the
 plan sets aside for them, while their drop in place (1.28% at worst) meets
@@ -139,7 +138,7 @@ when its equivalence proof does not finish in time, and mutant 90 would be
 caught by a check of the clock gates during reset that the bench, kept at
 the ports, cannot make.
 
-![routed top rbf_tx (run top-13): four partitions (hatched), the side strips and channels of the top's cells (dark), the M9 straps](doc/images/rbf_tx_final.png)
+![routed top rbf_tx (run top-15): four partitions (hatched), the side strips and channels of the top's cells (dark), the M9 straps](doc/images/rbf_tx_final.png)
 
 ## Building and testing
 
