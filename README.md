@@ -38,12 +38,12 @@ signed off.
   left short (each register on a port path kept within the port skew
   bound), M7 kept off the east and west edges of the north-row partitions,
   and every wire routed again. Top-15, whose ECO is that of commit 8f088cc
-  (the flow as committed), is the run of record. Its whole sign-off passes every check but the DRC
-  deck's `tool:` row, and the stale pending row of top-13's routing short,
-  which failed `routing` and is since removed: setup +3.8 ps and hold +3.4 ps
-  in every mode and corner, slew, clock and port skew (port registers within
-  40.0 ps of the mean arrival, against 45.2 ps), routing with no marker, IR
-  drop (1.43%), LVS and the rest. Earlier runs each missed one item: clean-2
+  (the flow as committed), is the run of record. Its whole sign-off passes
+  every check but the DRC deck's `tool:` row and `routing`, which failed
+  only on the stale pending row of top-13's short, since removed. It meets
+  setup (+3.8 ps) and hold (+3.4 ps) in every mode and corner, slew, clock
+  and port skew (port registers within 40.0 ps of the mean arrival, against
+  45.2 ps), routing with no marker, IR drop (1.43%), LVS and the rest. Earlier runs each missed one item: clean-2
   setup by 5.2 ps, top-12 port skew, top-13 one M6 short where the top's M7
   straps stand within 0.11 um of a north-row partition's edge
   (runs/top_build6.rst, runs/top_build7.rst).
@@ -110,14 +110,15 @@ track there can come down to M6 without reaching into the partition's
 blockage; the ECO keeps M7 off a band along those edges instead of moving
 the straps, which would mean building the top again from its power grid.
 The ECO's estimate is made on the old wires, and routing every wire again
-moves paths over the partitions by up to 20 ps either way, so each run of
-the ECO lands its worst paths somewhere else (top-13 and top-15 share their
-edits and differ by 0.3 ps in setup). A last pass that keeps the routed
+moves paths over the partitions by up to 20 ps either way, so the margin is
+known only after routing; top-13 and top-15 share their edits and ended
+0.3 ps apart, with 3.8 ps of setup and 3.4 ps of hold margin in top-15,
+and a change that routes differently can miss again. A last pass that keeps the routed
 wires did not settle in routing. The ECO takes out a repeater that it
 cannot place near its point (5 of 86), which leaves that wire unsplit, and
 143 repeaters stay off their path where every point back onto it lies over
-a partition. The flow's final report reads hold at
-input ports about 9 ps worse at FF than the sign-off (-3.0 ps against
+a partition. The flow's final report reads hold at input ports about 9 ps
+worse at FF than the sign-off (-3.0 ps against
 +3.4 ps in top-15), because with two corners loaded the SDC helper takes
 another register as the ports' reference (runs/top_build7.rst). The
 partition's own drop at its clock cells is 0.58%, over the 0.4% that the
