@@ -5,10 +5,9 @@ The plan was reviewed against the requirements alone before any design
 work, and was later read a second time. Each fault below was shown with a
 concrete failing case. R1 to R18 come from the review and R19 to R22 from the
 second reading, and R23 to R25 from the first runs of the testbench. Every
-fix is written into the Specification or the Interface chapter, except where
-the table says that it is not built yet. The last column names the testbench
-run, flow step or script that covers each case, and says open where nothing
-does yet. The Verification chapter says which of them have been run.
+fix is written into the Specification or the Interface chapter. The last
+column names the testbench run, flow step or script that covers each case.
+The Verification chapter says which of them have been run.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +49,8 @@ does yet. The Verification chapter says which of them have been run.
      - high
      - 1.6% for the top and 0.8% for a partition, wide M8 and M9 straps, and
        the top's analysis fed at the bump landings.
-     - IR check of both levels and the in-place IR script, first full pass
+     - sign-off ``ir`` of both levels (0.51% in route-4, 1.43% in top-15),
+       and ``make check-ir-in-place``
    * - R5
      - A clock buffer at an SRAM clock pin can see 0.9% in its partition and
        1.3% from the top. Both levels pass, and the cell sees 2.2% against
@@ -59,7 +59,8 @@ does yet. The Verification chapter says which of them have been run.
      - A partition's clock cells get 0.4% of their own, so that with the
        top's 1.6% they stay within 2.0%, and the in-place script checks
        every clock cell against 2.0%.
-     - in-place IR script
+     - ``make check-ir-in-place``: 1.28% at worst in place, but the
+       partition's own clock-cell drop is 0.58%, over its 0.4% share
    * - R6
      - With every third M6 track reserved, only the minimum width fits
        between reserved tracks, so a wide M6 strap covers reserved tracks.
@@ -186,11 +187,11 @@ does yet. The Verification chapter says which of them have been run.
        1.9 uA x 10 x 40 x 40 / 8 = 3.8 mV (0.6%) at midspan before any logic
        current.
      - high
-     - Not built yet. The partition's analysis is to be fed only at the V6
-       landings of the top's M7 straps, placed at the same offsets in all
-       four copies, and the in-place script is to add the top's drop at
-       those landings. This belongs to the IR work of the first full pass.
-     - open
+     - The top's M7 pitch is the column pitch divided by 19, so all four
+       copies have the same landings, about 6,800 V6 cuts a rail over each.
+       The in-place check feeds each partition only at those landings and
+       adds the top's drop at each.
+     - ``make check-ir-in-place`` (top-15 with route-4: 1.28% at worst)
    * - R22
      - A burst longer than its group's buffer waits for credits that only
        the filter's reads return. Nothing reads before ``RUN``, so that burst

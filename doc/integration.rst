@@ -264,23 +264,26 @@ are delivered with the top's.
      - ``build/rbf_antenna/final.gds``
      - ``build/rbf_tx/final.gds``
    * - abstract
-     - ``build/rbf_antenna/rbf_antenna.lef``
+     - ``build/rbf_antenna/rbf_antenna.lef``, and
+       ``rbf_antenna_m6_open.lef`` without the M6 obstruction, which the
+       top places
      - ``build/rbf_tx/rbf_tx.lef``
-   * - timing model, one file a corner
+   * - timing model, one file a corner (``ss``, ``tt``, ``ff``)
      - ``build/rbf_antenna/rbf_antenna_<corner>.lib``
      - ``build/rbf_tx/rbf_tx_<corner>.lib``
    * - netlist
      - ``build/rbf_antenna/final.v``
      - ``build/rbf_tx/final.v``
-   * - parasitics, one file a corner
-     - ``build/rbf_antenna/final_<corner>.spef``
-     - ``build/rbf_tx/final_<corner>.spef``
+   * - parasitics, one file a corner (``slow``, ``typical``, ``fast``)
+     - ``build/rbf_antenna/rbf_antenna_<corner>.spef``
+     - ``build/rbf_tx/rbf_tx_<corner>.spef``
    * - constraints
-     - ``flow/sdc/``
-     - ``flow/sdc/``
+     - ``flow/sdc/rbf_antenna.sdc``
+     - ``flow/sdc/rbf_tx.sdc``, with the mode set by ``SIGNOFF_MODE``
 
-``make final`` writes these views for both levels, the partition first.
-The stages after placement are not written yet, and until they are that
-target stops with a message. Each timing model is written in a session of its
-own, because a session with several corners loaded gives the fast model the
-slow clock-to-output and hides hold misses at the next level.
+``make abstract-antenna`` and ``make abstract-top`` build each level to GDS
+and write these views, the partition first. Each timing model is written in a
+session of its own with one corner loaded, because a session with several
+corners gives the fast model the slow clock-to-output and hides hold misses
+at the next level. The models are written from the constraints without the
+clock port's driving cell, which would otherwise add its delay to every arc.

@@ -637,26 +637,21 @@ the maps.
 The V6 cuts between the top's M7 straps and a partition's M6 wires are sized
 from the SRAM current. 14.6 mW at 0.63 V is 23 mA a rail. At 8.2 ohm a cut
 (the platform's V6 value), keeping the drop in the cuts near 0.1% (0.63 mV)
-takes 23 mA x 8.2 ohm / 0.63 mV = 300 cuts a rail. With M7 straps at 40 um
-pitch four cross each partition, so a partition has 75 VDD wires and 75 VSS
-wires on M6, with one cut at each crossing.
+takes 23 mA x 8.2 ohm / 0.63 mV = 300 cuts a rail. The M7 pitch is the
+206.4 um between the two columns of partitions divided by 19, so all four
+copies have the same landings, and each rail lands on a partition's M6 wires
+through about 6,800 cuts (Floorplan chapter, Power grid).
 
-The drop along those M6 wires between the V6 landings is not yet counted at
-either level. The top sees the partition fed at its pins, and the
-partition's own analysis feeds each M6 wire over its whole length. The SRAM
-current of 23 mA over 75 wires of 160 um is 1.9 uA for each um of wire.
-Minimum-width M6 has about 10 ohm/um, so the drop at the middle of a 40 um
-span fed at both ends is 1.9 uA x 10 ohm/um x 40 um x 40 um / 8 = 3.8 mV, or
-0.6%, before any logic current. That is most of the partition's 0.8% and more
-than its clock cells' 0.4%. The fix belongs to the IR work of the first full
-pass and is not built yet. The partition's analysis is to be fed only at the
-V6 landings, and the in-place script is to add the top's drop at those
-landings. To make
-the landings the same in all four copies, the M7 straps over each partition
-are placed at the same offsets from its west edge (20, 60, 100 and 140 um),
-since the columns are 172 um apart and not a multiple of 40 um. With straps
-at those offsets the 20 um ends, fed from one side, drop no more than the
-40 um spans between straps.
+Neither level's sign-off analysis counts the drop along a partition's M6
+wires between the V6 landings. The top draws each copy's current at its pin
+shapes, and the partition's own analysis feeds each M6 wire over its whole
+length. With 75 wires of 160 um a rail, the SRAM current alone is 1.9 uA for
+each um of wire, and minimum-width M6 has about 10 ohm/um. Between landings
+40 um apart that would drop 1.9 uA x 10 ohm/um x 40 um x 40 um / 8 = 3.8 mV
+(0.6%) at midspan, which is why the landings are dense. The project's in-place
+check feeds each partition only at the top's V6 landings and adds the top's
+drop at each landing, so it counts this drop (Verification chapter, In-place
+IR).
 
 Test
 ----

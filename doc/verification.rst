@@ -24,16 +24,16 @@ Reference model
        integers (filter, modulator, wideband and alignment delays with their
        fill rules, rounding and saturation). Also the burst format and the
        expected output of the power virus.
-     - planned
+     - written; its expected outputs drive the bench's ``vectors`` run
    * - model self-check
      - Hand-computed cases (an impulse through one phase, rounding at half
        an LSB both ways, saturation both ways, the fill rule), seen to fail
        once on a wrong input.
-     - planned
+     - ``python3 tests/test_model.py``, in CI
    * - ``model/gen_cases.py``
      - Writes the directed cases for 4, 6 and 8 groups under
        ``tests/cases/``, each file marked as generated in its first line.
-     - planned
+     - written; the cases are committed
 
 .. list-table:: Directed cases
    :header-rows: 1
@@ -203,9 +203,10 @@ Sign-off of function
 
 A mutant that survives is answered with a better test. The ``bist`` and
 ``bist_fault`` runs on the final netlist are the evidence that memory BIST
-works. So far both pass on the RTL and, with the partition's synthesized
-netlist in all four copies, from all four starts. Neither final netlist
-exists yet.
+works. Both pass from all four start states on the partition's final netlist
+in all four copies (whole sign-off of route-4) and on the top's final netlist
+with the copies from their RTL (whole sign-off of top-15), and on the
+synthesized netlists in the same runs.
 
 The mutant check of the top's bench catches 30 of 30 mutants over all modules
 and 17 of 20 in control logic. The ``bist_fault`` run catches mutant 18, the
@@ -297,38 +298,40 @@ and each has a make target that runs it on a bad input, which must fail.
        netlists at the shift clock comes out after the chain's length, with
        the chain's own inversions
      - every chain
-     - passed on the placed netlists of both levels (``3_place.v``), all
-       eight partition chains and all nine top chains
+     - passed on the final netlists of route-4 and top-15, all eight
+       partition chains and all nine top chains
    * - four-state reset simulation (``make check-reset-x``)
      - a short Icarus run from unknown state through each reset, after which
        no control output (the ready and valid outputs of every port and
        ``tap_tdo_en``) is unknown
      - none unknown
-     - passed on the RTL and on the placed netlists of both levels
-       (``3_place.v``)
+     - passed on the RTL (top-15's checks) and on the placed netlists of
+       both levels (``3_place.v``)
    * - flat timing (``make check-flat-timing``)
      - both levels' final netlists with the parasitics of each partition
        copy, every mode and corner, one ``sta`` session each
      - setup and hold slack of zero or more
-     - written; run so far on a trial top netlist only (see Flat timing)
+     - passed on top-15 with route-4: setup +10.9 ps (SS), hold +4.9 ps
+       (FF), in every mode
    * - clock skew (``make check-skew``)
      - clock arrivals at register and SRAM clock pins from the trees of both
        levels
      - the targets of the Specification chapter, section Clock tree
-     - see Clock skew
+     - passed: 79.6 ps in route-4 alone; 91.8 ps across the hierarchy and
+       78.9 ps inside a copy, on top-15 with route-4
    * - SLVT share (``make check-slvt``)
      - SLVT cells as a share of all standard cells, at each level
      - at most 25%
-     - 22.0% in the partition and 22.0% in the top, both placed
-       (``3_place.odb``)
+     - 20.1% in route-4 and 18.5% in top-15 (``final.odb``)
    * - in-place IR
      - the top's drop at each partition landing added to the partition's
        drop at each instance, with maps before and after hot spots are
        cleared
      - the budget of the Specification chapter, section Power grid and IR
        budget
-     - written; run so far on the routed partition of run route-1 and the
-       placed top (see In-place IR)
+     - passed on top-15 with route-4: worst cell 1.28% and worst clock
+       cell 1.28% (VDD); the partition's own clock-cell drop, 0.58%, is
+       over its 0.4% share (see In-place IR)
 
 Scan shift simulation
 .....................
@@ -459,7 +462,29 @@ placement-estimated parasitics, and the routed partition of run route-1), the
 check failed as it should: setup -201.5 ps in func at slow, hold -103.6 ps at
 fast, 229.4 ps of skew across the hierarchy and 131.4 ps inside each copy. It
 took 15 minutes, 3 GB a session. The partition's hold read within 0.1 ps of
-its own figure. The final netlists of both levels have not been run.
+its own figure.
+
+On the final netlists of top-15 and route-4 the check passes in every mode.
+Each session took four to six minutes.
+
+.. list-table:: Flat timing, top-15 with route-4
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+     - Worst hold inside a copy, FF
+   * - func and mbist
+     - +10.9 ps
+     - +11.5 ps
+     - +4.9 ps
+     - +9.4 ps
+   * - shift
+     - +654.2 ps
+     - +6.5 ps
+     - +4.9 ps
+     - +11.5 ps
 
 In-place IR
 ...........
@@ -483,6 +508,15 @@ both, as the sign-off analysis does, and states that at the head of its
 summary. ``make check-ir-in-place-fault`` leaves one landing on each copy and
 rail, and the check must fail on the partition's share.
 
+On top-15 with route-4 the check passes. The worst drop in place is 1.28% on
+VDD (u_antenna2) and 1.17% on VSS, and the worst clock cell sees the same
+1.28%. The top's share to the landings is 0.84% on VDD and 0.94% on VSS. The
+partition's own drop is 0.58% on VDD and 0.55% on VSS, within its 0.8%, but
+its worst cell is the leaf clock buffer ``clkbuf_leaf_60_clk_regs``, so its
+clock cells are over their 0.4% share. That buffer is the only one of the 188
+clock cells over the share on VDD (0.58%), and the next on VSS reads 0.40%.
+The 2.0% that the share protects still holds in place.
+
 SLVT share
 ..........
 
@@ -500,13 +534,13 @@ latest database of each level (``final.odb``, else ``3_place.odb``), or
      - SLVT cells
      - Share
    * - ``rbf_antenna``
-     - ``3_place.odb``
-     - 11,133 of 50,609
-     - 22.0%
+     - ``final.odb`` of route-4
+     - 11,204 of 55,872
+     - 20.1%
    * - ``rbf_tx``
-     - ``3_place.odb``
-     - 3,614 of 16,428
-     - 22.0%
+     - ``final.odb`` of top-15
+     - 3,983 of 21,524
+     - 18.5%
 
 ``make check-slvt-fault`` gives the partition's database from global
 placement (``3_1_global.odb``), which still has the synthesis mix of 25.5%
