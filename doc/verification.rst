@@ -305,8 +305,7 @@ and each has a make target that runs it on a bad input, which must fail.
        no control output (the ready and valid outputs of every port and
        ``tap_tdo_en``) is unknown
      - none unknown
-     - passed on the RTL (top-15's checks) and on the placed netlists of
-       both levels (``3_place.v``)
+     - passed on the RTL and on the final netlists of top-15 and route-4
    * - flat timing (``make check-flat-timing``)
      - both levels' final netlists with the parasitics of each partition
        copy, every mode and corner, one ``sta`` session each
@@ -417,7 +416,8 @@ is printed.
 
 Icarus compiles the RTL with warnings only, on the sensitivity of
 ``always_comb`` blocks that use constant selects. The netlist run of both
-placed netlists takes about four minutes. ``make check-reset-x-fault`` runs a
+final netlists (top-15 and route-4) took five minutes. ``make signoff`` runs
+the RTL only. ``make check-reset-x-fault`` runs a
 copy of the register block in which ``s_axil_bvalid`` has lost its reset,
 and the check fails on it.
 
