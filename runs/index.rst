@@ -339,6 +339,16 @@ corner with the flow SDC; hold is at FF.
      - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
      - 21,524 cells, 2,990 cell area
      - Port skew in the skew step, and the north row's edges
+   * - clean-4
+     - both
+     - ``make signoff`` in a clean clone of 1c16a70 (the flow of 8f088cc) to its end; partition as route-4, top's ECO, GDS, views, whole sign-off of both and the own checks
+     - +3.8 (sign-off)
+     - 0 (sign-off)
+     - +3.4 (sign-off)
+     - n/a
+     - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
+     - 21,524 cells, 2,990 cell area
+     - make signoff on the committed flow
 
 .. toctree::
 
@@ -357,3 +367,4 @@ corner with the flow SDC; hold is at FF.
    top_build5
    top_build6
    top_build7
+   clean4

@@ -184,10 +184,11 @@ Unchecked and failed
 --------------------
 
 Top-14 stopped at its ECO stage's error and had no final stage or sign-off.
-No whole ``make signoff`` has run on commit 8f088cc. Top-15's setup margin
-is 3.8 ps and its hold margin 3.4 ps, so a change that routes differently
-can miss again. Clean-3, a ``make abstract-top`` of commit e37f332 in the
-clean clone at 6 threads, was stopped in its ECO once top-13 had shown the marker. Its
-partition ECO found nothing to mend and left every partition result
-unchanged, and its top ECO matched top-13's first routing iteration (9,667
-markers).
+No whole ``make signoff`` had run on commit 8f088cc when this record was
+written. Clean-4 ran it later, with the same results (make signoff on the
+committed flow). Top-15's setup margin is 3.8 ps and its hold margin 3.4 ps,
+so a change that routes differently can miss again. Clean-3, a ``make
+abstract-top`` of commit e37f332 in the clean clone at 6 threads, was
+stopped in its ECO once top-13 had shown the marker. Its partition ECO found
+nothing to mend and left every partition result unchanged, and its top ECO
+matched top-13's first routing iteration (9,667 markers).

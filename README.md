@@ -30,40 +30,39 @@ signed off.
   better; it was stopped in detailed routing for time. Route-4's views were
   written again at bea32d2, with the supply pins in pieces; its GDS is
   unchanged.
-* Top (`rbf_tx`): runs top-4 to top-15 and clean-2 take top-3's routed
-  database (commit bea32d2's placement, clock tree and routing, which
-  rebuilds from clean clones reproduced exactly) through the ECO stage: the
-  clock taps balanced again on the extracted wires, slew and timing repair,
-  repeaters halfway along long or slow wires, later clocks for registers
-  left short (each register on a port path kept within the port skew
-  bound), M7 kept off the east and west edges of the north-row partitions,
-  and every wire routed again. Top-15, whose ECO is that of commit 8f088cc
-  (the flow as committed), is the run of record. Its whole sign-off passes
-  every check but the DRC deck's `tool:` row and `routing`, which failed
-  only on the stale pending row of top-13's short, since removed. It meets
-  setup (+3.8 ps) and hold (+3.4 ps) in every mode and corner, slew, clock
-  and port skew (port registers within 40.0 ps of the mean arrival, against
-  45.2 ps), routing with no marker, IR drop (1.43%), LVS and the rest. Earlier runs each missed one item: clean-2
+* Top (`rbf_tx`): runs top-4 to top-15 take top-3's routed database
+  (commit bea32d2's placement, clock tree and routing, which rebuilds from
+  clean clones reproduced exactly) through the ECO stage: the clock taps
+  balanced again on the extracted wires, slew and timing repair, repeaters
+  halfway along long or slow wires, later clocks for registers left short
+  (each register on a port path kept within the port skew bound), M7 kept
+  off the east and west edges of the north-row partitions, and every wire
+  routed again. Top-15 ran the ECO of commit 8f088cc, the flow as
+  committed. Its whole sign-off passes every check but the DRC deck's
+  `tool:` row and `routing`, which failed only on the stale pending row of
+  top-13's short, since removed. Earlier runs each missed one item: clean-2
   setup by 5.2 ps, top-12 port skew, top-13 one M6 short where the top's M7
   straps stand within 0.11 um of a north-row partition's edge
   (runs/top_build6.rst, runs/top_build7.rst).
-* `make signoff` ran to its end in clean-2: a clean clone of commit
-  8d986bf, pulled to 912d368 before the top's ECO stage began, at 10
-  threads, with the build folder of the earlier clean runs. It found every
-  partition stage and the top through global routing up to date by content,
-  routed the top again (the same database as top-3), ran the ECO, final
-  stage, GDS and views, both whole sign-off runs and every own check, and
-  failed on `rbf_tx` (setup, and a stale pending row since removed) and
-  `check-flat-timing`. The partition's run in it gave SIGNOFF PASS with
-  route-4's figures. The same clone at commit e37f332 found the partition's
-  ECO with nothing to mend and every partition result unchanged, and its top
-  ECO matched top-13's first routing iteration; it was stopped there.
+* `make signoff` ran to its end in clean-4 (runs/clean4.rst): a clean clone
+  of commit 1c16a70, whose flow is that of 8f088cc, at 12 threads, with the
+  build folder of the earlier clean runs. Clean-1 had rebuilt the partition
+  from an empty folder and clean-2 the top through detailed routing, so the
+  command found those stages up to date by content. It ran the top's ECO,
+  final stage, GDS and views, both whole sign-off runs and every own check
+  in 2 h 13 min, and no item failed. The partition gives SIGNOFF PASS. The
+  top comes out byte for byte as top-15 (final DEF, netlist and views) and
+  gives SIGNOFF OPEN: 30 checks pass, and only the DRC deck's `tool:` row
+  is open. It meets setup (+3.8 ps) and hold (+3.4 ps) in every mode and
+  corner, slew, clock and port skew (port registers within 40.0 ps of the
+  mean arrival, against 45.2 ps), routing with no marker, IR drop (1.43%),
+  LVS and the rest.
 
 The figures below come from those runs (runs/index.rst names each; the
-top's from top-15, whose ECO is that of commit 8f088cc); the RTL is frozen
+top's from clean-4, equal to top-15's); the RTL is frozen
 from commit 43ee2d0 (see the verification chapter).
 
-| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (top-15) | source |
+| target | bar | `rbf_antenna` (route-4) | `rbf_tx` (clean-4, as top-15) | source |
 |---|---|---|---|---|
 | setup slack, SS with OCV, every mode | 0 ps or more | +24.1 ps | +3.8 ps (`m_duc_tready` to `u_output_align/credits[1]`, func and mbist); flat +10.9 ps; top-13 +4.1 ps; clean-2 -5.2 ps on 3 endpoints | sign-off `slack`; `make check-flat-timing` |
 | hold slack, FF (and SS) | 0 ps or more | +8.8 ps | met in every mode and corner (+3.4 ps, FF, `s_grp_tdata[45]` to `u_deframer/beat_data[45]`); flat +4.9 ps at FF | sign-off `slack`; `make check-flat-timing` |
@@ -76,20 +75,21 @@ from commit 43ee2d0 (see the verification chapter).
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
 | testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
-| coverage | 90% of lines and branches | 100% and 99.6% | passes (99.3% and 97.7% in top-1's recorded run, same RTL) | sign-off `coverage` |
+| coverage | 90% of lines and branches | 100% and 99.6% | 99.3% and 97.7% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | passes, control survivors 90, 95 and 98 | sign-off `mutants` |
 | routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | 0 router markers (top-13: 1 M6 short); DRC deck M4.W.3 x1,120, all on the kit SRAM abstracts' pins (`tool:` row, `make check-macro-pins` passes); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
-| whole sign-off | SIGNOFF PASS | **PASS** (route-4) | FAIL (top-15): 29 checks pass; routing failed only on its stale pending row (top-13's short), since removed; drc open (`tool:` row) | runs/signoff.csv, runs/top_build7.rst |
+| whole sign-off | SIGNOFF PASS | **PASS** (route-4, again in clean-4) | OPEN (clean-4): 30 checks pass, drc open (`tool:` row) | runs/signoff.csv, runs/clean4.rst |
 
 Closed: the partition, signed off by its whole run on route-4, with timing,
 clock slew, skew, IR drop, DRC, LVS, gate-level bench, equivalence, coverage
 and mutants all passing, and rebuilt by `make signoff` from a clean clone
 with the same routed database; both levels built to GDS with their views by
-make; `make signoff` run to its end (clean-2); in top-15's whole run, the
-top's setup and hold in every mode and corner, slew, routing with no marker,
-IR drop, clock slew and port skew, equivalence, parasitics, RTL, structure,
-crossings, macros, LVS (traced), gate-level bench, coverage and mutants; on the pair of top-15 and
-route-4, flat timing (`make check-flat-timing`), skew across the hierarchy
+make; `make signoff` run to its end on the committed flow with no failed
+item (clean-4); in the top's whole run in clean-4, every check but the DRC
+deck's `tool:` row: setup and hold in every mode and corner, slew, routing
+with no marker, IR drop, clock slew and port skew, equivalence, parasitics,
+RTL, structure, crossings, macros, LVS (traced), gate-level bench, coverage
+and mutants; on the pair of top and partition in clean-4, flat timing (`make check-flat-timing`), skew across the hierarchy
 (`make check-skew`), the scan chains shifting (`make check-scan`), the SLVT
 shares (`make check-slvt`), reset X (`make check-reset-x`), the in-place IR
 drop (`make check-ir-in-place`) and the SRAM pin markers (`make
@@ -100,9 +100,10 @@ RTL freeze.
 Open (each with its figure in `signoff/pending`): the DRC deck on the kit
 SRAM abstracts' pins, which is a fault of the sign-off command's list of
 stock rules (`tool:` row; `make check-macro-pins` stands in and passes); the
-surviving mutants listed in the verification chapter. No whole `make
-signoff` has run on the flow as committed: top-15 ran its ECO on top-3's
-routed database, which the clean builds reproduced.
+surviving mutants listed in the verification chapter. Clean-4 began with
+the partition's and the top's routed databases of earlier clean runs up to
+date; the stages before them were last rebuilt from an empty folder in
+clean-1 and clean-2.
 
 Known weaknesses, not yet mended: the top's M7 supply straps stand within
 0.11 um of the east and west edges of the north-row partitions, so no M7
@@ -112,18 +113,18 @@ the straps, which would mean building the top again from its power grid.
 The ECO's estimate is made on the old wires, and routing every wire again
 moves paths over the partitions by up to 20 ps either way, so the margin is
 known only after routing; top-13 and top-15 share their edits and ended
-0.3 ps apart, with 3.8 ps of setup and 3.4 ps of hold margin in top-15,
-and a change that routes differently can miss again. A last pass that keeps the routed
-wires did not settle in routing. The ECO takes out a repeater that it
+0.3 ps apart, with 3.8 ps of setup and 3.4 ps of hold margin in top-15 and
+clean-4, and a change that routes differently can miss again. A last pass
+that keeps the routed wires did not settle in routing. The ECO takes out a repeater that it
 cannot place near its point (5 of 86), which leaves that wire unsplit, and
 143 repeaters stay off their path where every point back onto it lies over
 a partition. The flow's final report reads hold at input ports about 9 ps
 worse at FF than the sign-off (-3.0 ps against
 +3.4 ps in top-15), because with two corners loaded the SDC helper takes
 another register as the ports' reference (runs/top_build7.rst). The
-partition's own drop at its clock cells is 0.58%, over the 0.4% that the
-plan sets aside for them, while their drop in place (1.28% at worst) meets
-2.0%. The sign-off IR analysis draws a partition copy's current at the
+partition's own drop at one of its 188 clock cells (the leaf buffer
+`clkbuf_leaf_60_clk_regs`) is 0.58%, over the 0.4% that the plan sets aside
+for them, while its drop in place (1.28% at worst) meets 2.0%. The sign-off IR analysis draws a partition copy's current at the
 middle of each pin shape, so the abstract writes each M6 supply wire in 18
 pieces; the figure rests on that model. Sign-off counts each SRAM's stated
 power on top of its Liberty power (52.5 mW a partition against the 33.8 mW
@@ -176,12 +177,12 @@ partition's flow through global placement with the floorplan check, and
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
 `make ci` ran in fresh clones of commits 912d368, 34a6135, e37f332 and
 1b85e55 with an empty HOME in about 23 minutes each, exit status 0 (the
-commits after 1b85e55 change only the README). `make signoff` takes about three hours
-when the partition and the top's stages before detailed routing are up to
-date (clean-2, 10 threads), and more from an empty build folder. A sign-off run
-reads the build folders named by the `[vars]` of its configuration, which
-`-D antenna_dir=...` or `-D top_dir=...` can point elsewhere. `build/` holds every result and is not
-committed.
+commits after 1b85e55 change only the README). `make signoff` takes about
+2 h 15 min when the partition and the top's routed database before its ECO
+are up to date (clean-4, 12 threads), and more from an empty build folder. A
+sign-off run reads the build folders named by the `[vars]` of its
+configuration, which `-D antenna_dir=...` or `-D top_dir=...` can point
+elsewhere. `build/` holds every result and is not committed.
 
 ## Layout of the repository
 
