@@ -3,9 +3,9 @@ make signoff on the committed flow (clean-4)
 
 Clean-4 is ``make signoff THREADS=12`` in a clean clone of commit 1c16a70,
 whose flow is that of commit 8f088cc. It reused the build folder of the
-earlier clean runs. Clean-1 had rebuilt the partition from an empty folder,
-and clean-2 the top through detailed routing, both byte for byte as route-4
-and top-3. Every stage whose inputs were unchanged by content was found up
+earlier clean runs. Clean-1 had rebuilt the partition and the top through
+global routing from an empty folder, and clean-2 the top's detailed routing,
+byte for byte as route-4 and top-3. Every stage whose inputs were unchanged by content was found up
 to date::
 
   build/rbf_antenna/5_3_eco.odb is up to date
@@ -92,12 +92,13 @@ pin markers.
 Unchecked and open
 ------------------
 
-The top is not signed off: the DRC deck's M4.W.3 markers on the kit SRAM
-pins stand as a ``tool:`` row, and signoff 1.6d judged them as before. The
-build folder was not empty at the start, so this run shows that the
+The top is not signed off, because the DRC deck's M4.W.3 markers on the kit
+SRAM pins stand as a ``tool:`` row, and signoff 1.6d judged them as before.
+The build folder was not empty at the start, so this run shows that the
 committed flow reaches the same result from the partition's routed database
 and the top's routed database before its ECO. The stages before them were
-last rebuilt from an empty folder in clean-1 and clean-2. The in-place IR
-check still finds the partition's leaf clock buffer
+rebuilt from an empty folder in clean-1, and the top's detailed routing in
+clean-2. No single run has gone from an empty folder to the end. The
+in-place IR check still finds the partition's leaf clock buffer
 ``clkbuf_leaf_60_clk_regs`` at 0.58%, over the 0.4% share of the
 partition's clock cells, though within 2.0% in place (1.28%).

@@ -47,8 +47,9 @@ signed off.
 * `make signoff` ran to its end in clean-4 (runs/clean4.rst): a clean clone
   of commit 1c16a70, whose flow is that of 8f088cc, at 12 threads, with the
   build folder of the earlier clean runs. Clean-1 had rebuilt the partition
-  from an empty folder and clean-2 the top through detailed routing, so the
-  command found those stages up to date by content. It ran the top's ECO,
+  and the top through global routing from an empty folder, and clean-2 the
+  top's detailed routing, so the command found those stages up to date by
+  content. It ran the top's ECO,
   final stage, GDS and views, both whole sign-off runs and every own check
   in 2 h 13 min, and no item failed. The partition gives SIGNOFF PASS. The
   top comes out byte for byte as top-15 (final DEF, netlist and views) and
@@ -89,8 +90,8 @@ item (clean-4); in the top's whole run in clean-4, every check but the DRC
 deck's `tool:` row: setup and hold in every mode and corner, slew, routing
 with no marker, IR drop, clock slew and port skew, equivalence, parasitics,
 RTL, structure, crossings, macros, LVS (traced), gate-level bench, coverage
-and mutants; on the pair of top and partition in clean-4, flat timing (`make check-flat-timing`), skew across the hierarchy
-(`make check-skew`), the scan chains shifting (`make check-scan`), the SLVT
+and mutants; on the pair of top and partition in clean-4, flat timing
+(`make check-flat-timing`), skew across the hierarchy (`make check-skew`), the scan chains shifting (`make check-scan`), the SLVT
 shares (`make check-slvt`), reset X (`make check-reset-x`), the in-place IR
 drop (`make check-ir-in-place`) and the SRAM pin markers (`make
 check-macro-pins`); the testbench with its figures, also at 6 and 8 groups;
@@ -102,8 +103,9 @@ SRAM abstracts' pins, which is a fault of the sign-off command's list of
 stock rules (`tool:` row; `make check-macro-pins` stands in and passes); the
 surviving mutants listed in the verification chapter. Clean-4 began with
 the partition's and the top's routed databases of earlier clean runs up to
-date; the stages before them were last rebuilt from an empty folder in
-clean-1 and clean-2.
+date. From an empty folder, clean-1 rebuilt the partition and the top
+through global routing, and clean-2 then routed the top again, each byte for
+byte as before, but no single run has gone from an empty folder to the end.
 
 Known weaknesses, not yet mended: the top's M7 supply straps stand within
 0.11 um of the east and west edges of the north-row partitions, so no M7
