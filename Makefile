@@ -271,12 +271,16 @@ ci-flow:
 	$(MAKE) --no-print-directory synth-top ABSTRACT_SOURCE=global
 	signoff run signoff/rbf_tx.toml --early $(TOP_DIR)/1_synth.v --out $(CI_DIR)/rbf_tx.early
 
-# the floorplan check must fail on a partition with one SRAM turned away from its logic
+# the floorplan check must fail on a partition with one SRAM turned away from
+# its logic, and on one with a scan chain cut
 check-floorplan-fault:
 	@mkdir -p $(CI_DIR)/fault
 	CHECK_DB=$(ANTENNA_DIR)/3_1_global.odb FAULT_DB=$(CI_DIR)/fault/turned.odb \
 	  openroad -no_init -no_splash -exit tests/faults/floorplan_mirror.tcl
 	! $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CI_DIR)/fault/turned.odb
+	CHECK_DB=$(ANTENNA_DIR)/3_1_global.odb FAULT_DB=$(CI_DIR)/fault/chain_cut.odb \
+	  openroad -no_init -no_splash -exit tests/faults/floorplan_chain_cut.tcl
+	! $(MAKE) --no-print-directory check-floorplan CHECK_DB=$(CI_DIR)/fault/chain_cut.odb
 
 # project checks beside the sign-off command
 CHECK_WORK = build/scripts

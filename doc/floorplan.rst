@@ -311,12 +311,18 @@ Checks
 ------
 
 ``make check-floorplan`` reads the placed partition and its settings and fails
-on a utilization outside 52% to 65%, a die that is not 2:1, a macro off the
-manufacturing or M4 track grid, outside the core, in an orientation other than
-the one above, without its halo or with a row inside it, a row without a tap,
-a pin on another edge than the one above, a missing reserved-track blockage or
-a partition shape on a reserved track, a shape above M6, and a scan chain that
-does not run from ``scan_in[k]`` to ``scan_out[k]`` or leaves a scan flop out.
+on a utilization outside 52% to 65% (fill cells not counted), a die that is
+not 2:1, a macro off the manufacturing or M4 track grid, outside the core, in
+an orientation other than the one above, without its halo or with a row inside
+it, a row without a tap, a pin on another edge than the one above, a missing
+reserved-track blockage or a partition shape on a reserved track, a shape
+above M6, and a scan chain that does not run from ``scan_in[k]`` to
+``scan_out[k]`` or leaves a scan flop out. The chain trace follows the buffer
+and inverter trees that repair puts on a scan output, so the check also reads
+a routed database. On route-4's final database it passes at 57.6% with eight
+chains of 716 flops. ``make check-floorplan-fault`` gives it one partition
+with a group buffer turned away from its logic and one with a scan input cut
+from its chain, and it fails on both.
 
 Every stage also stops on an SDC query that matches nothing, an unconstrained
 endpoint or unclocked register, an illegal placement and an unconnected supply

@@ -21,6 +21,9 @@ set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if { [$master getType] eq "CORE_SPACER" } {
+    continue
+  }
   set cell_area [expr { $cell_area + double([$master getWidth]) * [$master getHeight] }]
   if { [$master isBlock] } {
     lappend macros $inst
@@ -245,6 +248,30 @@ foreach inst [$block getInsts] {
     incr scan_flops
   }
 }
+proc scan_successors { net scan_out } {
+  set found {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    if { [lsearch -exact [$net getBTerms] $scan_out] >= 0 } {
+      lappend found port
+    }
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if { $pin eq "SI" } {
+        lappend found $inst
+      } elseif { $pin eq "A" && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
 set chained 0
 for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
   set scan_in [$block findBTerm "scan_in\[$k\]"]
@@ -253,34 +280,32 @@ for { set k 0 } { $k < $::env(SCAN_CHAINS) } { incr k } {
     fail "scan chain $k has no ports"
     continue
   }
-  # repair buffers may sit between a flop and the next scan input or the port
+  # Repair buffers and inverters may sit between a flop and the next scan
+  # input or the port, and may also drive functional loads, so each step
+  # searches the buffer tree below a net for the one scan input or port.
   set net [$scan_in getNet]
   set length 0
   set ended 0
   while { $net ne "NULL" && $length <= $scan_flops } {
-    if { [lsearch -exact [$net getBTerms] $scan_out] >= 0 } {
+    set found [scan_successors $net $scan_out]
+    if { [llength $found] != 1 } {
+      if { [llength $found] > 1 } {
+        fail "scan chain $k forks after $length flops at net [$net getName]"
+      }
+      break
+    }
+    set next [lindex $found 0]
+    if { $next eq "port" } {
       set ended 1
       break
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set inst [$iterm getInst]
-      if { $pin eq "SI" } {
-        foreach pattern $::env(SCAN_SKIP) {
-          if { [string match $pattern [$inst getName]] } {
-            fail "scan chain $k holds [$inst getName]"
-          }
-        }
-        set next [[$inst findITerm QN] getNet]
-        incr length
-        break
-      }
-      if { $pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
-        set next [[$inst findITerm Y] getNet]
+    foreach pattern $::env(SCAN_SKIP) {
+      if { [string match $pattern [$next getName]] } {
+        fail "scan chain $k holds [$next getName]"
       }
     }
-    set net $next
+    set net [[$next findITerm QN] getNet]
+    incr length
   }
   if { !$ended || $length == 0 } {
     fail "scan chain $k does not run from scan_in\[$k\] to scan_out\[$k\]"

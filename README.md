@@ -134,8 +134,7 @@ that the in-place check draws). The M4.W.3 markers lie on the M4 supply
 pins of the fakeram7_256x32 abstracts, which the design cannot change, and
 the partition's own run sampled no window over them. The channels between
 the partitions are full; the north row's reserved M6 tracks cannot line up
-with the top's tracks, so the top's buses cross the south row only; the
-floorplan check's scan-chain trace fails on a routed database; a partition
+with the top's tracks, so the top's buses cross the south row only; a partition
 takes a group sample only about every eight cycles; the testbench waits a
 fixed time for dispatch in two places; mutant 8 of the partition survives
 when its equivalence proof does not finish in time, and mutant 90 would be
