@@ -176,9 +176,9 @@ partition copies in place) and on `rbf_antenna`, the
 partition's flow through global placement with the floorplan check, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
-`make ci` ran in fresh clones of commits 912d368, 34a6135, e37f332, 1b85e55
-and 5945d06 with an empty HOME in 20 to 23 minutes each, exit status 0 (the
-commits after 5945d06 change only the README and the run records). `make signoff` takes about
+`make ci` ran in fresh clones of commits 912d368, 34a6135, e37f332, 1b85e55,
+5945d06 and 1431cca with an empty HOME in 20 to 23 minutes each, exit status
+0 (the commits after 1431cca change only the README and the run records). `make signoff` takes about
 2 h 15 min when the partition and the top's routed database before its ECO
 are up to date (clean-4, 12 threads), and more from an empty build folder. A
 sign-off run reads the build folders named by the `[vars]` of its
