@@ -1,8 +1,12 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 
+# The repair after global routing gives different results at different
+# thread counts, so every OpenROAD stage runs at FLOW_THREADS, the count of
+# the runs of record. THREADS sets the project's checks alone.
 THREADS ?= 4
-NUM_CORES ?= 6
+FLOW_THREADS = 8
+NUM_CORES = 6
 export THREADS
 
 ANTENNA_DIR ?= build/rbf_antenna
@@ -235,7 +239,7 @@ endif
 
 run-openroad:
 	@mkdir -p $(LEVEL_DIR)/logs
-	openroad -no_init -no_splash -exit flow/scripts/$(SCRIPT).tcl 2>&1 | tee $(LEVEL_DIR)/logs/$(notdir $(SCRIPT))$(if $(ABSTRACT_CORNER),_$(ABSTRACT_CORNER))$(if $(PLACE_STOP),_$(PLACE_STOP))$(if $(ECO_STEP),_$(ECO_STEP)).log
+	THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit flow/scripts/$(SCRIPT).tcl 2>&1 | tee $(LEVEL_DIR)/logs/$(notdir $(SCRIPT))$(if $(ABSTRACT_CORNER),_$(ABSTRACT_CORNER))$(if $(PLACE_STOP),_$(PLACE_STOP))$(if $(ECO_STEP),_$(ECO_STEP)).log
 
 # The DEF names its LEFs relative to its own folder, so the technology file is
 # written beside it.
