@@ -1,7 +1,7 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -eo pipefail -c
 
-# The repair after global routing gives different results at different
+# Global routing and the repair after it come out differently at different
 # thread counts, so every OpenROAD stage runs at FLOW_THREADS, the count of
 # the runs of record. THREADS sets the project's checks alone.
 THREADS ?= 4

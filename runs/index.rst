@@ -349,6 +349,16 @@ corner with the flow SDC; hold is at FF.
      - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
      - 21,524 cells, 2,990 cell area
      - make signoff on the committed flow
+   * - clean-5
+     - rbf_antenna
+     - ``make signoff THREADS=10`` from an empty folder at 5945d06; partition to GDS and whole sign-off, stopped in the top's synthesis
+     - +32.3 (sign-off)
+     - 0 (sign-off)
+     - +7.7 (sign-off)
+     - n/a
+     - 0 router markers; DRC deck passes
+     - 7,260 cell area
+     - A rebuild from an empty folder at ten threads
 
 .. toctree::
 
@@ -368,3 +378,4 @@ corner with the flow SDC; hold is at FF.
    top_build6
    top_build7
    clean4
+   clean5

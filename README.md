@@ -106,6 +106,9 @@ the partition's and the top's routed databases of earlier clean runs up to
 date. From an empty folder, clean-1 rebuilt the partition and the top
 through global routing, and clean-2 then routed the top again, each byte for
 byte as before, but no single run has gone from an empty folder to the end.
+Clean-5 rebuilt the partition from an empty folder at ten threads: it passes
+its sign-off, but with other figures than route-4 (setup +32.3 ps, hold
++7.7 ps), so the flow now pins eight threads.
 
 Known weaknesses, not yet mended: the top's M7 supply straps stand within
 0.11 um of the east and west edges of the north-row partitions, so no M7
@@ -178,12 +181,16 @@ partition's flow through global placement with the floorplan check, and
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
 `make ci` ran in fresh clones of commits 912d368, 34a6135, e37f332, 1b85e55,
 5945d06 and 1431cca with an empty HOME in 20 to 23 minutes each, exit status
-0 (the commits after 1431cca change only the README and the run records). `make signoff` takes about
-2 h 15 min when the partition and the top's routed database before its ECO
-are up to date (clean-4, 12 threads), and more from an empty build folder. A
-sign-off run reads the build folders named by the `[vars]` of its
-configuration, which `-D antenna_dir=...` or `-D top_dir=...` can point
-elsewhere. `build/` holds every result and is not committed.
+0 (the commits after 1431cca change only the README, the run records and the
+flow's thread count). Every OpenROAD stage runs at eight threads
+(`FLOW_THREADS`), because global routing and the repair after it come out
+differently at other counts (runs/clean5.rst). `THREADS` sets the project's
+checks alone. `make signoff` took 2 h 13 min when the partition and the
+top's routed database before its ECO were up to date (clean-4, whose stages
+ran at 12 threads before the count was pinned), and takes more from an empty
+build folder. A sign-off run reads the build folders named by the `[vars]`
+of its configuration, which `-D antenna_dir=...` or `-D top_dir=...` can
+point elsewhere. `build/` holds every result and is not committed.
 
 ## Layout of the repository
 
