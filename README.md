@@ -90,13 +90,13 @@ item (clean-4); in the top's whole run in clean-4, every check but the DRC
 deck's `tool:` row: setup and hold in every mode and corner, slew, routing
 with no marker, IR drop, clock slew and port skew, equivalence, parasitics,
 RTL, structure, crossings, macros, LVS (traced), gate-level bench, coverage
-and mutants; on the pair of top and partition in clean-4, flat timing
-(`make check-flat-timing`), skew across the hierarchy (`make check-skew`), the scan chains shifting (`make check-scan`), the SLVT
-shares (`make check-slvt`), reset X (`make check-reset-x`), the in-place IR
-drop (`make check-ir-in-place`) and the SRAM pin markers (`make
-check-macro-pins`); the testbench with its figures, also at 6 and 8 groups;
-coverage and mutants in CI; memory BIST seen to fail on a faulty SRAM model;
-RTL freeze.
+and mutants; on the pair of top and partition in clean-4, flat timing (`make
+check-flat-timing`), skew across the hierarchy (`make check-skew`), the scan
+chains shifting (`make check-scan`), the SLVT shares (`make check-slvt`),
+reset X (`make check-reset-x`), the in-place IR drop (`make
+check-ir-in-place`) and the SRAM pin markers (`make check-macro-pins`); the
+testbench with its figures, also at 6 and 8 groups; coverage and mutants in
+CI; memory BIST seen to fail on a faulty SRAM model; RTL freeze.
 
 Open (each with its figure in `signoff/pending`): the DRC deck on the kit
 SRAM abstracts' pins, which is a fault of the sign-off command's list of
@@ -180,9 +180,8 @@ partition's flow through global placement with the floorplan check, and
 `signoff run --early` on the partition's placed database and on the top's
 synthesized netlist. `.ci/run` installs what it needs and runs `make ci`.
 `make ci` ran in fresh clones of commits 912d368, 34a6135, e37f332, 1b85e55,
-5945d06 and 1431cca with an empty HOME in 20 to 23 minutes each, exit status
-0 (the commits after 1431cca change only the README, the run records and the
-flow's thread count). Every OpenROAD stage runs at eight threads
+5945d06, 1431cca and b2212a1 with an empty HOME in 20 to 23 minutes each,
+exit status 0 (the commits after b2212a1 change only the README). Every OpenROAD stage runs at eight threads
 (`FLOW_THREADS`), because global routing and the repair after it come out
 differently at other counts (runs/clean5.rst). `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min when the partition and the
