@@ -491,3 +491,150 @@ check-ir-in-place-fault:
 	  IR_WORK=$(IR_FAULT_WORK)/check
 	grep -E "^  partition .* over share" $(IR_FAULT_WORK)/check/summary.txt
 	grep -E "^  in place .* FAIL" $(IR_FAULT_WORK)/check/summary.txt
+
+# Hand-off views of both levels, collected into HANDOFF_DIR. The rules read
+# the final results by file and name no stage target, so the hand-off never
+# rebuilds a stage, and a missing result stops it.
+HANDOFF_DIR ?= build/handoff
+SIGNOFF_DIR ?= build/signoff
+HANDOFF_CORNERS = ss tt ff
+HANDOFF_MODES = func shift mbist
+HANDOFF_TCL = flow/scripts/handoff.tcl flow/scripts/libraries.tcl
+
+stage_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
+level_dir = $(if $(filter rbf_antenna,$(1)),$(ANTENNA_DIR),$(TOP_DIR))
+handoff_sdcs = $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/$(1)_$(mode)_$(corner).sdc))
+handoff_libs = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib)
+handoff_maps = $(addprefix $(HANDOFF_DIR)/$(1)/ir/,$(notdir $(wildcard doc/images/$(1)_ir_*.png)))
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .lef .v _physical.v _workload.saif \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _$(corner).lib)) $(call handoff_sdcs,$(1)) $(call handoff_maps,$(1))
+
+# the in-place IR maps of the pair, which make check-ir-in-place draws
+HANDOFF_IN_PLACE_MAPS = $(HANDOFF_DIR)/rbf_tx/ir/in_place_VDD.png $(HANDOFF_DIR)/rbf_tx/ir/in_place_VSS.png
+
+HANDOFF_FILES = $(call handoff_files,rbf_antenna) $(HANDOFF_DIR)/rbf_antenna/rbf_antenna_m6_open.lef \
+  $(call handoff_files,rbf_tx) $(HANDOFF_IN_PLACE_MAPS)
+HANDOFF_CHECKS = $(HANDOFF_DIR)/checks/rbf_antenna_sdc.log $(HANDOFF_DIR)/checks/rbf_tx_sdc.log
+
+# $(1) hand-off file, $(2) the build's file
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+endef
+
+# $(1) level
+define handoff_level
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).gds,$(call level_dir,$(1))/final.gds)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).v,$(call level_dir,$(1))/final.v)
+$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1).lef,$(call level_dir,$(1))/$(1).lef)
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_copy,$(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef,$(call level_dir,$(1))/$(1)_$(call stage_corner,$(corner)).spef))
+$(foreach map,$(call handoff_maps,$(1)),$(call handoff_copy,$(map),doc/images/$(notdir $(map))))
+
+$(HANDOFF_DIR)/$(1)/$(1)_%.sdc: $(call level_dir,$(1))/final.odb $(call level_dir,$(1))/$(1)_slow.spef \
+  $(call level_dir,$(1))/$(1)_typical.spef $(call level_dir,$(1))/$(1)_fast.spef flow/sdc/$(1).sdc $(HANDOFF_TCL) \
+  $(if $(filter rbf_tx,$(1)),$(addprefix $(ANTENNA_DIR)/rbf_antenna_,ss.lib tt.lib ff.lib))
+	@mkdir -p $$(@D)
+	$(MAKE) --no-print-directory run-handoff LEVEL=$(1) HANDOFF_STEP=sdc HANDOFF_OUTPUT=$$@ \
+	  HANDOFF_MODE=$$(word 1,$$(subst _, ,$$*)) HANDOFF_CORNER=$$(call stage_corner,$$(word 2,$$(subst _, ,$$*)))
+
+$(HANDOFF_DIR)/$(1)/$(1)_physical.v: $(call level_dir,$(1))/final.odb $(HANDOFF_TCL)
+	@mkdir -p $$(@D)
+	$(MAKE) --no-print-directory run-handoff LEVEL=$(1) HANDOFF_STEP=netlist HANDOFF_OUTPUT=$$@
+
+$(HANDOFF_DIR)/$(1)/$(1)_workload.saif: $(SIGNOFF_DIR)/$(1)/activity/activity.tcl $(SIGNOFF_DIR)/$(1)/activity/run.log \
+  $(call level_dir,$(1))/final.v scripts/handoff_activity.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_activity.py write --activity $(SIGNOFF_DIR)/$(1)/activity/activity.tcl \
+	  --run-log $(SIGNOFF_DIR)/$(1)/activity/run.log --netlist $(call level_dir,$(1))/final.v --saif $$@
+	python3 scripts/handoff_activity.py check --activity $(SIGNOFF_DIR)/$(1)/activity/activity.tcl \
+	  --run-log $(SIGNOFF_DIR)/$(1)/activity/run.log --saif $$@
+
+# every SDC read back on the hand-off netlist and Liberty alone
+$(HANDOFF_DIR)/checks/$(1)_sdc.log: $(call handoff_sdcs,$(1)) $(HANDOFF_DIR)/$(1)/$(1).v \
+  $(if $(filter rbf_tx,$(1)),$(call handoff_libs,rbf_antenna)) scripts/check_handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$(MAKE) --no-print-directory check-handoff-sdc LEVEL=$(1) HANDOFF_SDC_LOG=$$@
+endef
+
+$(eval $(call handoff_level,rbf_antenna))
+$(eval $(call handoff_level,rbf_tx))
+
+# The partition's timing views already leave its clock port undriven. The
+# top's from abstract-top do not, because rbf_tx.sdc drives the clock ports
+# as well, so the top's are written again here.
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(HANDOFF_DIR)/rbf_antenna/rbf_antenna_$(corner).lib,$(ANTENNA_DIR)/rbf_antenna_$(corner).lib)))
+$(eval $(call handoff_copy,$(HANDOFF_DIR)/rbf_antenna/rbf_antenna_m6_open.lef,$(ANTENNA_DIR)/rbf_antenna_m6_open.lef))
+$(foreach map,$(HANDOFF_IN_PLACE_MAPS),$(eval $(call handoff_copy,$(map),$(IR_WORK)/ir_$(notdir $(map)))))
+
+$(HANDOFF_DIR)/rbf_tx/rbf_tx_%.lib: $(TOP_DIR)/final.odb $(TOP_DIR)/rbf_tx_slow.spef $(TOP_DIR)/rbf_tx_typical.spef \
+  $(TOP_DIR)/rbf_tx_fast.spef $(ANTENNA_DIR)/rbf_antenna_%.lib flow/sdc/rbf_tx.sdc $(HANDOFF_TCL)
+	@mkdir -p $(@D)
+	$(MAKE) --no-print-directory run-handoff LEVEL=rbf_tx HANDOFF_STEP=liberty HANDOFF_CORNER=$(call stage_corner,$*) \
+	  HANDOFF_MODE=func HANDOFF_OUTPUT=$@
+
+.PHONY: handoff run-handoff check-handoff-sdc handoff-fault
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+	python3 scripts/handoff_manifest.py --manifest flow/handoff_manifest.txt --handoff $(HANDOFF_DIR) \
+	  --signoff $(SIGNOFF_DIR) --folder build/rbf_antenna=$(ANTENNA_DIR) --folder build/rbf_tx=$(TOP_DIR) \
+	  --folder build/signoff=$(SIGNOFF_DIR) --folder build/scripts=$(CHECK_WORK) --output $(HANDOFF_DIR)/manifest.txt
+
+# one OpenROAD session of the hand-off script, with a level's settings
+run-handoff:
+	@mkdir -p $(HANDOFF_DIR)/logs
+	THREADS=$(THREADS) HANDOFF_STEP=$(HANDOFF_STEP) HANDOFF_CORNER=$(HANDOFF_CORNER) HANDOFF_MODE=$(HANDOFF_MODE) \
+	  HANDOFF_OUTPUT=$(HANDOFF_OUTPUT) openroad -no_init -no_splash -exit flow/scripts/handoff.tcl 2>&1 \
+	  | tee $(HANDOFF_DIR)/logs/$(notdir $(basename $(HANDOFF_OUTPUT))).log
+
+# The read-back session loads the kit's Liberty, the SRAMs' and, for the top,
+# the partition's hand-off view, and nothing of the project.
+kit_libs = $(filter-out $(ANTENNA_DIR)/%,$($(1)_LIB_FILES))
+HANDOFF_SDC_LOG ?= $(HANDOFF_DIR)/checks/$(LEVEL)_sdc.log
+HANDOFF_SDC_DIR ?= $(HANDOFF_DIR)/$(LEVEL)
+
+check-handoff-sdc:
+	@mkdir -p $(dir $(HANDOFF_SDC_LOG))
+	@status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in ss) libs="$(call kit_libs,SLOW)";; tt) libs="$(call kit_libs,TYPICAL)";; *) libs="$(call kit_libs,FAST)";; esac; \
+	  if [ $(LEVEL) = rbf_tx ]; then libs="$$libs $(HANDOFF_DIR)/rbf_antenna/rbf_antenna_$$corner.lib"; fi; \
+	  for mode in $(HANDOFF_MODES); do \
+	    session=$(basename $(HANDOFF_SDC_LOG))_$${mode}_$$corner.log; \
+	    HANDOFF_LIBS="$$libs" HANDOFF_NETLIST=$(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).v HANDOFF_DESIGN=$(LEVEL) \
+	      HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(LEVEL)_$${mode}_$$corner.sdc HANDOFF_SESSION_LOG=$$session \
+	      sta -no_init -no_splash -exit scripts/check_handoff_sdc.tcl > $$session 2>&1 || status=1; \
+	    grep "^sdc read-back:" $$session || echo "sdc read-back: $(LEVEL) $$mode $$corner: FAIL, no result in $$session"; \
+	  done; \
+	done > $(HANDOFF_SDC_LOG).new; \
+	cat $(HANDOFF_SDC_LOG).new; \
+	if [ $$status -ne 0 ] || grep -q FAIL $(HANDOFF_SDC_LOG).new; then exit 1; fi; \
+	mv $(HANDOFF_SDC_LOG).new $(HANDOFF_SDC_LOG)
+
+# Each hand-off check must fail on a bad input: an SDC that sources a file,
+# one whose reference pin is not in the netlist, a SAIF with one toggle count
+# changed, and a manifest line for a file that is not there.
+HANDOFF_FAULT = $(HANDOFF_DIR)/fault
+
+handoff-fault:
+	@rm -rf $(HANDOFF_FAULT) && mkdir -p $(HANDOFF_FAULT)/sourced $(HANDOFF_FAULT)/renamed
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/rbf_tx/rbf_tx_func_ss.sdc; } > $(HANDOFF_FAULT)/sourced/rbf_tx_func_ss.sdc
+	! $(MAKE) --no-print-directory check-handoff-sdc LEVEL=rbf_tx HANDOFF_MODES=func HANDOFF_CORNERS=ss \
+	  HANDOFF_SDC_DIR=$(HANDOFF_FAULT)/sourced HANDOFF_SDC_LOG=$(HANDOFF_FAULT)/sourced.log
+	grep "reads another file" $(HANDOFF_FAULT)/sourced_func_ss.log
+	sed '0,/reference_pin \[get_pins {u_[a-z_]*\//s//&renamed_/' $(HANDOFF_DIR)/rbf_tx/rbf_tx_func_ss.sdc \
+	  > $(HANDOFF_FAULT)/renamed/rbf_tx_func_ss.sdc
+	! cmp -s $(HANDOFF_DIR)/rbf_tx/rbf_tx_func_ss.sdc $(HANDOFF_FAULT)/renamed/rbf_tx_func_ss.sdc
+	! $(MAKE) --no-print-directory check-handoff-sdc LEVEL=rbf_tx HANDOFF_MODES=func HANDOFF_CORNERS=ss \
+	  HANDOFF_SDC_DIR=$(HANDOFF_FAULT)/renamed HANDOFF_SDC_LOG=$(HANDOFF_FAULT)/renamed.log
+	grep "^  Warning" $(HANDOFF_FAULT)/renamed_func_ss.log
+	awk '!done && /\(TC [1-9]/ { sub(/\(TC [0-9]+/, "(TC 1"); done = 1 } { print }' $(HANDOFF_DIR)/rbf_tx/rbf_tx_workload.saif \
+	  > $(HANDOFF_FAULT)/one_count.saif
+	! cmp -s $(HANDOFF_DIR)/rbf_tx/rbf_tx_workload.saif $(HANDOFF_FAULT)/one_count.saif
+	! python3 scripts/handoff_activity.py check --activity $(SIGNOFF_DIR)/rbf_tx/activity/activity.tcl \
+	  --run-log $(SIGNOFF_DIR)/rbf_tx/activity/run.log --saif $(HANDOFF_FAULT)/one_count.saif > $(HANDOFF_FAULT)/one_count.log
+	grep "TC 1 against" $(HANDOFF_FAULT)/one_count.log
+	{ cat flow/handoff_manifest.txt; echo "rbf_tx rbf_tx.def copy build/rbf_tx/final.def clean-4"; } > $(HANDOFF_FAULT)/manifest.txt
+	! python3 scripts/handoff_manifest.py --manifest $(HANDOFF_FAULT)/manifest.txt --handoff $(HANDOFF_DIR) \
+	  --signoff $(SIGNOFF_DIR) --output $(HANDOFF_FAULT)/listing.txt > $(HANDOFF_FAULT)/manifest.log
+	grep "rbf_tx/rbf_tx.def is missing" $(HANDOFF_FAULT)/manifest.log

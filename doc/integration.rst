@@ -250,40 +250,174 @@ the stitched netlist of each level.
 Hand-off views
 --------------
 
-Each level is handed over as a set of views in its build folder. The top's
-netlist and timing refer to the partition by name, so the partition's views
-are delivered with the top's.
+``make handoff`` collects the views of both levels into
+``build/handoff/rbf_antenna`` and ``build/handoff/rbf_tx``. It reads the final
+results of each level by file and runs no stage, so a missing result stops it
+instead of being built. The top's netlist and timing refer to the partition by
+name, so the partition's views are delivered with the top's.
+
+The committed manifest ``flow/handoff_manifest.txt`` lists every file, and the
+target fails on a file that is missing, empty or not listed, on a copy that
+differs from the build's file, and on a power-virus window that differs from
+the workload run's. It then writes ``build/handoff/manifest.txt`` with the
+size and SHA-256 of each file and the commit of the checkout.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - ``rbf_antenna``
-     - ``rbf_tx``
+     - Files in ``build/handoff/<level>/``
+     - Source
    * - layout
-     - ``build/rbf_antenna/final.gds``
-     - ``build/rbf_tx/final.gds``
+     - ``<level>.gds``
+     - copy of ``final.gds``. The top's holds the partition's layout.
    * - abstract
-     - ``build/rbf_antenna/rbf_antenna.lef``, and
-       ``rbf_antenna_m6_open.lef`` without the M6 obstruction, which the
-       top places
-     - ``build/rbf_tx/rbf_tx.lef``
-   * - timing model, one file a corner (``ss``, ``tt``, ``ff``)
-     - ``build/rbf_antenna/rbf_antenna_<corner>.lib``
-     - ``build/rbf_tx/rbf_tx_<corner>.lib``
+     - ``rbf_antenna.lef``, ``rbf_antenna_m6_open.lef``, ``rbf_tx.lef``
+     - copies of the abstracts. ``rbf_antenna.lef`` obstructs M6 only in bands
+       over the partition's own tracks and keeps every third M6 track open for
+       the level above. ``rbf_antenna_m6_open.lef`` has no M6 obstruction and
+       is the one that the top's layout and sign-off read, with the bands
+       drawn as the top's own blockages (Floorplan chapter, Routing layers and
+       power grid).
    * - netlist
-     - ``build/rbf_antenna/final.v``
-     - ``build/rbf_tx/final.v``
-   * - parasitics, one file a corner (``slow``, ``typical``, ``fast``)
-     - ``build/rbf_antenna/rbf_antenna_<corner>.spef``
-     - ``build/rbf_tx/rbf_tx_<corner>.spef``
+     - ``<level>.v``
+     - copy of ``final.v``, without fill and tap cells, for timing and
+       simulation
+   * - netlist with physical cells
+     - ``<level>_physical.v``
+     - written from ``final.odb`` with every fill and tap cell, for LVS. The
+       flow places no decap cells.
+   * - parasitics
+     - ``<level>_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - copies of the SPEF of each corner. The kit has one set of extraction
+       rules, so the three files hold the same values.
+   * - timing model
+     - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - each written in a session with one corner loaded, in ``func``, with the
+       built clock tree and the clock port undriven. The partition's are
+       copies of ``make abstract-antenna``'s views. The top's are written
+       again by the hand-off, because ``rbf_tx.sdc`` also drives the clock
+       ports and ``make abstract-top``'s views carry that driver's delay in
+       every arc (up to 39 ps in the slow view and 14 ps in the fast one).
    * - constraints
-     - ``flow/sdc/rbf_antenna.sdc``
-     - ``flow/sdc/rbf_tx.sdc``, with the mode set by ``SIGNOFF_MODE``
+     - ``<level>_<mode>_<corner>.sdc``, for ``func``, ``shift`` and ``mbist``
+       at ``ss``, ``tt`` and ``ff``
+     - written by ``write_sdc`` after the level's SDC of that mode is read on
+       ``final.odb`` with that corner's Liberty and SPEF. Port delays are
+       resolved to numbers, each against its clock and the register nearest
+       the mean clock arrival at that corner (``-reference_pin``), which
+       differs between corners, so each mode has a file for each corner. Times
+       are in ps and capacitances in fF. Nothing is sourced.
+   * - power-virus activity
+     - ``<level>_workload.saif``
+     - backward SAIF of every pin of the level over the power-virus window of
+       the sign-off workload run, from the activity that the sign-off IR
+       analysis used
+   * - IR maps
+     - ``ir/*.png``
+     - copies of the maps in ``doc/images`` and, for the top, of the in-place
+       maps of ``make check-ir-in-place``
 
-``make abstract-antenna`` and ``make abstract-top`` build each level to GDS
-and write these views, the partition first. Each timing model is written in a
-session of its own with one corner loaded, because a session with several
-corners gives the fast model the slow clock-to-output and hides hold misses
-at the next level. The models are written from the constraints without the
-clock port's driving cell, which would otherwise add its delay to every arc.
+``flow/scripts/handoff.tcl`` writes the netlists with physical cells, the
+SDCs and the top's timing models, and ``scripts/handoff_activity.py`` the
+SAIF. The sources are these runs (runs, table of runs).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run of record
+     - Commit
+   * - ``rbf_antenna``
+     - route-4
+     - built by ``make abstract-antenna`` from commit de15f4d, abstract and
+       timing views written again at bea32d2
+   * - ``rbf_tx``
+     - clean-4
+     - ``make signoff`` in a clean clone of commit 1c16a70, whose flow is that
+       of 8f088cc
+   * - SAIF of both levels
+     - clean-4
+     - the whole sign-off runs of clean-4, on route-4's database and on the
+       top's
+   * - IR maps
+     - route-2 (``rbf_antenna_ir_*``), top-3 (``rbf_tx_ir_vdd.png`` and
+       ``rbf_tx_ir_vss.png``), the run in the name of every other
+       ``rbf_tx_ir_*`` map, and clean-4 (``in_place_*``)
+     - the commits of those runs. No map of route-4's own analysis was drawn,
+       and top-15's maps stand for clean-4's, which equal them.
+
+The SDCs and the flow scripts that the hand-off sessions read besides
+``handoff.tcl`` have not changed since commit 1c16a70, so the SDCs and the
+top's timing models written at a later commit describe those databases as
+clean-4's sign-off saw them.
+
+Power-virus activity
+....................
+
+The window is the one that ``[power]`` of each level's sign-off configuration
+names by the workload's figures ``virus_start_ns`` and ``virus_end_ns``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Workload run
+     - Window
+     - Scope in the SAIF
+   * - ``rbf_antenna``
+     - ``test=workload``, seed 1, top-level bench on the final netlist,
+       ``clk`` at 0.904 ns
+     - 12,837.3 ns to 15,554.7 ns (2,717.4 ns)
+     - ``rbf_tx_tb/dut/u_antenna0``, the copy that sign-off samples
+   * - ``rbf_tx``
+     - the same run
+     - 12,837.3 ns to 15,554.7 ns (2,717.4 ns)
+     - ``rbf_tx_tb/dut``
+
+Each pin has T0, T1 and TC in ps over the window (``DURATION`` 2,717,400).
+Names are escaped as SAIF asks, with a backslash before every character other
+than a letter, a digit or an underscore. The flat netlists have instance names
+that contain ``/``, which the SAIF reader of the installed OpenSTA cannot
+take, so the SAIF is not read back into OpenSTA. Instead
+``handoff_activity.py check`` parses it again and compares every entry with
+the sign-off activity table, to the rounding of the table's six digits.
+
+Checks
+......
+
+Each SDC is read back in a fresh ``sta`` session that loads only the kit's
+Liberty, the SRAMs' Liberty, the hand-off netlist and, for the top, the
+partition's hand-off Liberty of the same corner, and sources no project
+file. A file that sources another, an error, or any warning of ``read_sdc``
+(OpenSTA only warns where a name matches nothing, and drops the constraint)
+fails the check. ``make handoff-fault`` shows that the SDC, SAIF and manifest
+checks fail on a bad input.
+
+``make -j4 handoff THREADS=1`` ran on the build of route-4 and clean-4 in
+6 min 43 s and wrote 61 files (726.4 MB). All 18 SDCs read back without a
+warning, each with its clocks (one in the partition, three in the top), and
+the SAIFs matched the sign-off tables entry for entry (195,564 pins and ports
+of the partition, 74,325 of the top). ``make handoff-fault`` then gave the
+read-back an SDC that sources a file and one with a reference pin renamed, the
+SAIF check a SAIF with one toggle count changed, and the manifest check a line
+for a file that is not there, and each failed for that reason.
+
+
+Estimates
+.........
+
+The SRAMs have a typical Liberty view only. Every figure that rests on it is
+an estimate:
+
+* setup and hold at SS and FF of the paths that start or end at an SRAM, in
+  the sign-off runs and in any timing run on the hand-off netlists, SPEF and
+  SDC, where the SRAMs take their typical data with a 10% derate;
+* the power of both levels (52.5 mW a partition, 235.0 mW the top with its
+  partitions) and every IR figure and map, whose SRAM share is the stated
+  power of each macro on top of its typical Liberty power.
+
+No timing path of either level runs from an input port to an SRAM or from
+an SRAM to an output port (found with ``find_timing_paths`` in ``func`` at SS
+on the hand-off netlists and SDCs), so no arc of the timing models passes an
+SRAM, and the models do not rest on the SRAM view.

@@ -296,12 +296,12 @@ addresses and 32-bit data (``s_axil_awaddr``, ``awvalid``, ``awready``,
 ``rvalid``, ``rready``). There are no protection signals, and ``wstrb`` is
 ignored: a write always writes the whole register.
 
-The slave serves one transaction at a time. A write is taken when both
-``awvalid`` and ``wvalid`` are high, and ``awready`` and ``wready`` rise
-together. When a write and a read are both pending in the same cycle, the
-write is served first, so a read of the address just written returns the
-new value. The response comes when the access is complete, including its
-effect on the core side.
+The slave serves one transaction at a time and takes the next one only after
+the response handshake of the last. A write is taken when both ``awvalid``
+and ``wvalid`` are high, and ``awready`` and ``wready`` rise together. The
+response comes when the access is complete, including its effect on the core
+side. ``bresp`` and ``rresp`` are ``OKAY`` (0b00) or ``SLVERR`` (0b10), never
+anything else.
 
 Settings are held in the register file on ``axil_clk``, which is the only
 copy. A write to a setting updates the register file and is forwarded to the
@@ -311,7 +311,11 @@ resource, read and written on the core side. An access to a core resource
 while ``core_ready`` is 0 returns ``SLVERR``. Note that a core write whose
 acknowledgement is lost to a core reset arriving in the same cycles answers
 ``SLVERR`` although it took effect (see the core reset above). Any other access returns
-``OKAY``, and an address that is not listed reads 0 and ignores writes.
+``OKAY``. An address that is not listed, an offset that is not a multiple of
+4, and a ``PHASE_INC`` or ``START_INDEX`` offset of a group ``GROUPS`` or
+above read 0 and ignore writes. A write to a read-only register has no
+effect, and for a core register (``DISCARDED``, ``READ_INDEX``,
+``START_INDEX``) it still answers ``SLVERR`` while ``core_ready`` is 0.
 
 Global registers (0x0000 to 0x0FFF)
 ...................................
@@ -360,7 +364,8 @@ Global registers (0x0000 to 0x0FFF)
      - ``DISCARDED``
      - RO core
      - 0
-     - [15:0] bursts discarded, saturating at 65,535.
+     - [15:0] bursts discarded, saturating at 65,535. Cleared only by a core
+       reset.
 
 Antenna registers
 .................
@@ -403,12 +408,12 @@ a read there returns antenna 0's value.
      - ``PHASE_INC[g]``
      - RW setting
      - 0
-     - [15:0] phase increment of group g.
+     - [15:0] phase increment of group g (0 to ``GROUPS`` - 1).
    * - 0x080 + 4g
      - ``START_INDEX[g]``
      - RO core
      - 0
-     - [15:0] read index at which group g last started.
+     - [15:0] read index at which group g (0 to ``GROUPS`` - 1) last started.
    * - 0x800 + 8w
      - ``COEF_LO[w]``
      - RW core
@@ -430,13 +435,12 @@ Coefficient word w = 2p + b holds h[64 (4b + t) + p] for t = 0 to 3 in bits
 is written a whole 64-bit word at a time: a write to ``COEF_LO`` only stages
 its half in the partition, and a write to ``COEF_HI[w]`` writes word w with
 the staged half as bits 31:0. The staged half is the one most recently
-written to any ``COEF_LO``. Reads return the half of the word now in the
+written to any ``COEF_LO``. It has no reset, so it survives a core reset, and
+a ``COEF_HI`` write before the first ``COEF_LO`` write after power-up leaves
+bits 31:0 of the word undefined. Reads return the half of the word now in the
 table. Table writes and reads wait for a cycle of the slot in which the
 filter does not use the table, so they never change a sum in progress: a
 slot uses either the old or the new word whole.
-
-A setting write and a table write to the same partition take effect in the
-order of their responses.
 
 Test access port
 ----------------
@@ -482,7 +486,96 @@ Scan
 ``scan_en``, ``test_mode``, ``scan_in[8:0]`` and ``scan_out[8:0]`` are used
 in test only and are held at 0 in function. Chains 0 to 7 hold the top's
 ``clk`` registers and then the same chain of antennas 0 to 3 in turn; chain
-8 holds the ``axil_clk`` registers.
+8 holds the ``axil_clk`` registers. With ``test_mode`` at 1 every clock gate
+is open, and with ``scan_en`` at 1 each chain shifts one bit at every rising
+edge of its clock, from ``scan_in[k]`` to ``scan_out[k]``. The ASAP7 scan
+flip-flop has only an inverted output, so a chain can invert from cell to
+cell. The stitched netlist of each level gives the order, length and
+inversions of every chain.
+
+Requests that meet
+------------------
+
+Where two requests reach one port, register, table or SRAM at once, the
+outcome is as follows. No other resource is shared between requests.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI4-Lite write and read offered in the same cycle
+     - The write is served first. The read is taken after the write's
+       response handshake, so a read of the address just written returns the
+       new value.
+   * - AXI4-Lite write address without its data (or data without its
+       address) while a read is offered
+     - The read is served. The write is taken once both halves are present.
+   * - AXI4-Lite access during the replay after a reset
+     - Waits with its ready signals low until the replay is done.
+   * - two accesses to the same partition (settings, status or tables)
+     - They take effect in the order of their responses, since the slave
+       serves one transaction at a time.
+   * - write in the broadcast window
+     - Writes all four antennas. The response comes once all four have
+       applied it. A read in the broadcast window returns antenna 0's value.
+   * - table write or read through the control port and the filter's read
+       of the same table
+     - The filter's read goes first. The control access takes the next cycle
+       of the slot that the filter leaves free, so a slot uses the old or the
+       new word whole.
+   * - ``COEF_LO`` writes from two masters before a ``COEF_HI``
+     - The later ``COEF_LO`` is staged, and ``COEF_HI`` writes it. The order
+       between masters is theirs to keep (Integration notes, Start-up
+       sequence).
+   * - event that sets a sticky bit of ``GROUP_ERRORS`` or ``GROUP_STATUS`` in
+       the cycle in which a write of 1 clears it
+     - The event wins and the bit stays set.
+   * - ``GROUP_ENABLE`` or ``PHASE_INC`` written while ``RUN`` is 1
+     - Sums already queued (up to four slots) keep the old value, so the
+       output changes up to four slots after the write. A disabled group's
+       bursts still in the deframer are discarded (``GROUP_ERRORS`` bit 1).
+   * - ``WB_DELAY`` or ``ALIGN_DELAY`` written while ``RUN`` is 1
+     - The delay line's fill counter restarts, and its part of the output is
+       zero until D (or A) samples have been written again (Data path).
+   * - memory BIST run and data traffic or table access
+     - For the whole run the collars own every SRAM. Samples written to the
+       group buffers, the staging buffer, the delay lines and the alignment
+       buffer are lost, and the filter reads test patterns, so output beats
+       during the run are undefined. A table write through the control port
+       answers ``OKAY`` and is lost, and a table read answers ``OKAY`` with
+       undefined data. Hence ``RUN`` is 0, the streams are stopped and no
+       table is accessed during a run, and a core reset follows it.
+   * - BIST start while a run is busy
+     - Ignored, and not kept for later. The run in progress goes on.
+   * - BIST start while the core is in reset
+     - Lost. No run starts, and ``bist_busy`` stays 0.
+   * - core reset during a BIST run
+     - The run stops. Busy, done and the fail bits are cleared, and the
+       SRAMs hold whatever the run had written.
+   * - test reset during a BIST run
+     - The run goes on, and the reset itself never starts a run, because
+       the start is a level that the reset clears.
+   * - core reset during a wideband beat or group burst
+     - ``s_wb_tready`` and ``s_grp_tready`` fall at the first ``clk`` edge
+       after the synchronizer output asserts. Slots in flight, the staging
+       buffer and a burst partly taken are lost. After ``core_ready`` the
+       deframer takes the first beat as a header, so the modulator starts
+       again with a header beat.
+   * - core reset while ``m_duc_tvalid`` is 1 and ``m_duc_tready`` is 0
+     - ``m_duc_tvalid`` falls at the first ``clk`` edge after the synchronizer
+       output asserts, and the offered beat is lost. This is the only case in
+       which ``m_duc_tvalid`` falls before its beat is taken.
+   * - core reset during an AXI4-Lite access to a core resource
+     - ``SLVERR``, as under Clocks and resets. A table write may have taken
+       effect.
+   * - register reset during an AXI4-Lite access
+     - The slave drops the access. ``bvalid`` or ``rvalid`` falls without a
+       handshake, so the master must be reset with ``axil_rst_n``. A core
+       access already forwarded completes on the core side.
+   * - test reset during a TAP shift
+     - The TAP goes to Test-Logic-Reset with ``IDCODE`` selected, and the
+       shifted value is dropped.
 
 Antenna partition ports
 -----------------------

@@ -354,11 +354,11 @@ later changes that chapter as well.
 Size and the GROUPS parameter
 -----------------------------
 
-``GROUPS`` (4 to 8) is the number of filtered groups in a partition. Each
-group costs four 16 x 16 multipliers, 256 history bits, two accumulators and
-its part of the adder tree, estimated at 4,400 cells, on about 5,000 cells
-that do not depend on it. The memories do not change with ``GROUPS``, so the
-design has 26 SRAMs at every value.
+``GROUPS`` (4 to 8) is the number of filtered groups in a partition. The
+memories do not change with it, so the design has 26 SRAMs at every value.
+The plan estimated each group at 4,400 cells (four 16 x 16 multipliers, 256
+history bits, two accumulators and its part of the adder tree) on about 5,000
+cells that do not depend on it.
 
 .. list-table::
    :header-rows: 1
@@ -394,15 +394,167 @@ design has 26 SRAMs at every value.
      - 96
      - 40,200
 
-The first synthesis counted 83,861 cells at 6 groups and 52,041 at 4
-(runs, "Cell count and the choice of GROUPS"), because each 16x16 multiplier
-maps to about 1,400 to 1,800 ASAP7 cells against the estimate's 1,100. Every
-value therefore lies above 27,000, and the nearest is 4, which the package
-now holds. The RTL must also pass the directed cases at 6 and 8 groups.
-The top's own logic is estimated at 14,000 cells, so the design holds
-about 4 x 27,000 + 14,000 = 122,000 cells and 26 SRAMs. The ``cells`` limit
-of each level is twice its estimate, as a ceiling, because synthesis settings
-alone move the count by half. The count is reported against the estimates.
+The first synthesis counted 83,861 cells at 6 groups and 52,041 at 4 (runs,
+"Cell count and the choice of GROUPS"), because each 16 x 16 multiplier maps
+to about 1,400 to 1,800 ASAP7 cells against the estimate's 1,100. Every value
+therefore lies above the requirement's 27,000, and the nearest is 4, which the
+package holds. The RTL must also pass the directed cases at 6 and 8 groups.
+
+The planned size is therefore the one below. The requirement's figures stay
+beside it as estimates. Counts are standard cells, without fill and tap
+cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Requirement (estimate)
+     - First synthesis
+     - Synthesis of the build of record
+     - Routed (route-4, clean-4)
+   * - partition, ``GROUPS`` = 4
+     - 27,000
+     - 52,041 (synth-g4-noabc)
+     - 52,143 and 6 SRAMs
+     - 55,872
+   * - top's own logic
+     - 14,000
+     - 17,286 (place-2)
+     - 18,968 and 2 SRAMs
+     - 21,524
+   * - design
+     - 4 x 27,000 + 14,000 = 122,000
+     - 4 x 52,041 + 17,286 = 225,450
+     - 4 x 52,143 + 18,968 = 227,540 and 26 SRAMs
+     - 4 x 55,872 + 21,524 = 245,012
+
+The synthesis counts are those of ``synth_stat.txt`` in each level's build
+folder less its macros, and equal the sign-off figure ``synth_cells``. The
+routed counts are the sign-off figure ``placed_cells``, which adds the scan,
+repair and clock tree cells. The ``cells`` limit of each level (54,000 and
+28,000) is twice the requirement's estimate, as a ceiling, because synthesis
+settings alone move the count by half. The partition's synthesis count lies
+at 97% of its limit and the top's at 68%.
+
+Sizes and margins
+-----------------
+
+The main sizes and margins follow from the synthesized areas and the
+specification's limits as below. The last column names the setting or limit
+that holds each value, all of which were checked against this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+     - Held in
+   * - partition cell area
+     - synthesized standard cells, and the six SRAMs by their LEF size
+       (3 x 702.2 + 2 x 351.1 + 361.2 um2)
+     - 6,501.5 + 3,170.1 = 9,671.6 um2
+     - floorplan script
+   * - partition core at 53%
+     - 9,671.6 / 0.53
+     - 18,248 um2
+     - ``CORE_UTILIZATION`` 53
+   * - partition outline
+     - 2:1 die with a 1.08 um margin, (2H - 2.16)(H - 2.16) = 18,248 gives
+       H = 97.14 um, rounded up to 360 rows of 0.27 um
+     - die 194.40 x 97.20 um, core 192.24 x 95.04 um (18,270.5 um2)
+     - ``CORE_ASPECT_RATIO`` 0.5, ``CORE_MARGIN`` 1.08
+   * - partition utilization
+     - 9,671.6 / 18,270.5 at floorplan, cells and taps placed after repair
+     - 52.9% at floorplan, 57.6% routed (route-4), within 52% to 65%
+     - floorplan check
+   * - channels
+     - between the columns 206.40 - 194.40 um, between the rows 12 um less
+       24 nm, so that the north row's M4 pins fall on the top's tracks
+     - 12.0 and 11.976 um, at most 12 um
+     - ``PARTITION_CHANNEL`` 12
+   * - side strips
+     - a 16.72 um wide 256x128 SRAM with halos of 2.16 um needs 21.04 um,
+       rounded up to 22 um and to the 0.432 um grid, and the partition edge
+       to the 48 nm M5 grid
+     - 22.03 um minimum, 22.06 um west and 22.05 um east
+     - ``SIDE_STRIP_MIN`` 22, ``MACRO_HALO`` 2.16
+   * - south strip
+     - half a side strip, rounded up to 41 rows, and the partition edge to the
+       192 nm M6 grid
+     - 11.07 um minimum, 11.21 um placed
+     - ``SOUTH_STRIP_MIN`` 10.8
+   * - top's area
+     - (2,108.3 um2 of cells + 2 x 1,404.5 um2 of SRAMs) / 0.53 needs
+       9,278 um2, and the strips and channels at their minimum give
+       21,306 um2, so the strips stay at their minimum
+     - the top's routed cells and SRAMs fill 27% of its area
+     - ``CORE_UTILIZATION`` 53
+   * - die
+     - 1.08 + 22.06 + 2 x 194.40 + 12 + 22.05 + 1.08 um wide, the core
+       rounded to whole sites, and 1.08 + 11.21 + 2 x 97.20 + 11.976 um to the
+       top of the north row, rounded up to whole rows, + 1.08 um high
+     - 447.07 x 219.78 um (0.098 mm2), against the plan's 376 x 176 um
+       (0.066 mm2, an estimate)
+     - floorplan script
+   * - static drop, every cell
+     - 3% at 1.25 times the power-virus power is 3% / 1.25 at the measured
+       power
+     - 2.4% (15.1 mV at 0.63 V)
+     - in-place check (``IR_LIMIT_PCT`` 3.0, ``IR_POWER_MARGIN`` 1.25)
+   * - static drop, top
+     - bumps to partition pins, two thirds of 2.4%, because the SRAM power
+       alone was estimated at about 1.46% in the top (Design review, R4)
+     - 1.6% (10.1 mV)
+     - ``ir_drop_pct`` 1.6 in the top's limits
+   * - static drop, partition
+     - pins to cells, 2.4% - 1.6%
+     - 0.8% (5.0 mV)
+     - ``ir_drop_pct`` 0.8 in the partition's limits
+   * - static drop, every clock cell
+     - 2.5% / 1.25
+     - 2.0% (12.6 mV)
+     - in-place check (``IR_CLOCK_LIMIT_PCT`` 2.5)
+   * - static drop, partition clock cells
+     - 2.0% - 1.6%, the top's share being the same as for any cell
+     - 0.4% (2.5 mV)
+     - this specification; the in-place check holds 2.0%
+   * - clock skew
+     - 100 ps across the hierarchy, of which a partition's own tree takes
+       80 ps from its pin, which leaves 20 ps for the offset between the four
+       copies' trees and the top's own registers
+     - 80 ps in a partition, 100 ps across
+     - ``SKEW_PARTITION_TARGET`` 80, ``SKEW_HIERARCHY_TARGET`` 100
+   * - port registers
+     - within 5% of the period of the mean clock arrival that the port
+       budgets count from; the ECO aims 6 ps inside it
+     - 45.2 ps, 39.2 ps in the ECO
+     - ``ECO_PORT_SKEW`` 5, ``ECO_PORT_SKEW_MARGIN`` 6
+   * - clock uncertainty
+     - 3.0% of the period for setup
+     - 27 ps setup, 8 ps hold
+     - both limits files
+   * - top port budgets
+     - outside delay, and the period less it inside
+     - 400 ps (504.22 ps inside) modulator, 450 ps (454.22 ps) upconverter,
+       720 ps (1,088.44 ps of 1,808.44 ps) AXI4-Lite, 16 ns (24 ns) TAP,
+       2 ns of 10 ns in shift
+     - the top's limits
+   * - partition port budgets
+     - 55% of the period outside, for the top's side of a boundary path,
+       which may cross a whole partition column (206.4 um), and 45% inside
+       for the register beside the pin
+     - 497.32 ps outside, 406.90 ps inside
+     - ``input_pct`` and ``output_pct`` 55 in the partition's configuration
+   * - wideband latency
+     - nine registers from the top's input to its output
+     - 8 cycles beyond the programmed delays, 4 left of 12
+     - the top's ``bench_wideband_fixed_latency_cycles`` goal
+
+The figures that the runs reach against these margins are in the README and
+the run records. Note that the SRAM current in the IR figures is the stated
+power of each macro on top of its typical-only Liberty power, so those figures
+are estimates for the SRAM share.
 
 Floorplan
 ---------
@@ -493,10 +645,9 @@ south strip takes what the side strips leave.
    * - top's own utilization in its strips, 4,629 / 9,072
      - 51%
 
-These are the estimates from which the plan started. At ``GROUPS`` = 4 the
-synthesized partition is 194.40 x 97.20 um and the die 447.07 x 219.78 um
-(0.098 mm2), with 22 um side strips and an 11 um south strip. The Floorplan
-chapter derives them from the netlist.
+These are the estimates from which the plan started. The sizes of the
+design as synthesized are derived under Sizes and margins, and the Floorplan
+chapter places them.
 
 Samples enter on the west edge and leave on the east edge. Since every
 partition has its inputs on the west and its output on the east, the lanes of
@@ -597,8 +748,9 @@ SRAM power is counted for IR analysis with every macro accessed every cycle.
      -
      - 68.4
 
-A partition's SRAMs draw 14.6 mW, and the die's 68.4 mW on 0.066 mm2 is
-about 1 W/mm2 before any logic.
+A partition's SRAMs draw 14.6 mW, and the die's 68.4 mW is about 1 W/mm2
+before any logic on the estimated die of 0.066 mm2, and 0.70 W/mm2 on the
+die of 0.098 mm2 as built.
 
 The limits are 3% static drop per rail at 1.25 times the power-virus power,
 and 2.5% at every clock buffer and clock gate, at SS, 0.63 V, 100 C. Static
