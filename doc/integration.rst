@@ -395,7 +395,8 @@ fails the check. ``make handoff-fault`` shows that the SDC, SAIF and manifest
 checks fail on a bad input.
 
 ``make -j4 handoff THREADS=1`` ran on the build of route-4 and clean-4 in
-6 min 43 s and wrote 61 files (726.4 MB). All 18 SDCs read back without a
+6 min 43 s and wrote 61 files (726.4 MB). It ran again at commit 9b98765,
+where only the SAIFs and the read-back were out of date, in 2 min 54 s. All 18 SDCs read back without a
 warning, each with its clocks (one in the partition, three in the top), and
 the SAIFs matched the sign-off tables entry for entry (195,564 pins and ports
 of the partition, 74,325 of the top). ``make handoff-fault`` then gave the
