@@ -430,7 +430,7 @@ cells.
 
 The synthesis counts are those of ``synth_stat.txt`` in each level's build
 folder less its macros, and equal the sign-off figure ``synth_cells``. The
-routed counts are the sign-off figure ``placed_cells``, which adds the scan,
+routed counts are the sign-off figure ``placed_cells``, which adds the
 repair and clock tree cells. The ``cells`` limit of each level (54,000 and
 28,000) is twice the requirement's estimate, as a ceiling, because synthesis
 settings alone move the count by half. The partition's synthesis count lies
