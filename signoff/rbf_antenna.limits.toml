@@ -40,3 +40,9 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 9.0
+
+# outline at RTL freeze: the synthesized cell and SRAM area at 53% utilization,
+# on a 2:1 die of 194.40 x 97.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 18900

@@ -113,3 +113,9 @@ max = 9.0
 [[goal]]
 figure = "bench_wideband_fixed_latency_cycles"
 max = 12.0
+
+# outline at RTL freeze: four partitions at 53% utilization, 12 um channels,
+# and side strips at the width of a 256x128 SRAM with its halos (447.07 x 219.78 um)
+[[goal]]
+figure = "die_area_um2"
+max = 98400
