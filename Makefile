@@ -491,3 +491,34 @@ check-ir-in-place-fault:
 	  IR_WORK=$(IR_FAULT_WORK)/check
 	grep -E "^  partition .* over share" $(IR_FAULT_WORK)/check/summary.txt
 	grep -E "^  in place .* FAIL" $(IR_FAULT_WORK)/check/summary.txt
+
+# IR maps for the hand-off, from a build's sign-off IR results and in-place
+# check. Every map of a level has the same colour scale, its share of the drop
+# limit (in place, the limit at the measured power), so that runs before and
+# after a fix can be set side by side. IR_MAP_RUN names the run in the titles
+# and, without its dashes, in the file names.
+IR_MAP_BUILD ?= build
+IR_MAP_RUN ?=
+IR_MAP_ANTENNA_RUN ?= $(IR_MAP_RUN)
+IR_MAP_TOP_RUN ?= $(IR_MAP_RUN)
+IR_MAP_IN_PLACE ?= $(IR_MAP_BUILD)/scripts/ir_in_place
+IR_MAP_DIR ?= doc/images
+
+# $(1) level, $(2) run, $(3) net, $(4) net in the file name, $(5) options
+ir_map = python3 scripts/ir_map.py $(IR_MAP_BUILD)/signoff/$(1)/ir/$(3).voltage.csv \
+  $(IR_MAP_DIR)/$(1)_ir_$(4)_$(subst -,,$(2)).png --level $(1) --title "$(1) $(3) $(2)" $(5)
+
+.PHONY: ir-maps
+ir-maps:
+	@if [ -z "$(IR_MAP_ANTENNA_RUN)" ] || [ -z "$(IR_MAP_TOP_RUN)" ]; then \
+	  echo "ir maps: name the run with IR_MAP_RUN, or IR_MAP_ANTENNA_RUN and IR_MAP_TOP_RUN"; exit 1; \
+	fi
+	@mkdir -p $(IR_MAP_DIR)
+	$(call ir_map,rbf_antenna,$(IR_MAP_ANTENNA_RUN),VDD,vdd)
+	$(call ir_map,rbf_antenna,$(IR_MAP_ANTENNA_RUN),VSS,vss,--ground)
+	$(call ir_map,rbf_tx,$(IR_MAP_TOP_RUN),VDD,vdd)
+	$(call ir_map,rbf_tx,$(IR_MAP_TOP_RUN),VSS,vss,--ground)
+	python3 scripts/ir_in_place.py --redraw --work $(IR_MAP_IN_PLACE) --supply $(IR_SUPPLY) \
+	  --limit-pct $(IR_LIMIT_PCT) --clock-limit-pct $(IR_CLOCK_LIMIT_PCT) --power-margin $(IR_POWER_MARGIN) \
+	  --run $(IR_MAP_TOP_RUN) --map VDD=$(IR_MAP_DIR)/rbf_tx_ir_in_place_vdd_$(subst -,,$(IR_MAP_TOP_RUN)).png \
+	  --map VSS=$(IR_MAP_DIR)/rbf_tx_ir_in_place_vss_$(subst -,,$(IR_MAP_TOP_RUN)).png

@@ -6,12 +6,11 @@ import os
 import subprocess
 import sys
 import time
-import tomllib
 from collections import defaultdict
 
 import numpy as np
 
-from ir_map import draw
+from ir_map import draw, limits
 
 PARTITION = "rbf_antenna"
 TOP = "rbf_tx"
@@ -40,11 +39,6 @@ def read_drops(path, supply, net):
     return drops
 
 
-def limits(level):
-    with open(f"signoff/{level}.limits.toml", "rb") as file:
-        return tomllib.load(file)
-
-
 def openroad(args, name, environment):
     log = os.path.join(args.work, "logs", f"{name}.log")
     settings = dict(os.environ, IR_WORK=args.work, IR_PARTITION=PARTITION, IR_SUPPLY=str(args.supply), **environment)
@@ -60,7 +54,11 @@ def openroad(args, name, environment):
         fail(f"the {name} step did not finish (log {log})")
 
 
-def run_all(args, jobs):
+def run_all(args, heading, jobs):
+    # a redraw takes the results that the steps left in the work folder
+    if args.redraw:
+        return
+    print(heading)
     with concurrent.futures.ThreadPoolExecutor(args.threads) as pool:
         for future in [pool.submit(openroad, args, name, environment) for name, environment in jobs]:
             future.result()
@@ -78,26 +76,41 @@ def nearest(points, targets):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True)
-    parser.add_argument("--antenna-db", required=True)
-    parser.add_argument("--top-db", required=True)
-    parser.add_argument("--antenna-power", required=True, help="power/instances.tsv of the partition's sign-off run")
-    parser.add_argument("--top-power", required=True, help="power/instances.tsv of the top's sign-off run")
+    parser.add_argument("--antenna-db")
+    parser.add_argument("--top-db")
+    parser.add_argument("--antenna-power", help="power/instances.tsv of the partition's sign-off run")
+    parser.add_argument("--top-power", help="power/instances.tsv of the top's sign-off run")
     parser.add_argument("--supply", type=float, required=True)
     parser.add_argument("--limit-pct", type=float, required=True, help="every cell, at the margined power")
     parser.add_argument("--clock-limit-pct", type=float, required=True, help="clock cells, at the margined power")
     parser.add_argument("--power-margin", type=float, required=True,
                         help="the power at which the limits hold, over the measured power")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--full-scale-pct", type=float, help="drop drawn in red on the maps, in percent of the supply")
+    parser.add_argument("--map", action="append", default=[], metavar="NET=PNG", help="where to draw a net's map")
+    parser.add_argument("--run", help="the run named in the map titles")
+    parser.add_argument("--redraw", action="store_true",
+                        help="only draw the maps again from the results in the work folder, which is left as it is")
     args = parser.parse_args()
     started = time.time()
 
-    for path in (args.antenna_db, args.top_db, args.antenna_power, args.top_power):
-        if not os.path.isfile(path):
-            fail(f"{path} is missing")
-    os.makedirs(os.path.join(args.work, "logs"), exist_ok=True)
+    maps = {net: os.path.join(args.work, f"ir_in_place_{net}.png") for net in NETS}
+    for option in args.map:
+        net, _, picture = option.partition("=")
+        if net not in maps or not picture:
+            fail(f"--map {option} names no net of {', '.join(NETS)} and picture")
+        maps[net] = picture
     summary = os.path.join(args.work, "summary.txt")
-    if os.path.exists(summary):
-        os.remove(summary)
+    if not args.redraw:
+        for option, path in (("--antenna-db", args.antenna_db), ("--top-db", args.top_db),
+                             ("--antenna-power", args.antenna_power), ("--top-power", args.top_power)):
+            if path is None:
+                fail(f"{option} is not given")
+            if not os.path.isfile(path):
+                fail(f"{path} is missing")
+        os.makedirs(os.path.join(args.work, "logs"), exist_ok=True)
+        if os.path.exists(summary):
+            os.remove(summary)
 
     # budgets at the measured power
     cell_pct = args.limit_pct / args.power_margin
@@ -111,8 +124,7 @@ def main():
             macro_watts[master] = 1e-3 * milliwatts
     macro_list = " ".join(f"{master} {watts}" for master, watts in macro_watts.items())
 
-    print("ir in place: landings and cell power")
-    run_all(args, [
+    run_all(args, "ir in place: landings and cell power", [
         ("landings", {"IR_STEP": "landings", "IR_DB": args.top_db}),
         (f"cells_{PARTITION}", {"IR_STEP": "cells", "IR_DB": args.antenna_db, "IR_POWER": args.antenna_power,
                                 "IR_MACRO_WATTS": macro_list}),
@@ -136,10 +148,10 @@ def main():
             key = tuple((row["x0"], row["y0"], row["x1"], row["y1"]) for row in landings[copy, net])
             analysis[copy, net] = seen.setdefault(key, copy)
     analyzed = sorted({(source, net) for (copy, net), source in analysis.items()}, key=lambda item: (item[1], item[0]))
-    print("ir in place: partition fed at the landings")
-    run_all(args, [(f"{PARTITION}_{copy}_{net}", {"IR_STEP": "partition", "IR_DB": args.antenna_db,
-                                                    "IR_INSTANCE": copy, "IR_NET": net})
-                   for copy, net in analyzed])
+    run_all(args, "ir in place: partition fed at the landings",
+            [(f"{PARTITION}_{copy}_{net}", {"IR_STEP": "partition", "IR_DB": args.antenna_db,
+                                            "IR_INSTANCE": copy, "IR_NET": net})
+             for copy, net in analyzed])
 
     # Each cell draws its current at the landing nearest to it, and each SRAM
     # at the landings over it.
@@ -163,16 +175,17 @@ def main():
             if not over.any():
                 over[nearest(np.array([(box[:2] + box[2:]) / 2]), points)[0]] = True
             current[copy, net][over] += share / over.sum()
-    for net in NETS:
-        with open(os.path.join(args.work, f"landings.{net}.tsv"), "w") as out:
-            out.write("instance\tindex\tx\ty\tamps\n")
-            for copy in copies:
-                for row, amps_drawn in zip(landings[copy, net], current[analysis[copy, net], net]):
-                    out.write(f"{copy}\t{row['index']}\t{row['x']}\t{row['y']}\t{amps_drawn:.6e}\n")
+    if not args.redraw:
+        for net in NETS:
+            with open(os.path.join(args.work, f"landings.{net}.tsv"), "w") as out:
+                out.write("instance\tindex\tx\ty\tamps\n")
+                for copy in copies:
+                    for row, amps_drawn in zip(landings[copy, net], current[analysis[copy, net], net]):
+                        out.write(f"{copy}\t{row['index']}\t{row['x']}\t{row['y']}\t{amps_drawn:.6e}\n")
     print(f"ir in place: each partition copy draws {1e3 * amps.sum():.2f} mA a rail")
 
-    print("ir in place: top fed at the bumps")
-    run_all(args, [(f"{TOP}_{net}", {"IR_STEP": "top", "IR_DB": args.top_db, "IR_NET": net}) for net in NETS])
+    run_all(args, "ir in place: top fed at the bumps",
+            [(f"{TOP}_{net}", {"IR_STEP": "top", "IR_DB": args.top_db, "IR_NET": net}) for net in NETS])
     assumptions = [line for line in open(os.path.join(args.work, "logs", f"{TOP}_{NETS[0]}.log")).read().splitlines()
                    if line.startswith("ir: M8 and M9")]
 
@@ -190,7 +203,7 @@ def main():
             verdict = f"{'within' if within else 'over'} share ({limit:.1f}%)"
         lines.append(f"  {part:36s} {1e3 * drop:6.2f} mV {drop * percent:5.2f}%  {verdict:20s} {where}")
 
-    maps = {}
+    points_of = {}
     for net in NETS:
         lines.append(f"{RAIL[net]} at {args.supply} V")
         top = read_drops(os.path.join(args.work, f"{TOP}.{net}.voltage.csv"), args.supply, net)
@@ -240,13 +253,18 @@ def main():
             x = x1 - centers[standard, 0] if box["orient"] in ("MY", "R180") else x0 + centers[standard, 0]
             y = y1 - centers[standard, 1] if box["orient"] in ("MX", "R180") else y0 + centers[standard, 1]
             points += list(zip(x, y, total[standard]))
-        maps[net] = points
+        points_of[net] = points
 
-    for net, points in maps.items():
-        picture = os.path.join(args.work, f"ir_in_place_{net}.png")
-        draw(points, picture, full_scale=cell_pct / percent)
-        lines.append(f"{RAIL[net]} map in {picture}, red at {cell_pct:.1f}% and above")
+    full_scale_pct = cell_pct if args.full_scale_pct is None else args.full_scale_pct
+    for net, points in points_of.items():
+        title = " ".join(word for word in (TOP, "in place", net, args.run) if word)
+        notes = {"Title": title, "Source": f"in-place IR results in {args.work}", "Software": "scripts/ir_in_place.py"}
+        draw(points, maps[net], args.supply, full_scale_pct, title, notes=notes)
+        lines.append(f"{RAIL[net]} map in {maps[net]}, red at {full_scale_pct:.1f}% and above")
     passed = all(verdicts)
+    if args.redraw:
+        print("\n".join(lines + [f"ir in place: maps drawn again from {args.work} in {time.time() - started:.0f} s"]))
+        return
     lines.append(f"ir in place: {'PASS' if passed else 'FAIL'} in {time.time() - started:.0f} s")
     with open(summary, "w") as out:
         out.write("\n".join(lines) + "\n")
