@@ -73,6 +73,8 @@ export CTS_CLUSTER_DIAMETER = 20
 # leaves split over this slew (ps) at the slow corner on placement parasitics,
 # against 60 ps at the typical corner at sign-off
 export CTS_LEAF_SLEW = 60
+export CTS_STRAP_LAYER = M5
+export CTS_STRAP_REACH = 6
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 15
 

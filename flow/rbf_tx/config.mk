@@ -94,6 +94,8 @@ export CTS_CLUSTER_DIAMETER = 20
 # leaves split over this slew (ps) at the slow corner on placement parasitics,
 # against 60 ps at the typical corner at sign-off
 export CTS_LEAF_SLEW = 60
+export CTS_STRAP_LAYER = M5
+export CTS_STRAP_REACH = 6
 export CTS_TRUNK_SPACING = 100
 # taps (name, x and y in um) where the placement puts the top's registers:
 # the side strips, the channels and the south strip

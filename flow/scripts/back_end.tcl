@@ -327,3 +327,131 @@ proc split_clock_leaf { net radius_um copy_name net_name } {
     ([$master getName]) [format %.1f [expr { $far_distance / double($dbu) }]] um from the driver"
   return [list $copy $parent $copy_net]
 }
+
+# clock cells on the supply straps
+# A clock buffer draws ten to twenty times the current of a register, and most
+# of its drop is on the followpin rails between it and the nearest strap pair of
+# layer: in partition run route-4 a leaf buffer 4.4 um from its strap saw 0.58%
+# of the supply, against a median of 0.06% for the other cells. Each clock
+# buffer and clock gate, largest first, is centred on the nearest free strap pair
+# within reach_um in its own row and set FIRM, and the other cells are
+# legalized around it.
+proc strap_pairs { layer_name } {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set boxes {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [$box getTechLayer] eq $layer && [$box getDY] > [$box getDX] } {
+          lappend boxes [list $net_name [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+  set pairs {}
+  foreach power $boxes {
+    lassign $power net_a x0_a x1_a y0_a y1_a
+    if { $net_a ne "VDD" } {
+      continue
+    }
+    set gap_limit [expr { 2 * ($x1_a - $x0_a) }]
+    foreach ground $boxes {
+      lassign $ground net_b x0_b x1_b y0_b y1_b
+      set y0 [expr { max($y0_a, $y0_b) }]
+      set y1 [expr { min($y1_a, $y1_b) }]
+      if { $net_b ne "VSS" || $y1 <= $y0 } {
+        continue
+      }
+      if { ($x0_b >= $x1_a && $x0_b - $x1_a < $gap_limit) || ($x0_a >= $x1_b && $x0_a - $x1_b < $gap_limit) } {
+        lappend pairs [list [expr { (min($x0_a, $x0_b) + max($x1_a, $x1_b)) / 2 }] $y0 $y1]
+      }
+    }
+  }
+  return $pairs
+}
+
+proc clock_cells_on_straps { layer_name reach_um } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr { round($reach_um * $dbu) }]
+  set pairs [strap_pairs $layer_name]
+
+  # rows and the fixed cells in each
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$box xMin]]
+  }
+  set taken {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if { [$inst getPlacementStatus] in {FIXED FIRM LOCKED} } {
+      dict lappend taken $y [list $x [expr { $x + [$master getWidth] }]]
+      continue
+    }
+    set name [$master getName]
+    set output [$inst findITerm [expr { [string match ICG* $name] ? "GCLK" : "Y" }]]
+    if { ![string match BUF* $name] && ![string match ICG* $name] || $output eq "NULL" \
+        || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK" } {
+      continue
+    }
+    lappend cells [list [$master getWidth] $inst]
+  }
+
+  set moved 0
+  set left 0
+  foreach entry [lsort -integer -decreasing -index 0 $cells] {
+    lassign $entry width inst
+    lassign [$inst getLocation] x y
+    set centre [expr { $x + $width / 2 }]
+    set row_y [expr { $y + [[$inst getMaster] getHeight] / 2 }]
+    set candidates {}
+    foreach pair $pairs {
+      lassign $pair pair_x pair_y0 pair_y1
+      if { abs($pair_x - $centre) <= $reach && $row_y > $pair_y0 && $row_y < $pair_y1 } {
+        lappend candidates [list [expr { abs($pair_x - $centre) }] $pair_x]
+      }
+    }
+    set placed 0
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      set pair_x [lindex $candidate 1]
+      foreach row [expr { [dict exists $rows $y] ? [dict get $rows $y] : {} }] {
+        lassign $row row_x0 row_x1 site origin
+        set new_x [expr { $origin + round(double($pair_x - $width / 2 - $origin) / $site) * $site }]
+        if { $new_x < $row_x0 || $new_x + $width > $row_x1 } {
+          continue
+        }
+        set free 1
+        foreach span [expr { [dict exists $taken $y] ? [dict get $taken $y] : {} }] {
+          if { $new_x < [lindex $span 1] && $new_x + $width > [lindex $span 0] } {
+            set free 0
+            break
+          }
+        }
+        if { $free } {
+          $inst setLocation $new_x $y
+          $inst setPlacementStatus FIRM
+          dict lappend taken $y [list $new_x [expr { $new_x + $width }]]
+          set placed 1
+          break
+        }
+      }
+      if { $placed } {
+        break
+      }
+    }
+    if { $placed } {
+      incr moved
+    } else {
+      incr left
+    }
+  }
+  puts "clock cells: $moved centred on $layer_name strap pairs, $left with no free pair within $reach_um um"
+  detailed_placement
+}

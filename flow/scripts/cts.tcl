@@ -773,6 +773,10 @@ if { [info exists ::env(CTS_BALANCE_CLOCKS)] } {
   detailed_placement
 }
 
+if { [info exists ::env(CTS_STRAP_LAYER)] } {
+  clock_cells_on_straps $::env(CTS_STRAP_LAYER) $::env(CTS_STRAP_REACH)
+}
+
 # port budgets against the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -40,6 +40,51 @@ foreach span [lsort -real -index 0 $spans] {
   set cursor $end
 }
 lappend strap_spans [list $cursor $core_x1 $::env(M5_STRAP_WIDTH) $::env(M5_STRAP_PITCH)]
+# strap pairs at the row ends beside the SRAMs
+# A row that ends against an SRAM's halo is fed only from its last strap, up to
+# a strap pitch away. A pair stands just outside each halo edge that rows meet,
+# unless another pair is within a cluster pitch of it.
+set pairs {}
+foreach span $strap_spans {
+  lassign $span start end width pitch
+  set pair [expr { 2 * $width + 0.072 }]
+  set count [expr { int(floor(($end - $start - $pair - 0.3) / $pitch)) + 1 }]
+  set offset [expr { round(($start - $core_x0 + 0.3) / 0.048) * 0.048 }]
+  for { set k 0 } { $k < $count } { incr k } {
+    lappend pairs [expr { $core_x0 + $offset + $k * $pitch }]
+  }
+}
+set edge_offsets {}
+set halo $::env(MACRO_HALO)
+set edge_pair [expr { 2 * $::env(M5_STRAP_WIDTH) + 0.072 }]
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  set box [$inst getBBox]
+  set halo_x0 [expr { double([$box xMin]) / $dbu - $halo }]
+  set halo_x1 [expr { double([$box xMax]) / $dbu + $halo }]
+  foreach x [list [expr { $halo_x0 - 0.1 - $edge_pair }] [expr { $halo_x1 + 0.1 }]] {
+    if { $x < $core_x0 + 0.3 || $x + $edge_pair > $core_x1 - 0.3 } {
+      continue
+    }
+    # a pair over the halo is cut there and feeds no row beside it
+    set near 0
+    foreach other $pairs {
+      if { abs($other - $x) < $::env(M5_CLUSTER_PITCH) && ($other + $edge_pair < $halo_x0 || $other > $halo_x1) } {
+        set near 1
+      }
+    }
+    if { $near } {
+      continue
+    }
+    set offset [expr { floor(($x - $core_x0) / 0.048) * 0.048 }]
+    lappend pairs [expr { $core_x0 + $offset }]
+    lappend edge_offsets $offset
+  }
+}
+puts "pdn: [llength $edge_offsets] M5 pairs at SRAM halo edges"
+
 foreach span $strap_spans {
   lassign $span start end width pitch
   set spacing 0.072
@@ -53,6 +98,11 @@ foreach span $strap_spans {
   puts [format "pdn: M5 %.3f to %.3f, %d pairs of %.3f um at %.3f um" $start $end $count $width $pitch]
   add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch \
     -offset $offset -number_of_straps $count
+}
+
+foreach offset $edge_offsets {
+  add_pdn_stripe -grid core -layer M5 -width $::env(M5_STRAP_WIDTH) -spacing 0.072 \
+    -pitch $::env(M5_STRAP_PITCH) -offset $offset -number_of_straps 1
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
