@@ -59,10 +59,11 @@ export RESERVED_M6_PERIOD = 3
 export BUMP_PITCH = 48
 # 12 um bumps let ten columns fit the core, one over each side strip
 export BUMP_LANDING = 12
-# 0.416 um keeps each strap of a pair 0.256 um off the partition middle
 export M7_STRAP_WIDTH = 0.416
 export M7_STRAP_SPACING = 0.096
 export M7_STRAP_PITCH = 10.8
+# fifteen M7 tracks between a pair and a partition edge
+export M7_EDGE_CLEARANCE = 1.0
 # M8 and M9 straps are as wide as the deck allows (2 um) and 1 um apart, the
 # spacing it asks between long wires. Each column of bumps lands on its four
 # M9 straps, and every M8 strap has an M9 strap stacked on it.
@@ -168,7 +169,5 @@ export ECO_ROUTE_MARKERS = 1
 export ECO_REROUTE_ALL = 1
 # new cells move at most this far (microns, across and up)
 export ECO_MAX_DISPLACEMENT = 40 20
-# M7 blocked this far (um) inside the east and west edges of the north-row partitions
-export ECO_EDGE_BAND = 1.2
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3

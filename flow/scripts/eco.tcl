@@ -737,44 +737,6 @@ if { [info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) } {
   puts "eco: wires of $destroyed nets destroyed, detailed routing starts from the global routes"
 }
 
-# M7 off the east and west edges of the partitions whose M6 is blocked whole
-# The top's M7 supply straps run beside these edges, 0.1 um outside the east
-# ones and up to 0.1 um from the west ones, so no M7 track near an edge can
-# come down to M6 without its via's M6 enclosure reaching into the
-# partition's blockage, and the router kept such a short through every
-# iteration (top-12 and top-14 at the east edge of u_antenna3, top-13 at the
-# west edge of u_antenna1). M7 is blocked from two pitches outside each edge
-# to ECO_EDGE_BAND um inside it, which covers the global router's cells
-# across the edge, so that no route plans a descent there.
-set m6 [[ord::get_db_tech] findLayer M6]
-set m7 [[ord::get_db_tech] findLayer M7]
-set outside [expr { 2 * [$m7 getPitch] }]
-set inside [expr { round($::env(ECO_EDGE_BAND) * $dbu) }]
-set edge_blocks 0
-set partition_masters [expr { [info exists ::env(PARTITION_MASTERS)] ? $::env(PARTITION_MASTERS) : {} }]
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if { [$box getTechLayer] ne $m6 } {
-    continue
-  }
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ni $partition_masters } {
-      continue
-    }
-    set partition [$inst getBBox]
-    if { [$box xMin] != [$partition xMin] || [$box xMax] != [$partition xMax] \
-        || [$box yMin] != [$partition yMin] || [$box yMax] != [$partition yMax] } {
-      continue
-    }
-    odb::dbObstruction_create $block $m7 [expr { [$partition xMin] - $outside }] [$partition yMin] \
-      [expr { [$partition xMin] + $inside }] [$partition yMax]
-    odb::dbObstruction_create $block $m7 [expr { [$partition xMax] - $inside }] [$partition yMin] \
-      [expr { [$partition xMax] + $outside }] [$partition yMax]
-    incr edge_blocks 2
-  }
-}
-puts "eco: $edge_blocks M7 blockages along the edges of partitions with M6 blocked whole"
-
 # The router can stop on a pin of a net that was not touched, finding no access
 # point for it among the wires already there (DRT-1231). That net's wire is
 # then destroyed too and the routing run again, at most ECO_ROUTE_ROUNDS times.

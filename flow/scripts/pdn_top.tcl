@@ -21,39 +21,50 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 pairs, one centred on the middle of each partition
-# The IR analysis draws a partition's current from the middle of its M6 supply
-# wires and merges M6 nodes less than 0.32 um apart, so a strap that close takes
-# the current without any M6 wire in between. The pitch divides the distance
-# between the two columns of partitions.
-set middles {}
+# M7 pairs clear of the partition edges
+# M7 crosses every M6 supply wire of a partition wherever it stands over it, so
+# only two things fix the pairs: the pitch divides the distance between the
+# columns of partitions, so that every copy gets the same cuts, and the offset
+# keeps every pair at least M7_EDGE_CLEARANCE um from each partition's east and
+# west edge. A pair close outside an edge leaves no M7 track there from which
+# a route can come down to M6 without its via reaching into the partition's M6
+# blockage (runs top-12 to top-14).
+set edges {}
+set columns {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "rbf_antenna" } {
-    set wires [[$inst findITerm VDD] getBBox]
-    lappend middles [expr { ([$wires xMin] + [$wires xMax]) / 2.0 / $dbu }]
+    set box [$inst getBBox]
+    lappend edges [expr { double([$box xMin]) / $dbu }] [expr { double([$box xMax]) / $dbu }]
+    lappend columns [expr { double([$box xMin]) / $dbu }]
   }
 }
-set middles [lsort -real -unique $middles]
+set columns [lsort -real -unique $columns]
 set m7_width $::env(M7_STRAP_WIDTH)
-set m7_spacing $::env(M7_STRAP_SPACING)
-set m7_half_pair [expr { ($m7_width + $m7_spacing) / 2 }]
-set span [expr { [lindex $middles end] - [lindex $middles 0] }]
+set m7_pair [expr { 2 * $m7_width + $::env(M7_STRAP_SPACING) }]
+set span [expr { [lindex $columns end] - [lindex $columns 0] }]
 set m7_pitch [expr { $span / max(1, round($span / $::env(M7_STRAP_PITCH))) }]
-if { $m7_half_pair > 0.3 } {
-  error "pdn: M7 straps of $m7_width um with $m7_spacing um between stand too far off a partition middle"
-}
-foreach middle $middles {
-  set off_pattern [expr { fmod($middle - [lindex $middles 0], $m7_pitch) }]
-  if { min($off_pattern, $m7_pitch - $off_pattern) > 0.01 } {
-    error "pdn: no M7 pitch near $::env(M7_STRAP_PITCH) um meets every partition middle of $middles"
+set core_x1 [expr { double([$core xMax]) / $dbu }]
+set m7_offset 0
+set best_clearance -1
+for { set offset $m7_width } { $offset < $m7_width + $m7_pitch } { set offset [expr { $offset + 0.016 }] } {
+  set clearance 1e9
+  for { set x [expr { $core_x0 + $offset }] } { $x + $m7_pair < $core_x1 } { set x [expr { $x + $m7_pitch }] } {
+    foreach edge $edges {
+      set clearance [expr { min($clearance, max($x - $edge, $edge - $x - $m7_pair)) }]
+    }
+  }
+  if { $clearance > $best_clearance } {
+    set best_clearance $clearance
+    set m7_offset $offset
   }
 }
-set m7_offset [expr { fmod([lindex $middles 0] - $m7_half_pair - $core_x0, $m7_pitch) }]
-if { $m7_offset < $m7_width } {
-  set m7_offset [expr { $m7_offset + $m7_pitch }]
+if { $best_clearance < $::env(M7_EDGE_CLEARANCE) } {
+  error [format "pdn: no M7 offset keeps %.2f um from the partition edges (best %.2f um)" \
+    $::env(M7_EDGE_CLEARANCE) $best_clearance]
 }
-puts [format "pdn: M7 pairs of %.3f um at %.4f um, over the partition middles %s" $m7_width $m7_pitch $middles]
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+puts [format "pdn: M7 pairs of %.3f um at %.4f um, offset %.3f um, %.2f um or more from every partition edge" \
+  $m7_width $m7_pitch $m7_offset $best_clearance]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $::env(M7_STRAP_SPACING) -pitch $m7_pitch \
   -offset $m7_offset -starts_with POWER
 
 add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::env(M8_STRAP_SPACING) \
@@ -90,9 +101,18 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells rbf_antenna 
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs from their M4 pins
+# Each 256x128 draws 5 mW in a side strip whose own bumps are of the other
+# rail. With the core grid alone, three thin M5 pairs and one M7 pair crossed
+# it, which added 0.28% to the drop of the strip around it (run clean-4), so
+# the SRAMs get dense M5 and M7 pairs of their own.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing $::env(M7_STRAP_SPACING) -pitch 4.32 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.114
 
 pdngen
 
