@@ -149,6 +149,8 @@ export ECO_SKEW_BUFFER = BUFx4_ASAP7_75t_L
 # one BUFx4 driving a register's clock pin at the slow corner: 22.5 to 22.8 ps
 # with the early derate in top-12's sign-off (15 had been assumed)
 export ECO_SKEW_STEP = 23
+# and 13.4 ps at the fast corner (clean-4)
+export ECO_SKEW_FAST_STEP = 13.4
 # the sign-off's port skew bound (percent of the period) and a margin (ps)
 # for the mean's own shift and for routing
 export ECO_PORT_SKEW = 5

@@ -47,17 +47,27 @@ if { $::env(ECO_STEP) eq "edit" && $timing_repair } {
 read_db [stage_path 5_route.odb]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set reports [stage_path reports]
+file mkdir $reports
+set clock_list $reports/5_3_eco_clock_nets.txt
+set routed_spef $reports/5_3_eco_routed.spef
+
+# port budgets against the extracted wires
+# The SDC takes the register nearest the mean clock arrival as the reference of
+# every port delay. Read before the wires, it took a register 9 to 11 ps after
+# the mean (clean-4), and hold repair then passed input port paths that the
+# sign-off held by 3.4 ps.
+if { $::env(ECO_STEP) eq "edit" && $timing_repair } {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $routed_spef
+  }
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-set reports [stage_path reports]
-file mkdir $reports
-set clock_list $reports/5_3_eco_clock_nets.txt
-
 # clock slew on the extracted wires
 # The kit has one set of extraction rules, so the corners share one extraction.
-set routed_spef $reports/5_3_eco_routed.spef
 if { $::env(ECO_STEP) eq "measure" } {
   if { [info exists ::env(ECO_CLOCK_SLEW)] || $timing_repair } {
     define_process_corner -ext_model_index 0 rules
@@ -557,7 +567,9 @@ if { $timing_repair } {
   # (top-5).
   if { [info exists ::env(ECO_SKEW_TARGET)] } {
     set target $::env(ECO_SKEW_TARGET)
+    # a chain buffer adds ECO_SKEW_STEP ps at the slow corner and ECO_SKEW_FAST_STEP at the fast one
     set step $::env(ECO_SKEW_STEP)
+    set corner_steps [dict create slow $step fast $::env(ECO_SKEW_FAST_STEP)]
     set skew_master [[ord::get_db] findMaster $::env(ECO_SKEW_BUFFER)]
     # Each edit invalidates the timer's path ends, so every register is
     # measured before the first chain goes in.
@@ -616,7 +628,7 @@ if { $timing_repair } {
           set hold [expr { min($hold, [get_property [lindex $held 0] slack]) }]
         }
       }
-      set room 1e6
+      set room_steps 1000000
       set sta_clock_pin [sta::find_pin [$clock_pin getName]]
       set from_port [expr { [llength $data_inputs] \
         && [llength [find_timing_paths -path_delay max -from $port_inputs -to $data_inputs -group_path_count 1]] }]
@@ -630,8 +642,8 @@ if { $timing_repair } {
           incr measured_clocks
           set bound [expr { $::env(ECO_PORT_SKEW) / 100.0 * [[sta::find_clock $clock] period] }]
           dict for {corner time} [dict get $pins $sta_clock_pin] {
-            set room [expr { min($room, ([dict get $means $clock $corner] + $bound - $time) * 1e12 \
-              - $::env(ECO_PORT_SKEW_MARGIN)) }]
+            set room [expr { ([dict get $means $clock $corner] + $bound - $time) * 1e12 - $::env(ECO_PORT_SKEW_MARGIN) }]
+            set room_steps [expr { min($room_steps, int(floor($room / [dict get $corner_steps $corner]))) }]
           }
         }
         if { $measured_clocks == 0 } {
@@ -639,9 +651,9 @@ if { $timing_repair } {
         }
       }
       set count [expr { min(int(ceil(($target - $setup) / $step)), int(floor(($outgoing - $target) / $step)), \
-        int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / $step)), int(floor($room / $step))) }]
-      puts [format "eco: %s setup %.1f ps, launches at %.1f ps, hold %.1f ps, port skew room %.1f ps: clock delayed by %d buffers" \
-        [$register getName] $setup $outgoing $hold $room [expr { max(0, $count) }]]
+        int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / [dict get $corner_steps fast])), $room_steps) }]
+      puts [format "eco: %s setup %.1f ps, launches at %.1f ps, hold %.1f ps, port skew room %d buffers: clock delayed by %d buffers" \
+        [$register getName] $setup $outgoing $hold $room_steps [expr { max(0, $count) }]]
       if { $count > 0 } {
         lappend measured [list $clock_pin $count]
       }

@@ -56,6 +56,11 @@ foreach corner {slow typical fast} {
 }
 
 # sign-off timing on the extracted wires
+# The wires are read ahead of the SDC as well, so that the port delays take the
+# register nearest the mean arrival on them as their reference, as at sign-off.
+foreach corner {slow fast} {
+  read_spef -corner $corner [stage_path $::env(DESIGN_NAME)_$corner.spef]
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 foreach corner {slow fast} {

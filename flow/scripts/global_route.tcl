@@ -3,9 +3,7 @@ source [file join [file dirname [info script]] back_end.tcl]
 
 read_corners
 read_db [stage_path 4_cts.odb]
-set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
+source $::env(SET_RC_TCL)
 dont_use_cells
 
 set reports [stage_path reports]
@@ -60,6 +58,16 @@ foreach partition [dict keys $opened] {
 puts "route: [llength $lifted] M6 blockages lifted over [dict size $opened] partitions"
 
 global_route -congestion_iterations 100 -congestion_report_file $reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# port budgets against the routed estimate
+# The SDC takes the register nearest the mean clock arrival as the reference of
+# every port delay, so it is read once the wires are known. Read before them,
+# it took a register about 10 ps off the mean, and hold repair here buffered
+# port paths that held (hold7300 on m_duc_tready in clean-4, 37.6 ps).
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 report_stage_timing "global route before repair"
 
