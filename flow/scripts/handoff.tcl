@@ -34,28 +34,9 @@ if { $step eq "sdc" } {
   exit
 }
 
-# timing model
-# rbf_tx.sdc drives every input port, the clocks too, and write_timing_model
-# would add that driver to every arc. The clock ports are left undriven here, as
-# rbf_antenna.sdc does under view_timing.
-rename ::sta::set_driving_cell ::sta::set_driving_cell_everywhere
-proc ::sta::set_driving_cell { args } {
-  set clock_ports {}
-  foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-      lappend clock_ports [get_full_name $source]
-    }
-  }
-  set ports [lmap port [lindex $args end] { expr { [get_full_name $port] in $clock_ports ? [continue] : $port } }]
-  ::sta::set_driving_cell_everywhere {*}[lrange $args 0 end-1] $ports
-}
-rename ::set_driving_cell {}
-interp alias {} ::set_driving_cell {} ::sta::set_driving_cell
+# timing model, with the clock ports undriven as in abstract.tcl
+set ::view_timing 1
 read_strict_sdc $sdc
-interp alias {} ::set_driving_cell {}
-rename ::sta::set_driving_cell {}
-rename ::sta::set_driving_cell_everywhere ::sta::set_driving_cell
-namespace eval :: { namespace import ::sta::set_driving_cell }
 
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]

@@ -11,6 +11,9 @@ if {$timing_mode ni {func shift mbist}} {
 if {![info exists ::flow_timing]} {
   set flow_timing 0
 }
+if {![info exists ::view_timing]} {
+  set view_timing 0
+}
 set shift_mode [expr {$timing_mode eq "shift"}]
 
 # clocks
@@ -38,7 +41,12 @@ if {!$flow_timing} {
 }
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+if {$view_timing} {
+  # the timing views leave the clock ports undriven, because write_timing_model would add their driver to every arc
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # derates
