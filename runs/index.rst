@@ -4,6 +4,9 @@ Runs
 One row per run that decided something. WNS and TNS are setup at the SS
 corner with the flow SDC; hold is at FF.
 
+The run history, the first of the records listed below the table, traces
+how each level reached its run of record.
+
 .. list-table::
    :header-rows: 1
 
@@ -362,6 +365,7 @@ corner with the flow SDC; hold is at FF.
 
 .. toctree::
 
+   history
    synthesis_groups
    placement
    partition_route
