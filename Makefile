@@ -214,7 +214,8 @@ signoff:
 	signoff run signoff/rbf_antenna.toml || failed="$$failed rbf_antenna"; \
 	$(MAKE) --no-print-directory abstract-top; \
 	signoff run signoff/rbf_tx.toml || failed="$$failed rbf_tx"; \
-	for check in check-scan check-skew check-slvt check-reset-x check-flat-timing check-ir-in-place check-macro-pins; do \
+	for check in check-scan check-skew check-slvt check-reset-x check-flat-timing check-ir-in-place check-macro-pins \
+	  check-drc-antenna; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
@@ -436,25 +437,76 @@ check-scan-fault:
 	! python3 scripts/check_scan.py --work $(CHECK_WORK)/fault/scan_enable_tied --partition $(CHECK_WORK)/fault/scan_enable_tied.v
 
 # DRC markers of the SRAM abstracts
-# Sign-off's deck flags the kit's fakeram7_256x32 M4 pins (M4.W.3), which no
-# edit of the design can change. Every marker of the rule must lie on a pin
-# shape of a kit SRAM.
+# The DRC deck flags the M4 supply pins of the kit's fakeram7_256x32 and
+# fakeram7_128x64 (M4.W.3), which no edit of the design can change. Every
+# marker of the rule must lie on a pin shape of a kit SRAM. An empty
+# MACRO_PIN_TOP_DEF checks the partition's own markers.
 MACRO_PIN_VIOLATIONS ?= build/signoff/rbf_tx/drc/violations.txt
+MACRO_PIN_TOP_DEF ?= $(TOP_DIR)/final.def
+MACRO_PIN_FAULT ?= $(CHECK_WORK)/fault/moved_marker.txt
 MACRO_PIN_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeram7_128x64.lef fakeram_256x64.lef)
 
 .PHONY: check-macro-pins check-macro-pins-fault
 check-macro-pins:
 	python3 scripts/check_macro_pin_markers.py --violations $(MACRO_PIN_VIOLATIONS) --rule M4.W.3 --layer M4 \
 	  --macro-lef $(MACRO_PIN_LEFS) --partition-def $(ANTENNA_DIR)/final.def \
-	  --partition-lef $(ANTENNA_DIR)/rbf_antenna.lef --top-def $(TOP_DIR)/final.def
+	  $(if $(MACRO_PIN_TOP_DEF),--partition-lef $(ANTENNA_DIR)/rbf_antenna.lef --top-def $(MACRO_PIN_TOP_DEF))
 
 # one marker moved 1 um off its pin
 check-macro-pins-fault:
-	@mkdir -p $(CHECK_WORK)/fault
+	@mkdir -p $(dir $(MACRO_PIN_FAULT))
 	awk '$$1 == "M4.W.3" && !moved { $$3 += 1; $$5 += 1; moved = 1 } { print }' $(MACRO_PIN_VIOLATIONS) \
-	  > $(CHECK_WORK)/fault/moved_marker.txt
-	! cmp -s $(MACRO_PIN_VIOLATIONS) $(CHECK_WORK)/fault/moved_marker.txt
-	! $(MAKE) --no-print-directory check-macro-pins MACRO_PIN_VIOLATIONS=$(CHECK_WORK)/fault/moved_marker.txt
+	  > $(MACRO_PIN_FAULT)
+	! cmp -s $(MACRO_PIN_VIOLATIONS) $(MACRO_PIN_FAULT)
+	! $(MAKE) --no-print-directory check-macro-pins MACRO_PIN_VIOLATIONS=$(MACRO_PIN_FAULT)
+
+# DRC deck on the partition
+# The partition's sign-off run samples windows, none over the flagged SRAM pins,
+# so the flow's own deck runs here, the way the ORFS drc step runs it, on clips
+# of the partition GDS around every kit SRAM. A whole-die run did not get past
+# the deck's 30 um latch-up rule in deep mode.
+DRC_ANTENNA_GDS ?= $(ANTENNA_DIR)/final.gds
+DRC_ANTENNA_DEF ?= $(ANTENNA_DIR)/final.def
+DRC_ANTENNA_WORK ?= $(CHECK_WORK)/drc_antenna
+DRC_MARGIN = 2.0
+PYTHON_EXE ?= python3
+
+.PHONY: check-drc-antenna check-drc-antenna-fault run-drc
+check-drc-antenna: $(DRC_ANTENNA_WORK)/violations.txt
+	$(MAKE) --no-print-directory check-macro-pins MACRO_PIN_VIOLATIONS=$< MACRO_PIN_TOP_DEF=
+
+$(DRC_ANTENNA_WORK)/violations.txt: $(DRC_ANTENNA_GDS) $(DRC_ANTENNA_DEF)
+	$(MAKE) --no-print-directory run-drc LEVEL=rbf_antenna DRC_GDS=$(DRC_ANTENNA_GDS) DRC_DEF=$(DRC_ANTENNA_DEF) \
+	  DRC_WORK=$(DRC_ANTENNA_WORK)
+
+# The deck asks for eight threads, so it is held to the first THREADS cores.
+drc_cores = $(shell $(PYTHON_EXE) -c 'import os; print(",".join(map(str, sorted(os.sched_getaffinity(0))[:$(THREADS)])))')
+
+run-drc:
+	@mkdir -p $(DRC_WORK)
+	rm -f $(DRC_WORK)/windows.gds $(DRC_WORK)/drc.lyrdb $(DRC_WORK)/violations.txt
+	$(PYTHON_EXE) scripts/drc_windows.py --layout $(DRC_GDS) --def $(DRC_DEF) --macro-lef $(MACRO_PIN_LEFS) \
+	  --margin $(DRC_MARGIN) --output $(DRC_WORK)/windows.gds --windows $(DRC_WORK)/windows.txt
+	KLAYOUT_CMD=klayout taskset -c $(drc_cores) $(FLOW_HOME)/scripts/klayout.sh -zz \
+	  -rd in_gds=$(abspath $(DRC_WORK)/windows.gds) -rd report_file=$(abspath $(DRC_WORK)/drc.lyrdb) \
+	  -r $(KLAYOUT_DRC_FILE) 2>&1 | tee $(DRC_WORK)/drc.log
+	$(PYTHON_EXE) scripts/drc_markers.py --report $(DRC_WORK)/drc.lyrdb --layout $(DRC_WORK)/windows.gds \
+	  --windows $(DRC_WORK)/windows.txt --rule M4.W.3 --output $(DRC_WORK)/violations.txt | tee $(DRC_WORK)/markers.log
+
+# a file that is not a layout, a deck that is not there, the report cut short,
+# and one marker moved off its pin
+check-drc-antenna-fault: $(DRC_ANTENNA_WORK)/violations.txt
+	@mkdir -p $(DRC_ANTENNA_WORK)/fault
+	echo "not a layout" > $(DRC_ANTENNA_WORK)/fault/empty.gds
+	! $(MAKE) --no-print-directory run-drc LEVEL=rbf_antenna DRC_GDS=$(DRC_ANTENNA_WORK)/fault/empty.gds \
+	  DRC_DEF=$(DRC_ANTENNA_DEF) DRC_WORK=$(DRC_ANTENNA_WORK)/fault/layout
+	! $(MAKE) --no-print-directory run-drc LEVEL=rbf_antenna DRC_GDS=$(DRC_ANTENNA_GDS) DRC_DEF=$(DRC_ANTENNA_DEF) \
+	  DRC_WORK=$(DRC_ANTENNA_WORK)/fault/deck KLAYOUT_DRC_FILE=$(abspath $(DRC_ANTENNA_WORK)/fault/missing.lydrc)
+	head -c 200000 $(DRC_ANTENNA_WORK)/drc.lyrdb > $(DRC_ANTENNA_WORK)/fault/cut.lyrdb
+	! $(PYTHON_EXE) scripts/drc_markers.py --report $(DRC_ANTENNA_WORK)/fault/cut.lyrdb \
+	  --layout $(DRC_ANTENNA_WORK)/windows.gds --rule M4.W.3 --output $(DRC_ANTENNA_WORK)/fault/cut.txt
+	$(MAKE) --no-print-directory check-macro-pins-fault MACRO_PIN_VIOLATIONS=$< MACRO_PIN_TOP_DEF= \
+	  MACRO_PIN_FAULT=$(DRC_ANTENNA_WORK)/fault/moved_marker.txt
 
 # Static IR drop in place at the power-virus power. Each partition copy is fed
 # only where the top's M7 straps land on its M6 wires, and the top's drop at

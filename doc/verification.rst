@@ -331,6 +331,11 @@ and each has a make target that runs it on a bad input, which must fail.
      - passed on top-15 with route-4: worst cell 1.28% and worst clock
        cell 1.28% (VDD); the partition's own clock-cell drop, 0.58%, is
        over its 0.4% share (see In-place IR)
+   * - DRC deck on the partition (``make check-drc-antenna``)
+     - the flow's KLayout deck on the partition's final GDS around every
+       kit SRAM, then ``make check-macro-pins`` on its markers
+     - every M4.W.3 marker on a pin shape of a kit SRAM
+     - passed on route-4: 2,320 M4.W.3 markers, all on SRAM pins
 
 Scan shift simulation
 .....................
@@ -546,6 +551,67 @@ latest database of each level (``final.odb``, else ``3_place.odb``), or
 placement (``3_1_global.odb``), which still has the synthesis mix of 25.5%
 before placement trades SLVT cells for LVT, and a file that is not a
 database for the top. Both fail.
+
+DRC deck on the partition
+.........................
+
+The partition's sign-off run checks the DRC deck in sampled windows, none of
+which covers the flagged M4 pins of a kit SRAM. ``make check-drc-antenna`` runs the flow's own
+deck (``KLAYOUT_DRC_FILE`` of the ASAP7 platform) as the ORFS drc step runs
+it, on clips of the partition's final GDS: each SRAM footprint from the final
+DEF, widened by 2 um, with overlapping clips joined (five clips, 4,455 of the
+18,896 um2 of the die). The margin is wider than the reach of every rule but
+the 30 um latch-up rule, and only markers that touch a footprint are kept, so
+no kept marker comes from a clip edge. The whole die is not checked, because
+a trial over it was still in the latch-up rule when it was stopped, after
+1 h 38 min of CPU time at two cores and with 12 GB in use and growing.
+
+Deep mode reports a marker once in the cell where it is found, so each one
+is placed through every instance of that cell with the orientation of the
+cell's variant. For the four rules with markers, this gave the same 6,874
+markers as a flat run. They are written one a line (rule, then x0 y0 x1 y1 in
+um) to ``build/scripts/drc_antenna/violations.txt``, and ``make
+check-macro-pins`` then holds every M4.W.3 marker to a pin shape of a kit
+SRAM in the partition's own coordinates (``MACRO_PIN_TOP_DEF`` left empty).
+The target fails when the GDS, the deck or the report cannot be read, when
+KLayout exits with an error, and when the report has no M4.W.3 category.
+
+On route-4's GDS, as kept in the build folder of clean-4, the check passes.
+Each of the 2,320 M4.W.3 markers lies on one of the 1,311 M4 pin shapes of
+the six SRAMs. The clip, the deck and the check took 5 to 6 minutes at two
+cores (``THREADS=2``) and 0.85 GB. The fakeram7_128x64 is flagged as well as
+the two fakeram7_256x32, although the top's sampled windows found markers on
+the fakeram7_256x32 alone. The other three rules also appear in the top's
+sign-off run, where M4.W.3 is the only open rule.
+
+.. list-table:: Markers on the kit SRAMs of route-4
+   :header-rows: 1
+
+   * - Rule
+     - fakeram7_256x32 (2)
+     - fakeram7_128x64 (1)
+     - fakeram_256x64 (3)
+   * - M4.W.3
+     - 1,760
+     - 560
+     - 0
+   * - V4.M5.AUX.2
+     - 0
+     - 112
+     - 1,980
+   * - V5.M6.AUX.2
+     - 1,204
+     - 441
+     - 813
+   * - M5.S.5
+     - 0
+     - 2
+     - 2
+
+``make check-drc-antenna-fault`` runs the target on a file that is not a
+layout and with a deck file that does not exist, reads the report cut short,
+and moves one M4.W.3 marker 1 um off its pin. Each of the four fails, as it
+must (15 s).
 
 RTL freeze
 ----------

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-# The fakeram7_256x32 abstract draws its M4 supply pins 0.096 um tall, an even
-# multiple of the minimum width, and the deck's M4.W.3 flags them wherever a
-# window covers one. The check passes only if every marker of the rule lies on
-# a pin shape of a kit SRAM, placed through the partition copies.
+# The fakeram7_256x32 and fakeram7_128x64 abstracts draw their M4 supply pins
+# 0.096 um tall, an even multiple of the minimum width, and the deck's M4.W.3
+# flags them wherever a window covers one. The check passes only if every marker of the rule lies on
+# a pin shape of a kit SRAM, placed in the partition and, for the top's
+# markers, through the partition copies.
 
 import argparse
 import re
@@ -13,7 +14,7 @@ TOLERANCE = 0.0015
 
 
 def fail(message):
-    print(f"check_macro_pin_markers: FAIL, {message}")
+    print(f"{Path(sys.argv[0]).stem}: FAIL, {message}")
     sys.exit(1)
 
 
@@ -53,6 +54,14 @@ def read_components(def_file, masters):
     return placed
 
 
+def read_srams(lef_files, def_file, layer):
+    macros = read_lef_macros(lef_files, layer)
+    srams = read_components(def_file, macros)
+    if not srams:
+        fail(f"{def_file} places none of {' '.join(sorted(macros))}")
+    return macros, srams
+
+
 def place(rect, width, height, x, y, orient):
     x1, y1, x2, y2 = rect
     if orient == "N":
@@ -77,15 +86,12 @@ def main():
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--partition-lef", help="with --top-def, the partition's abstract")
     parser.add_argument("--partition-master", default="rbf_antenna")
-    parser.add_argument("--top-def")
+    parser.add_argument("--top-def", help="without it, the markers are in the partition's own coordinates")
     args = parser.parse_args()
 
     if not Path(args.violations).is_file():
         fail(f"{args.violations} does not exist")
-    macros = read_lef_macros(args.macro_lef, args.layer)
-    srams = read_components(args.partition_def, macros)
-    if not srams:
-        fail(f"{args.partition_def} places none of {' '.join(sorted(macros))}")
+    macros, srams = read_srams(args.macro_lef, args.partition_def, args.layer)
     shapes = []
     for name, master, x, y, orient in srams:
         width, height, rects = macros[master]
@@ -118,7 +124,7 @@ def main():
 
     off = [marker for marker in markers if not any(inside(marker, shape) for shape in shapes)]
     print(f"check_macro_pin_markers: {len(markers)} {args.rule} markers, {len(shapes)} {args.layer} pin shapes "
-          f"of {len(srams)} SRAMs{' in each partition copy' if args.top_def else ''}")
+          f"of {len(srams)} SRAMs{' in each partition copy' if args.top_def else ' in the partition alone'}")
     for marker in off[:20]:
         print(f"  off the SRAM pins: {args.rule} {' '.join(f'{value:.3f}' for value in marker)}")
     if off:
