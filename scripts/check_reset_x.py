@@ -23,10 +23,11 @@ def run(command, log, timeout):
     return result
 
 
-def simulate(name, sources, includes, work, timeout):
+def simulate(name, sources, includes, work, timeout, defines=()):
     binary = os.path.join(work, f"{name}.vvp")
     compile_log = os.path.join(work, f"{name}_compile.log")
     command = ["iverilog", "-g2012", "-o", binary, "-s", "rbf_reset_x_tb"]
+    command += [f"-D{define}" for define in defines]
     command += [f"-I{folder}" for folder in includes] + sources
     result = run(command, compile_log, timeout)
     errors = [line for line in result.stdout.splitlines() if "sorry: constant selects" not in line]
@@ -71,7 +72,7 @@ def main():
 
     results = []
     results.append(simulate("rtl", rtl + models + [CLOCK_GATE_MODEL, TESTBENCH], design["inc"], args.work,
-                            args.timeout))
+                            args.timeout, defines=["RESET_X_RTL"]))
 
     if args.netlist:
         missing = [path for path in args.netlist if not os.path.isfile(path)]

@@ -59,13 +59,6 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-# the configuration port at the partition's own pins, which the top's bench sees only through the forwarder
-[[extra_bench]]
-top = "rbf_antenna_cfg_tb"
-files = ["tb/rbf_antenna_cfg_tb.sv"]
-plusargs = ["+seed=1", "+seed=2"]
-timescale = "1ns/1ps"
-
 # power on the power-virus window of the workload run
 [power]
 from_ns = "virus_start_ns"

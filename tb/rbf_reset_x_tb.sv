@@ -117,6 +117,7 @@ module rbf_reset_x_tb;
   // unknown control outputs
   logic checking = 1'b0;
   int unknown = 0;
+  int closed_gates = 0;
   logic [8:0] reported = '0;
   string phase = "start";
 
@@ -143,6 +144,57 @@ module rbf_reset_x_tb;
       check_output(8, "tap_tdo_en", tap_tdo_en);
     end
   end
+
+`ifdef RESET_X_RTL
+  // Every clock gate must be open from edge 12 of a core reset on, since the reset reaches the
+  // registers behind it only through the gate. The netlists have no gate hierarchy left, so the
+  // script defines RESET_X_RTL for the RTL run alone.
+  localparam int GATE_CHECK_EDGE = 12;
+  localparam int LANES = 4 * rbf_pkg::GROUPS;
+  localparam int GATES = LANES + 5;
+
+  int core_reset_edges = 0;
+  logic [GATES-1:0] gate_enable;
+  logic [GATES-1:0] gate_reported = '0;
+
+  for (genvar g = 0; g < rbf_pkg::GROUPS; g++) begin : lane
+    assign gate_enable[g] = dut.u_antenna0.lane[g].u_lane.u_clock_gate.enable;
+    assign gate_enable[rbf_pkg::GROUPS + g] = dut.u_antenna1.lane[g].u_lane.u_clock_gate.enable;
+    assign gate_enable[2 * rbf_pkg::GROUPS + g] = dut.u_antenna2.lane[g].u_lane.u_clock_gate.enable;
+    assign gate_enable[3 * rbf_pkg::GROUPS + g] = dut.u_antenna3.lane[g].u_lane.u_clock_gate.enable;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : ingress
+    assign gate_enable[LANES + k] = dut.u_wideband_ingress.g_lane[k].u_lane_gate.enable;
+  end
+
+  assign gate_enable[LANES + 4] = dut.u_deframer.u_dispatch.u_word_gate.enable;
+
+  function automatic string gate_name(int i);
+    if (i < LANES)
+      return $sformatf("of lane %0d in antenna %0d", i % rbf_pkg::GROUPS, i / rbf_pkg::GROUPS);
+    if (i < LANES + 4)
+      return $sformatf("of wideband lane %0d", i - LANES);
+    return "of the dispatch word";
+  endfunction
+
+  always @(posedge clk)
+    core_reset_edges = (rst_n === 1'b0) ? core_reset_edges + 1 : 0;
+
+  always @(negedge clk) begin
+    if (core_reset_edges >= GATE_CHECK_EDGE) begin
+      for (int i = 0; i < GATES; i++) begin
+        if (gate_enable[i] !== 1'b1) begin
+          closed_gates++;
+          if (!gate_reported[i])
+            $display("RESETX clock gate %s not open %0d edges into a core reset at %0.3f ns (%s)",
+                     gate_name(i), core_reset_edges, $realtime, phase);
+          gate_reported[i] = 1'b1;
+        end
+      end
+    end
+  end
+`endif
 
   task automatic core_reset();
     @(posedge clk);
@@ -197,11 +249,12 @@ module rbf_reset_x_tb;
     test_reset();
     settle();
 
-    if (unknown == 0) begin
-      $display("RESETX PASS no control output unknown after reset");
-    end else begin
+    if (unknown != 0)
       $display("RESETX FAIL %0d unknown control output samples", unknown);
-    end
+    if (closed_gates != 0)
+      $display("RESETX FAIL %0d samples of a clock gate closed during a core reset", closed_gates);
+    if (unknown == 0 && closed_gates == 0)
+      $display("RESETX PASS no control output unknown after reset");
     $finish;
   end
 

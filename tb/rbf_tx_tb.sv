@@ -145,6 +145,55 @@ module rbf_tx_tb;
     .scan_out(scan_out)
   );
 
+  // The top ends a request at its first cfg_ready and drops any later pulse, so the rule of exactly
+  // one pulse for each request is checked on a partition copy driven at its own pins. Its clock runs
+  // only while the core reset is asserted and while its test runs.
+  logic                     partition_clock_on;
+  logic                     partition_clk;
+  logic                     partition_rst_done;
+  logic                     partition_wb_valid;
+  logic [31:0]              partition_wb_data;
+  logic                     partition_sum_ready;
+  logic                     partition_cfg_valid;
+  logic                     partition_cfg_write;
+  logic [CFG_ADDR_BITS-1:0] partition_cfg_addr;
+  logic [31:0]              partition_cfg_wdata;
+  logic                     partition_cfg_ready;
+  logic [31:0]              partition_cfg_rdata;
+  logic                     partition_out_valid;
+
+  assign partition_clk = clk && (partition_clock_on || !rst_n);
+
+  rbf_antenna partition (
+    .clk(partition_clk),
+    .rst_n(rst_n),
+    .rst_done(partition_rst_done),
+    .wb_valid(partition_wb_valid),
+    .wb_data(partition_wb_data),
+    .sum_ready(partition_sum_ready),
+    .grp_valid(1'b0),
+    .grp_ready(),
+    .grp_group(3'd0),
+    .grp_index(INDEX_BITS'(0)),
+    .grp_data(32'd0),
+    .grp_credit(),
+    .cfg_valid(partition_cfg_valid),
+    .cfg_write(partition_cfg_write),
+    .cfg_addr(partition_cfg_addr),
+    .cfg_wdata(partition_cfg_wdata),
+    .cfg_ready(partition_cfg_ready),
+    .cfg_rdata(partition_cfg_rdata),
+    .bist_enable(1'b0),
+    .bist_command(BIST_COMMAND_BITS'(0)),
+    .bist_fail(),
+    .out_valid(partition_out_valid),
+    .out_data(),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(SCAN_CHAINS'(0)),
+    .scan_out()
+  );
+
   // bench state
   string test_name;
   int seed;
@@ -294,6 +343,14 @@ module rbf_tx_tb;
   int expected_discarded;
   logic [3:0] expected_errors;
 
+  // partition copy
+  bit partition_slots_on;
+  int partition_slot_wait;
+  int partition_slots;
+  int partition_outputs;
+  int partition_ready_count;
+  logic [31:0] partition_ready_data;
+
   initial begin : bench_defaults
     datapath_model first_model;
     errors = 0;
@@ -331,6 +388,16 @@ module rbf_tx_tb;
     axil_in_reset = 1'b1;
     core_quiet = 1'b0;
     axil_quiet = 1'b0;
+
+    partition_clock_on = 1'b0;
+    partition_wb_valid = 1'b0;
+    partition_wb_data = '0;
+    partition_cfg_valid = 1'b0;
+    partition_cfg_write = 1'b0;
+    partition_cfg_addr = '0;
+    partition_cfg_wdata = '0;
+    partition_slots_on = 1'b0;
+    partition_slot_wait = 0;
 
     wb_data_mode = DATA_RANDOM;
     wb_valid_percent = 100;
@@ -746,6 +813,29 @@ module rbf_tx_tb;
       m_duc_tready_next = 1'b0;
     end else begin
       m_duc_tready_next = random_percent(RANDOM_OUTPUT_PORT, duc_ready_percent);
+    end
+  end
+
+  // partition copy, every cfg_ready pulse counted so that a repeated one shows
+  always @(posedge partition_clk) begin : partition_port
+    if (partition_cfg_ready === 1'b1) begin
+      partition_ready_count++;
+      partition_ready_data = partition_cfg_rdata;
+    end
+    if (partition_out_valid === 1'b1)
+      partition_outputs++;
+  end
+
+  // a slot every nine cycles while a group sum is queued
+  always @(negedge clk) begin : partition_slot_drive
+    partition_wb_valid = 1'b0;
+    if (partition_slot_wait > 0) begin
+      partition_slot_wait--;
+    end else if (partition_slots_on && partition_sum_ready === 1'b1) begin
+      partition_wb_valid = 1'b1;
+      partition_wb_data = random32(RANDOM_DATA);
+      partition_slots++;
+      partition_slot_wait = SLOT_CYCLES - 1;
     end
   end
 
@@ -1840,6 +1930,124 @@ module rbf_tx_tb;
     if (data !== 32'h7E57C0DE)
       fail($sformatf("table read offered with a write returned 0x%08h", data));
     check_tables();
+
+    test_partition_port();
+  endtask
+
+  // one request to the partition copy, which must be answered by exactly one cfg_ready pulse
+  task automatic partition_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  output logic [31:0] rdata);
+    int previous_count;
+    int waited;
+    string kind;
+    kind = write ? "write" : "read";
+    previous_count = partition_ready_count;
+    @(negedge clk);
+    partition_cfg_valid = 1'b1;
+    partition_cfg_write = write;
+    partition_cfg_addr = address;
+    partition_cfg_wdata = data;
+    @(negedge clk);
+    partition_cfg_valid = 1'b0;
+    partition_cfg_write = random32(RANDOM_DATA) >= 32'h80000000;
+    partition_cfg_addr = 12'(random32(RANDOM_DATA));
+    partition_cfg_wdata = random32(RANDOM_DATA);
+    waited = 0;
+    while (partition_ready_count == previous_count && waited < 200) begin
+      @(negedge clk);
+      waited++;
+    end
+    rdata = partition_ready_data;
+    if (partition_ready_count == previous_count) begin
+      fail($sformatf("partition copy: no cfg_ready for the %s of 0x%03h", kind, address));
+      return;
+    end
+    if (write && partition_ready_data !== 32'h0)
+      fail($sformatf("partition copy: cfg_rdata 0x%08h with the response to a write of 0x%03h",
+                     partition_ready_data, address));
+
+    // a repeated table access answers again within a few cycles
+    repeat (12)
+      @(negedge clk);
+    if (partition_ready_count != previous_count + 1)
+      fail($sformatf("partition copy: %0d cfg_ready pulses for one %s of 0x%03h",
+                     partition_ready_count - previous_count, kind, address));
+  endtask
+
+  task automatic partition_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    partition_access(1'b0, address, 32'h0, data);
+    if (data !== expected)
+      fail($sformatf("partition copy: read of 0x%03h returned 0x%08h, expected 0x%08h", address, data, expected));
+  endtask
+
+  task automatic partition_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    partition_access(1'b1, address, data, ignored);
+  endtask
+
+  // table writes read back, at random words and entries
+  task automatic partition_tables(input int count);
+    for (int i = 0; i < count; i++) begin
+      int word;
+      int entry;
+      logic [31:0] low;
+      logic [31:0] high;
+      logic [31:0] value;
+      word = random_range(RANDOM_DATA, 0, 127);
+      low = random32(RANDOM_DATA);
+      high = random32(RANDOM_DATA);
+      partition_write(CFG_COEF + 12'(8 * word), low);
+      partition_write(CFG_COEF + 12'(8 * word + 4), high);
+      partition_expect(CFG_COEF + 12'(8 * word + 4), high);
+      partition_expect(CFG_COEF + 12'(8 * word), low);
+
+      entry = random_range(RANDOM_DATA, 0, 255);
+      value = random32(RANDOM_DATA);
+      partition_write(CFG_SINCOS + 12'(4 * entry), value);
+      partition_expect(CFG_SINCOS + 12'(4 * entry), value);
+    end
+  endtask
+
+  // The copy was last reset with the core, and its own reset tree lets go once its clock runs.
+  task automatic test_partition_port();
+    logic [31:0] data;
+    @(negedge clk);
+    partition_clock_on = 1'b1;
+    partition_slots = 0;
+    partition_outputs = 0;
+    for (int waited = 0; partition_rst_done !== 1'b1; waited++) begin
+      if (waited > 20) begin
+        fail("partition copy: rst_done never rose");
+        return;
+      end
+      @(negedge clk);
+    end
+
+    // tables with the data path idle
+    partition_tables(6);
+    partition_expect(CFG_READ_INDEX, 32'h0);
+    partition_expect(CFG_GROUP_STATUS, 32'h0);
+
+    // tables again while the filter and the modulators read them
+    partition_write(CFG_GROUP_ENABLE, 32'(ALL_GROUPS));
+    for (int g = 0; g < GROUPS; g++)
+      partition_write(CFG_PHASE_INC + 12'(4 * g), random32(RANDOM_DATA) & 32'hFFFF);
+    partition_write(CFG_WB_DELAY, 32'd3);
+    partition_write(CFG_RUN, 32'h1);
+    partition_slots_on = 1'b1;
+    partition_tables(10);
+    partition_access(1'b0, CFG_READ_INDEX, 32'h0, data);
+    partition_access(1'b0, CFG_START_INDEX, 32'h0, data);
+    partition_access(1'b0, CFG_GROUP_STATUS, 32'h0, data);
+
+    // every slot gives one output sample
+    partition_slots_on = 1'b0;
+    repeat (40)
+      @(negedge clk);
+    if (partition_slots == 0 || partition_outputs != partition_slots)
+      fail($sformatf("partition copy: %0d slots started and %0d output samples", partition_slots, partition_outputs));
+    partition_clock_on = 1'b0;
   endtask
 
   task automatic check_settings();
