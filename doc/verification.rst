@@ -117,6 +117,7 @@ gate-level and mutant checks repeat them many times.
        values, RW1C bits, readback of settings, table writes and readback,
        the staging of ``COEF_LO`` and the whole-word write, ``SLVERR`` while
        the core is in reset, and a read after a write to the same address.
+       Then the configuration port of the partition copy (below).
      - R8, R13
    * - ``groups``
      - A group disabled while its burst waits for credits, with the rest of
@@ -163,14 +164,23 @@ netlists write that path with different separators but keep the instance
 names, so the run needs no change for a netlist. With no fault set, the
 models behave as the plain SRAMs.
 
-The partition has a second, small bench, ``rbf_antenna_cfg_tb``, which drives
-``rbf_antenna`` alone and watches its configuration port at the partition's
-own pins. It writes and reads back random coefficient words and sine/cosine
-entries, first with the data path idle and then with slots running so that
-the filter and the modulators compete for the tables. Every request must be
-answered by exactly one ``cfg_ready`` pulse, ``cfg_rdata`` must be 0 for a
-write, and every slot must give one output sample. It runs with seeds 1 and
-2, and the partition's sign-off counts it for coverage and mutants only.
+The bench holds a fifth copy of ``rbf_antenna`` (instance ``partition``),
+which it drives at the partition's own pins. The top ends a configuration
+request at its first ``cfg_ready`` and drops any later pulse, so the rule that
+every request is answered by exactly one pulse can only be seen there. The
+copy shares ``clk`` and ``rst_n`` with the top, but its clock runs only while
+``rst_n`` is low and during its part of the ``registers`` run. There the bench
+writes and reads back random coefficient words and sine/cosine entries, first
+with the data path idle and then with a slot started every nine cycles while
+``sum_ready`` is high, so that the filter and the modulators compete for the
+tables. Each request must get exactly one ``cfg_ready`` pulse (none more in
+the 12 cycles after it), ``cfg_rdata`` must be 0 for a write, a read must
+return what was written, and every slot must give one output sample. The copy
+is taken from the RTL in the top's runs and from the netlist in the
+partition's gate-level runs, as the four copies in place are, and the
+gate-level runs of both levels pass with it (``signoff run --only gatesim`` on
+the netlists of the sign-off at commit 9f2d5f0). The activity for power is
+taken from ``u_antenna0`` alone.
 
 Sign-off of function
 --------------------
@@ -209,27 +219,41 @@ with the copies from their RTL (whole sign-off of top-15), and on the
 synthesized netlists in the same runs.
 
 The mutant check of the top's bench catches 30 of 30 mutants over all modules
-and 17 of 20 in control logic. The ``bist_fault`` run catches mutant 18, the
-inverted reset condition of antenna 2's ``bist_fail`` pin register. Three
-mutants survive, and none of them changes anything that the Interface chapter
-defines at a port or register.
+and 17 of 20 in control logic. Three mutants survive (90, 95 and 98), and none
+of them changes anything that the Interface chapter defines at a port or
+register.
 
 The mutant check of the partition ``rbf_antenna`` draws its mutants over the
-partition's modules and applies each one to all four copies, which the top's
-bench tests in place. With the partition's own bench it catches 30 of 30
-mutants over all modules and 19 of 20 in control logic. The ``bist_fault``
-run catches mutant 26 (``mismatch`` of group buffer 1's collar stuck at 0) and
-mutant 109 (the BIST enable of group buffer 2 stuck at 0). The partition's
-own bench catches mutants 19 and 105, in which the coefficient and
-sine/cosine tables repeat an access and ``cfg_ready`` pulses up to four times
-for one request. The top drops those pulses, because it has already cleared
-the request, so the top's bench alone catches 29 of 30 and 18 of 20, which is
-the count that binds at a release. The first three rows of the table are the
-top's survivors, and the last two come from the partition's draw. The mutant
-check proves none of 90, 95, 97 and 98 equivalent within its time limit, so
-they stay as survivors. Mutant 8 was proved equivalent in under two seconds
-in one run and left undecided in a later run on a busier machine. When it is
-left undecided, it survives and the counts over all modules are one lower.
+partition's modules and applies each one to all five copies in the top's
+bench, the four in place and the one driven at its own pins. It catches 30 of
+30 mutants over all modules, with mutant 8 proved equivalent, and 19 of 20 in
+control logic. The partition has no other bench, so this is also the count
+that binds at a release. The ``registers`` run catches mutants 19 and 105 on
+the partition copy, in which the coefficient and sine/cosine tables repeat an
+access and ``cfg_ready`` pulses four times for one request. The top ends the
+request at the first pulse, so the copies in place do not show them. The
+``bist_fault`` run catches mutant 26 (``mismatch`` of group buffer 1's collar
+stuck at 0) and mutant 109 (the BIST enable of group buffer 2 stuck at 0).
+Mutant 100 (``out_valid`` held at 0) is listed as hung, because its runs wait
+out the bench's limits for output beats that never come, which takes close to
+the check's CPU limit for a run.
+
+These counts come from ``signoff run --only mutants`` of both levels at commit
+f16f86f, which added the partition copy. In the whole sign-off of both levels
+at commit 9f2d5f0, before it, the top's count was the same, and the
+partition's 19 and 105 were caught only by a separate bench that does not
+count at a release, so its release count was 29 of 30 and 18 of 20.
+
+The mutant check proves none of 90, 95, 97 and 98 equivalent within its time
+limit, so they stay as survivors. The first three rows of the table are the
+top's survivors, and the last two come from the partition's draw. Mutant 8 is
+equivalent, and its proof took 1.8 s at f16f86f and 1.6 s in the sign-off at
+9f2d5f0. The check leaves a proof undecided after about a minute, however,
+and in one earlier run on a busier machine it did so for mutant 8, which then
+survives and lowers the count over all modules to 29 of 30, still within the
+bar. It is settled by the argument in the table, or by running the
+partition's mutant check again on a machine with cores to spare. It needs no
+test and no change of the draw.
 
 .. list-table:: Surviving mutants
    :header-rows: 1
@@ -238,26 +262,37 @@ left undecided, it survives and the counts over all modules are one lower.
      - Why no run can see it
    * - 90, lane 2 reset of antenna 3 stuck inactive
      - The lane is still cleared by its group going inactive, which the
-       same reset clears, and its clock gate stays open for the two cycles
+       same reset causes, and its clock gate stays open for the two cycles
        of that clear. A lane that was already stopped was cleared when it
-       stopped, and a disabled lane adds zero to the sum. Only the gate's
-       state during the reset differs. The rule that every clock gate is
-       open during reset would catch it, but the bench does not check it,
-       because the sign-off rules keep the bench at the ports and the same
-       bench runs on flattened netlists, which have no lane hierarchy.
+       stopped, a lane enabled later is cleared again while it waits for its
+       first slot, and every other register behind the gate is loaded again
+       before a slot counts the group. Only the gate's state during the reset
+       differs, and no port shows it. The bench cannot watch the gate,
+       because the sign-off design check fails a bench that binds a checker
+       into the design, as reaching inside it. The four-state reset check
+       asserts the rule on the RTL instead and fails on a copy of this fault
+       (Project scripts), but it does not count for mutants.
    * - 95, reset value of the forwarder's ``working_enable`` inverted
-     - The register is loaded at every request before it is read, so its
-       reset value is never used.
+     - The register is read only in state ``WAIT``, which is entered only
+       from ``IDLE`` on a request that loads the register in the same cycle,
+       and every reset returns the state to ``IDLE``. Its reset value is
+       never read.
    * - 98, the group store's merge register loaded in every cycle
-     - The read data reaches the merge input three cycles after a read
-       starts, and a held write waits two cycles at most, so the word
-       written is the same. Only the SRAM's write-data pins differ while no
+     - A commit writes the word merged in the cycle before it. The merge
+       input holds the sample's own word from ``RMW_MERGE`` on, until a later
+       SRAM read reaches it three cycles after it is issued. The filter reads
+       are issued only in the two cycles that hold the write back
+       (``load_decision`` and ``load_second``), so the merge for a commit
+       always comes before either of them reaches the input, and the word
+       written is the same. Only the SRAM's write-data pins differ, while no
        write takes place.
    * - 97 (partition), the full check on a push to the sum queue stuck true
      - A slot starts only while fewer than four slots hold a claim on the
-       queue, and a claim is released only by a pop, which the top sends
-       only while a sum is queued (``sum_ready``). The queue is therefore
-       never full when a slot pushes its sum.
+       queue, and a claim is released only by a pop. The top starts a slot
+       only while every partition has a sum queued (Interface, Wideband
+       input), and the bench drives the partition copy by the same rule, so
+       every pop takes a queued sum. At a push the queue therefore holds at
+       most three sums and is never full.
    * - 8 (partition), bit 10 of ``sum_q`` stuck at 0 in the comparison with
        the most negative sample, when its proof does not finish
      - The comparison of a 21-bit sum with -32768 depends only on bits 20
@@ -303,9 +338,12 @@ and each has a make target that runs it on a bad input, which must fail.
    * - four-state reset simulation (``make check-reset-x``)
      - a short Icarus run from unknown state through each reset, after which
        no control output (the ready and valid outputs of every port and
-       ``tap_tdo_en``) is unknown
-     - none unknown
-     - passed on the RTL and on the final netlists of top-15 and route-4
+       ``tap_tdo_en``) is unknown; on the RTL also every clock gate open
+       during a core reset
+     - none unknown, no gate closed
+     - passed on the RTL and on the final netlists of top-15 and route-4;
+       the gate check passed on the RTL and failed on a copy with lane reset
+       2 held inactive
    * - flat timing (``make check-flat-timing``)
      - both levels' final netlists with the parasitics of each partition
        copy, every mode and corner, one ``sta`` session each
@@ -413,6 +451,14 @@ ready inputs of the output ports toggle, the valid inputs stay low, and
 ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``, ``s_axil_rvalid``
 and ``tap_tdo_en`` may be unknown. The first unknown sample of each output
 is printed.
+
+The RTL run also checks that every clock gate (the lane gates of the four
+partitions, the four wideband lane gates and the dispatch word gate) has its
+enable at 1 at every falling edge of ``clk`` from the twelfth rising edge of
+a core reset until ``rst_n`` rises. The tree takes eight edges from ``rst_n``
+to a lane gate, so this leaves four edges of the minimum reset length. The
+netlist run leaves this out, because the netlists keep no gate hierarchy, and
+the script defines ``RESET_X_RTL`` for the RTL run alone.
 
 Icarus compiles the RTL with warnings only, on the sensitivity of
 ``always_comb`` blocks that use constant selects. The netlist run of both
