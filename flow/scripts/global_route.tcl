@@ -3,7 +3,10 @@ source [file join [file dirname [info script]] back_end.tcl]
 
 read_corners
 read_db [stage_path 4_cts.odb]
-source $::env(SET_RC_TCL)
+# The router takes the clock nets from the SDC, so it is read before the
+# routes as well, with the port delays still on the ideal clock.
+read_constraints $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 dont_use_cells
 
 set reports [stage_path reports]
@@ -62,9 +65,11 @@ estimate_parasitics -global_routing
 
 # port budgets against the routed estimate
 # The SDC takes the register nearest the mean clock arrival as the reference of
-# every port delay, so it is read once the wires are known. Read before them,
-# it took a register about 10 ps off the mean, and hold repair here buffered
-# port paths that held (hold7300 on m_duc_tready in clean-4, 37.6 ps).
+# every port delay, so it is read again once the wires are known. Read before
+# them only, it took a register about 10 ps off the mean, and hold repair here
+# buffered port paths that held (hold7300 on m_duc_tready in clean-4, 37.6 ps).
+# Read after them only, the router treated the clock nets as signals, and the
+# top's registers came 200 ps later.
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
