@@ -225,13 +225,9 @@ layer wherever the macro has an obstruction on it, even one narrower than a
 track, so the global route stage lifts the bands, cuts the M6 capacity over
 each south-row partition to the reserved third, and puts the bands back before
 detailed routing, which then keeps to the reserved tracks. The top's M7
-supply straps stand within 0.11 um of the east and west edges of the
-north-row partitions, so a wire that comes down from M7 to M6 near such an
-edge puts its via's M6 enclosure inside the partition's blockage. The ECO
-stage therefore blocks M7 from two pitches outside each of these edges to
-1.2 um inside it, which takes M7 out of the global router's cells (0.57 um)
-that straddle the edge, so that detailed routing finds no M7 track near the
-edge to come down from.
+supply pairs stand at least 1 um (15 tracks) from the east and west edge of
+every partition, so that a wire can come down from M7 to M6 beside any edge
+without its via's M6 enclosure reaching into a north-row partition's blockage.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +238,13 @@ edge to come down from.
      - rails and straps in the top's strips and channels only, never over a
        partition
    * - M7
-     - VDD and VSS pairs of 0.416 um at 10.863 um over the whole die, one pair
-       centred on the middle of each partition, joined to the partitions' M6
-       wires and to the top's M6 straps
+     - VDD and VSS pairs of 0.416 um at 10.32 um over the whole die, one pair
+       centred on the middle of each partition and every pair 3.65 um or more
+       from a partition edge, joined to the partitions' M6 wires and to the
+       top's M6 straps
+   * - M5 over the 256x128 SRAMs
+     - pairs of 0.12 um every 2.16 um, joined to the SRAMs' M4 pins and to the
+       top's M6 straps
    * - M8
      - VDD and VSS straps of 2 um, 1 um apart (a pair every 6 um)
    * - M9
@@ -278,10 +278,16 @@ writes each M6 supply wire as 18 abutting pieces of at most 11 um, with the
 wire's own outline. On top-2's placed grid a scratch run of the same method
 computed 2.43% VDD and 2.51% VSS with single shapes and 1.40% and 1.37% with
 the pieces; the whole sign-off run of top-3, with the pieces, measured 1.41%
-on each rail against 1.6%. The M7 pitch is the
-206.4 um between the two columns of partitions divided by 19, so all four
-copies have the same landings, and a VDD/VSS pair stands on each
-partition's middle, each strap 0.256 um off it. The project's in-place
+on each rail against 1.6%. The M7 pitch is the 206.4 um between the two
+columns of partitions divided by 20, so all four copies have the same
+landings, and a VDD/VSS pair stands on each partition's middle, each strap
+0.256 um off it. Divided by 19 (10.863 um), as before, the outermost pairs
+stood 0.10 and 0.11 um outside the edges of the north-row partitions. A pitch
+of 10.863 um with the offset chosen for the largest edge clearance instead
+put a landing of every copy over each of its 256x32 SRAMs, and the in-place
+analysis of the clean-4 placement then drew 3.2 mA through each of those two
+landings and read 2.55% from the bumps to the partition pins, against 0.84%
+with the pairs on the middles. The project's in-place
 check, which draws each copy's current at the top's V6 landings from the
 partition's own analysis, stands beside the sign-off figure.
 

@@ -21,49 +21,66 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# M7 pairs clear of the partition edges
-# M7 crosses every M6 supply wire of a partition wherever it stands over it, so
-# only two things fix the pairs: the pitch divides the distance between the
-# columns of partitions, so that every copy gets the same cuts, and the offset
-# keeps every pair at least M7_EDGE_CLEARANCE um from each partition's east and
-# west edge. A pair close outside an edge leaves no M7 track there from which
-# a route can come down to M6 without its via reaching into the partition's M6
-# blockage (runs top-12 to top-14).
+# M7 pairs on the partition middles, clear of the partition edges
+# M7 crosses every M6 supply wire of a partition wherever it stands over it.
+# The pitch divides the distance between the columns of partitions, so that
+# every copy gets the same landings, and a pair stands on each partition's
+# middle, where the abstract's M6 pieces meet. Of those pitches, the one nearest
+# M7_STRAP_PITCH that keeps every pair M7_EDGE_CLEARANCE um from each
+# partition's east and west edge is taken: a pair close outside an edge leaves
+# no M7 track there from which a route can come down to M6 without its via
+# reaching into the partition's M6 blockage (runs top-12 to top-14, at 10.863
+# um). Pairs placed for the largest clearance instead put two landings of each
+# copy over its 256x32 SRAMs, which then drew 3.2 mA each (scratch in-place
+# analysis of the clean-4 placement).
 set edges {}
 set columns {}
+set middles {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] eq "rbf_antenna" } {
     set box [$inst getBBox]
     lappend edges [expr { double([$box xMin]) / $dbu }] [expr { double([$box xMax]) / $dbu }]
     lappend columns [expr { double([$box xMin]) / $dbu }]
+    lappend middles [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
   }
 }
 set columns [lsort -real -unique $columns]
 set m7_width $::env(M7_STRAP_WIDTH)
-set m7_pair [expr { 2 * $m7_width + $::env(M7_STRAP_SPACING) }]
+set m7_half_pair [expr { ($m7_width + $::env(M7_STRAP_SPACING)) / 2 }]
+set m7_pair [expr { 2 * $m7_half_pair + $m7_width }]
 set span [expr { [lindex $columns end] - [lindex $columns 0] }]
-set m7_pitch [expr { $span / max(1, round($span / $::env(M7_STRAP_PITCH))) }]
 set core_x1 [expr { double([$core xMax]) / $dbu }]
-set m7_offset 0
-set best_clearance -1
-for { set offset $m7_width } { $offset < $m7_width + $m7_pitch } { set offset [expr { $offset + 0.016 }] } {
+set nominal [expr { round($span / $::env(M7_STRAP_PITCH)) }]
+set m7_pitch 0
+foreach count [list $nominal [expr { $nominal + 1 }] [expr { $nominal - 1 }] [expr { $nominal + 2 }] [expr { $nominal - 2 }]] {
+  set pitch [expr { $span / $count }]
+  set offset [expr { fmod([lindex $middles 0] - $m7_half_pair - $core_x0, $pitch) }]
+  if { $offset < $m7_width } {
+    set offset [expr { $offset + $pitch }]
+  }
   set clearance 1e9
-  for { set x [expr { $core_x0 + $offset }] } { $x + $m7_pair < $core_x1 } { set x [expr { $x + $m7_pitch }] } {
+  for { set x [expr { $core_x0 + $offset }] } { $x + $m7_pair < $core_x1 } { set x [expr { $x + $pitch }] } {
     foreach edge $edges {
       set clearance [expr { min($clearance, max($x - $edge, $edge - $x - $m7_pair)) }]
     }
   }
-  if { $clearance > $best_clearance } {
-    set best_clearance $clearance
+  puts [format "pdn: M7 pitch %.4f um leaves %.2f um between a pair and a partition edge" $pitch $clearance]
+  if { $clearance >= $::env(M7_EDGE_CLEARANCE) } {
+    set m7_pitch $pitch
     set m7_offset $offset
+    break
   }
 }
-if { $best_clearance < $::env(M7_EDGE_CLEARANCE) } {
-  error [format "pdn: no M7 offset keeps %.2f um from the partition edges (best %.2f um)" \
-    $::env(M7_EDGE_CLEARANCE) $best_clearance]
+if { $m7_pitch == 0 } {
+  error "pdn: no M7 pitch near $::env(M7_STRAP_PITCH) um keeps $::env(M7_EDGE_CLEARANCE) um from the partition edges"
 }
-puts [format "pdn: M7 pairs of %.3f um at %.4f um, offset %.3f um, %.2f um or more from every partition edge" \
-  $m7_width $m7_pitch $m7_offset $best_clearance]
+foreach middle $middles {
+  set off_pattern [expr { fmod($middle - $m7_half_pair - $core_x0 - $m7_offset, $m7_pitch) }]
+  if { min($off_pattern, $m7_pitch - $off_pattern) > 0.01 } {
+    error "pdn: the M7 pitch of $m7_pitch um does not meet every partition middle of $middles"
+  }
+}
+puts [format "pdn: M7 pairs of %.3f um at %.4f um, over the partition middles" $m7_width $m7_pitch]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $::env(M7_STRAP_SPACING) -pitch $m7_pitch \
   -offset $m7_offset -starts_with POWER
 
@@ -102,13 +119,14 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs from their M4 pins
 # Each 256x128 draws 5 mW in a side strip whose own bumps are of the other
-# rail. With the core grid alone, three thin M5 pairs and one M7 pair crossed
-# it, which added 0.28% to the drop of the strip around it (run clean-4), so
-# the SRAMs get dense M5 and M7 pairs of their own.
+# rail. With the core grid alone, three M5 pairs crossed its M4 pins, and the
+# SRAM saw 0.28% more drop than the cells beside it (run clean-4), so it gets
+# a pair every 2.16 um. M5 and M7 are the only vertical layers over it, so the
+# pairs stay narrow and M7 is the core grid's: denser M7 there as well left
+# one global routing overflow beside the west strip.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.072 -pitch 2.16 -offset 0.3
-add_pdn_stripe -grid sram -layer M7 -width $m7_width -spacing $::env(M7_STRAP_SPACING) -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
