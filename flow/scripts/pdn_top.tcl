@@ -118,19 +118,14 @@ define_pdn_grid -name partition -voltage_domains CORE -macro -cells rbf_antenna 
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs from their M4 pins
-# Each 256x128 draws 5 mW in a side strip whose own bumps are of the other
-# rail. With the core grid alone, three M5 pairs crossed its M4 pins, and the
-# SRAM saw 0.28% more drop than the cells beside it (run clean-4), so it gets
-# a pair every 2.16 um. M5 and M7 are the only vertical layers over it, so the
-# pairs stay narrow and M7 is the core grid's: denser M7 there as well left
-# one global routing overflow beside the west strip.
+# Only the core grid's M5 and M7 cross the 256x128 SRAMs, which are the only
+# vertical layers over them. M5 pairs every 2.16 um of their own lowered the
+# SRAMs' drop by a tenth, but with them the staging buffer's read paths missed
+# setup by up to 100 ps after global route (a scratch run that also held the
+# other grid and tree changes, so the share of the pairs is not measured).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
   -orient {R0 MY} -halo [lrepeat 4 $::env(MACRO_HALO)] -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch 0.114
 
 pdngen
 
