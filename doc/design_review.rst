@@ -228,3 +228,79 @@ The Verification chapter says which of them have been run.
      - The Interface chapter now says once that such a table entry holds its
        old or its new value and should be written again.
      - ``resets``
+   * - R26
+     - A partition's clock buffers and clock gates draw ten to twenty times a
+       register's current, and the followpin rails between such a cell and
+       its nearest M5 strap set most of its drop. In route-4 a leaf buffer at
+       a row end beside group buffer 0, 4.4 um from its strap, saw 0.58% of
+       the supply against the clock cells' 0.4% share, while the median cell
+       saw 0.06%.
+     - medium
+     - After the tree, every clock buffer and clock gate is centred on its
+       nearest free M5 strap pair in its own row and held there, at both
+       levels. The partition grid adds a strap pair outside each SRAM halo
+       edge that rows meet with no pair within a cluster pitch.
+     - ``make check-ir-in-place`` on the run of record
+   * - R27
+     - The top's M7 pairs, centred on the partition middles at 10.863 um,
+       stood 0.10 and 0.11 um outside the east edge of ``u_antenna3`` and the
+       west edge of ``u_antenna1``, so no route could come down from M7 to M6
+       beside those edges without its via reaching into the north-row
+       partition's M6 blockage, and the ECO kept M7 off a band along them.
+     - medium
+     - The pitch is the column spacing divided by the count nearest 10.8 um
+       that keeps every pair 1 um or more from each partition edge (20, so
+       10.32 um and 3.65 um), with a pair still on each partition middle.
+       The band is gone from the ECO. Placing the pairs for the largest
+       clearance instead put a landing of every copy over its 256x32 SRAMs,
+       which then drew 3.2 mA each in the in-place analysis.
+     - ``routing`` of the top's sign-off on the run of record
+   * - R28
+     - The port delays take the register nearest the mean clock arrival as
+       their reference. Global route, the ECO and the final report read the
+       SDC before their wires and took a register about 10 ps off the mean:
+       the flow's final hold at the input ports read 6.4 ps worse than the
+       sign-off, global-route repair added a 37.6 ps hold buffer on the worst
+       setup path, and the ECO passed input paths that the sign-off held by
+       3.4 ps.
+     - medium
+     - Each stage reads the SDC again once its wires are known (global route
+       reads it before the routes too, since the router takes the clock nets
+       from it). The ECO plans a register's later clock with each corner's
+       own buffer delay.
+     - flow's final report against the top's sign-off on the run of record
+   * - R29
+     - The partition's sign-off DRC checks a sample of windows that misses
+       the M4 pins of its kit SRAMs, so it passes while the top's run of the
+       same deck finds M4.W.3 markers on those pins in every copy.
+     - low
+     - ``make check-drc-antenna`` runs the flow's deck around every kit SRAM
+       of the partition's GDS and holds every M4.W.3 marker to an SRAM pin
+       shape (2,320 markers on route-4, all on pins). The top keeps its
+       ``tool:`` row.
+     - ``make check-drc-antenna``, ``make check-drc-antenna-fault``
+   * - R30
+     - Mutants 19 and 105 (a table access repeated, ``cfg_ready`` pulsed up
+       to four times) were caught only by the partition's own bench, which
+       does not count at a release, and mutant 90 changes only a lane clock
+       gate during reset.
+     - low
+     - The top's bench drives a fifth partition copy at its own pins and
+       holds every request to one ``cfg_ready`` pulse. The four-state reset
+       run asserts on the RTL that every clock gate is open during reset.
+     - ``mutants`` of both levels; ``make check-reset-x``
+   * - R31
+     - Each side strip lies under a bump column of one rail only, so the
+       east strip's VDD and the west strip's VSS come 33 to 50 um from the
+       nearest bump of their rail over the M8 and M9 straps, which are
+       already at the deck's width and spacing. The 256x128 SRAMs there
+       (5 mW each) had three M5 pairs across their pins and saw the worst
+       drop of the top (1.43% VDD and 1.41% VSS in clean-4).
+     - medium
+     - None yet. M5 pairs every 2.16 um of the SRAMs' own lowered their drop
+       by a tenth in the in-place analysis but cost the staging buffer's read
+       paths up to 100 ps at global route, since M5 and M7 are the only
+       vertical layers over them, and were taken out again. The strip's
+       distance from its bumps would need another bump pattern. The drop
+       stays listed with its figure.
+     - ``ir`` of the top's sign-off on the run of record

@@ -363,6 +363,47 @@ how each level reached its run of record.
      - 7,260 cell area
      - A rebuild from an empty folder at ten threads
 
+   * - trial-p1
+     - rbf_antenna
+     - power grid to detailed routing of d80d0a3 (clock cells on straps), ended by the out-of-memory killer
+     - +11.76 (global route)
+     - 0
+     - +15.20
+     - 0
+     - n/a
+     - n/a
+     - Closure trials: IR hot spots, the top's M7 pairs and the port references
+   * - trial-t1
+     - rbf_tx
+     - power grid of ccbadf1 to global route, failed
+     - -94.16 (tree)
+     - -1,771.9 (tree)
+     - +14.21 (tree)
+     - 1 (M6, after 100 and 200 iterations)
+     - n/a
+     - n/a
+     - Closure trials: IR hot spots, the top's M7 pairs and the port references
+   * - grt-c
+     - rbf_tx
+     - global route of trial-t1's placement, 10.32 um M7 grid, SDC after the routes only
+     - -345.75
+     - -5,784.3
+     - -14.92
+     - 0
+     - n/a
+     - n/a
+     - Closure trials: IR hot spots, the top's M7 pairs and the port references
+   * - grt-c2
+     - rbf_tx
+     - as grt-c, SDC before and after the routes
+     - -99.59
+     - -7,840.2
+     - +7.74
+     - 0
+     - n/a
+     - n/a
+     - Closure trials: IR hot spots, the top's M7 pairs and the port references
+
 .. toctree::
 
    history
@@ -383,3 +424,4 @@ how each level reached its run of record.
    top_build7
    clean4
    clean5
+   closure1
