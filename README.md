@@ -22,7 +22,10 @@ beyond a stock block's, so the row stands as a fault of the command
 (`tool:`). The other row, one of the project's own, lists the surviving
 mutants. Closure work is in progress on the hot spots of IR drop, the top's
 M7 supply straps and the port timing, and the figures below stay those of
-route-4 and clean-4 until the next run of record.
+route-4 and clean-4 until the next run of record. The flow changes for it
+are committed (d80d0a3 to 9143697, runs/closure1.rst), and `make signoff`
+with them, started from an empty build folder (run final-1), had not ended
+at commit time.
 
 The partition's figures come from run route-4, built by `make
 abstract-antenna` from commit de15f4d (views written again at bea32d2). The
@@ -65,8 +68,8 @@ Open, each with its figure in `signoff/pending`:
 
 | item | figure | stand-in |
 |---|---|---|
-| DRC deck, `tool:` row | 1,120 M4.W.3 markers in clean-4, on the M4 supply pins of the fakeram7_256x32 abstracts, which the design cannot change (the partition's own run sampled no window over them) | `make check-macro-pins` passes |
-| surviving mutants | top 90, 95 and 98, partition 97, and partition 8 when its equivalence proof does not finish in time (90 needs a check of the clock gates during reset, which the bench, kept at the ports, cannot make) | reasons in the verification chapter |
+| DRC deck, `tool:` row | 1,120 M4.W.3 markers in clean-4, on the M4 supply pins of the fakeram7_256x32 abstracts, which the design cannot change. The partition's own sign-off DRC passes only because its sampled windows miss those pins: the flow's deck around every kit SRAM of route-4 finds 2,320 such markers (256x32 and 128x64) | `make check-macro-pins` and `make check-drc-antenna` pass |
+| surviving mutants | top 90, 95 and 98, partition 97, and partition 8 when its equivalence proof does not finish in time; none changes a port or register (the argument for each is in the verification chapter), and 90 is caught by `make check-reset-x`, which the mutant check does not count | reasons in the verification chapter |
 
 No single run has gone from an empty folder to the end. Clean-4 began with
 routed databases of earlier clean runs up to date, and clean-5, a partition
@@ -76,9 +79,9 @@ figures (setup +32.3 ps, hold +7.7 ps), so the flow pins eight threads.
 Known weaknesses, not yet mended:
 
 * In clean-4 the top's M7 supply straps stand within 0.11 um of the east and
-  west edges of the north-row partitions, so no M7 track there can come down
-  to M6 outside the partition's blockage. The ECO keeps M7 off a band along
-  those edges instead of moving the straps.
+  west edges of the north-row partitions, and the ECO keeps M7 off a band
+  along those edges. Commits 2d77866 and ccbadf1 move the pairs 3.65 um
+  clear (10.32 um pitch) and take the band out; no routed run has them yet.
 * The ECO estimates on the old wires, and routing every wire again moves
   paths over the partitions by up to 20 ps either way. Top-13 and top-15
   share their edits and ended 0.3 ps apart, so with 3.8 ps of setup and
@@ -87,12 +90,21 @@ Known weaknesses, not yet mended:
 * The ECO takes out a repeater that it cannot place near its point (5 of 86),
   and 143 repeaters stay off their path where every point back onto it lies
   over a partition.
-* The flow's final report reads hold at the input ports about 9 ps worse at
-  FF than the sign-off (-3.0 ps against +3.4 ps in top-15), because with two
-  corners loaded the SDC helper takes another register as the reference.
+* The flow's final report reads hold at the input ports 6.4 ps worse at FF
+  than the sign-off (-3.0 ps against +3.4 ps in clean-4), because global
+  route, the ECO and the final report read the SDC before their wires and
+  took a port reference register about 10 ps off the mean. Commits cd35882
+  and 224c282 read it again on the wires; no routed run has them yet.
 * The partition's own drop at one of its 188 clock cells
   (`clkbuf_leaf_60_clk_regs`) is 0.58%, over the 0.4% set aside for them,
-  while its drop in place (1.28% at worst) meets 2.0%.
+  while its drop in place (1.28% at worst) meets 2.0%. Commit d80d0a3 puts
+  every clock cell on an M5 strap pair (runs/closure1.rst); its IR figure
+  comes with final-1.
+* The side strips lie under bumps of one rail only, so the east strip's VDD
+  and the west strip's VSS come 33 to 50 um from their nearest bump, and the
+  256x128 SRAMs there see the top's worst drop (1.43% and 1.41% in clean-4).
+  Own M5 pairs over them cost their read paths up to 100 ps and were taken
+  out again.
 * The sign-off IR analysis draws a partition copy's current at the middle of
   each pin shape, so the abstract writes each M6 supply wire in 18 pieces and
   the figure rests on that model. Sign-off counts each SRAM's stated power on
@@ -128,11 +140,13 @@ repository, and only its verdict SIGNOFF PASS signs a level off.
 | `make check-slvt` | SLVT share of each level's latest database |
 | `make check-groups` | short RTL runs at 4, 6 and 8 groups against the model's cases |
 | `make check-macro-pins` | every M4.W.3 marker of the top's DRC run lies on a kit SRAM pin shape |
+| `make check-drc-antenna` | the flow's DRC deck around every kit SRAM of the partition's GDS, each M4.W.3 marker held to an SRAM pin shape |
 
 Each check has a `-fault` target (`make check-skew-fault`, `make
 handoff-fault`) that passes only when the check fails on a bad input.
 `.ci/run` installs what CI needs and runs `make ci`, which took 20 to 23
-minutes in the fresh clones of the run history. Every OpenROAD stage runs at
+minutes in the fresh clones of the run history and passed on commit 2d77866
+in 25 minutes (fresh clone, empty HOME). Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
