@@ -122,8 +122,14 @@ routes as well, and the same route (grt-c2) gave::
 against clean-4's -37.62 ps and -4.32 ps. Every setup miss over 94 ps ends
 at u_deframer/beat_data or u_deframer/u_dispatch/grp_data, the staging
 buffer's read paths, so commit 9143697 takes the SRAMs' own M5 pairs out
-again. Which of the grid and tree changes cost those paths was not
-separated.
+again. The same route with that grid (grt-e) gave::
+
+  5_1_grt: setup WNS -8.50 ps TNS -75.6 ps, hold WNS 3.14 ps TNS 0.0 ps
+  5_1_grt: core_clk at slow, 2439 registers, latency 420.5 to 497.3 ps (mean 459.6), skew 76.8 ps
+
+so the SRAMs' own M5 pairs cost those paths about 90 ps, and the rest of
+the changes leave the top 29 ps better in setup and 7 ps better in hold than
+clean-4 at the same stage.
 
 Run of record
 -------------

@@ -404,6 +404,17 @@ how each level reached its run of record.
      - n/a
      - Closure trials: IR hot spots, the top's M7 pairs and the port references
 
+   * - grt-e
+     - rbf_tx
+     - as grt-c2 with the grid of 9143697 (no own M5 over the 256x128 SRAMs)
+     - -8.50
+     - -75.6
+     - +3.14
+     - 0
+     - n/a
+     - n/a
+     - Closure trials: IR hot spots, the top's M7 pairs and the port references
+
 .. toctree::
 
    history
