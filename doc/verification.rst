@@ -489,7 +489,19 @@ holds the part that both share, and it fails on an infinite arrival.
 
 The script reports the spread, the earliest and the latest pin, and fails
 when the database has no clock tree (the ``clk`` port then drives the
-registers itself). ``make check-skew-fault`` runs it on the partition's
+registers itself).
+
+The check reads more skew than the sign-off's ``clocks`` check, which takes
+each pin's arrival midway between its early and late values. On route-4 the
+check gave 79.6 ps against the sign-off's 68.9 ps: the late arrivals add
+9.8 ps (3.8 ps of it the early and late derates, the rest the pins' minimum
+and maximum capacitance), and the undriven clock port 0.9 ps. The sink set is
+the same, and neither the SRAM clock pins (213.6 to 219.5 ps) nor the
+coefficient registers (196.7 to 214.5 ps) set the spread. It ran from
+``u_sum_queue/pair_sum[0][39]`` (195.0 ps) to the lane 3 history registers
+(up to 274.5 ps), 219 of which hang on 18 leaves behind one branch net,
+``clknet_2_1_0_lane[3].u_lane/gated_clk``, with 150 to 170 ps of slew
+(figures read in a scratch STA session of route-4). ``make check-skew-fault`` runs it on the partition's
 placed database, which has no tree, and it fails.
 
 Flat timing
