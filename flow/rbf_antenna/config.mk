@@ -91,11 +91,17 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # fill
 export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-# ECO on the routed database: off in the partition. With the port buffer on
-# wb_valid and the lane-3 clock leaf split (ECO_PORT_BUFFERS = 1,
-# ECO_CLOCK_SLEW = 55), detailed routing left 5 markers on the split clock
-# nets, so the partition stays as routed. New cells move at most this far
-# (microns, across and up)
+# ECO on the routed database: slew repair alone, on the extracted wires, for
+# the few pins that routing puts over the limit (7 in lane 3, up to 338 ps
+# against 320, in final-1). Setup and hold already meet, so their repair
+# changes nothing at a margin of 0. With the port buffer on wb_valid and the
+# lane-3 clock leaf split (ECO_PORT_BUFFERS = 1, ECO_CLOCK_SLEW = 55),
+# detailed routing once left 5 markers on the split clock nets, so those stay
+# off. New cells move at most this far (microns, across and up)
+export ECO_TIMING = 1
+export ECO_SLEW_MARGIN = 5
+export ECO_SETUP_MARGIN = 0
+export ECO_HOLD_MARGIN = 0
 export ECO_MAX_DISPLACEMENT = 40 20
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3

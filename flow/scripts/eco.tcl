@@ -17,9 +17,9 @@
 #   routing stage's marker report is routed again.
 # - Clock taps: with ECO_TAP_BALANCE = 1, the top's clock taps are balanced
 #   again on the extracted wires.
-# - Setup and hold: with ECO_TIMING = 1, slew repair and then timing repair
-#   run at the slow and fast corners on the extracted wires, to
-#   ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps). Their new and resized cells
+# - Setup and hold: with ECO_TIMING = 1, slew repair (to ECO_SLEW_MARGIN
+#   percent, or SLEW_MARGIN) and then timing repair run at the slow and fast
+#   corners on the extracted wires, to ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps). Their new and resized cells
 #   are placed and routed like the other edits.
 # - Long wires: with ECO_REPEATER_BUFFER set, a wire whose load slew exceeds
 #   ECO_LOAD_SLEW (ps), or which runs more than ECO_REPEATER_LENGTH (um) on a
@@ -400,7 +400,7 @@ if { $timing_repair } {
     dict set masters $inst [[$inst getMaster] getName]
   }
   # slew first, since the extracted wires put 20 pins of top-3 over the limit
-  repair_design -slew_margin $::env(SLEW_MARGIN)
+  repair_design -slew_margin [expr { [info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : $::env(SLEW_MARGIN) }]
 
   # repeaters halfway along long wires
   # Repair judges slew at the driver and left 4 of top-3's load pins over the
