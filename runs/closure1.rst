@@ -140,5 +140,15 @@ global route script above was found wrong, and started again at 2d77866,
 which found the partition's synthesis, floorplan, power grid, placement and
 tree up to date by content and rebuilt the partition from global routing.
 While the partition was in detailed routing, the clone was moved to
-9143697, which changes only the top's power grid script. The run is
-recorded on its own when it ends.
+9143697, which changes only the top's power grid script. The partition then
+routed with no marker and gave setup +22.86 ps, hold +9.49 ps and 63.3 ps of
+register skew at its final stage (route-4: +24.06, +8.77 and 68.9), but its
+whole sign-off failed ``electrical``::
+
+  fail slew/func/SS: 7 pins over; worst lane[3].u_lane/u_filter_q/_2571_/A 0.3382 ns (at most 0.32)
+
+The run was stopped there and started again at 842cfef, whose partition ECO
+repairs slew on the extracted wires within 5% of the limit. The ECO added
+one buffer (``lane[3].u_lane/u_filter_q/wire9085``) and routed two nets
+again, with setup and hold unchanged. The run is recorded on its own when it
+ends.
