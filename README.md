@@ -23,9 +23,10 @@ beyond a stock block's, so the row stands as a fault of the command
 mutants. Closure work is in progress on the hot spots of IR drop, the top's
 M7 supply straps and the port timing, and the figures below stay those of
 route-4 and clean-4 until the next run of record. The flow changes for it
-are committed (d80d0a3 to 9143697, runs/closure1.rst), and `make signoff`
+are committed (d80d0a3 to 842cfef, runs/closure1.rst), and `make signoff`
 with them, started from an empty build folder (run final-1), had not ended
-at commit time.
+at commit time. Its partition routed with no marker, setup +22.9 ps, hold
++9.5 ps and 63.3 ps of skew at the final stage (flow figures).
 
 The partition's figures come from run route-4, built by `make
 abstract-antenna` from commit de15f4d (views written again at bea32d2). The
@@ -145,8 +146,8 @@ repository, and only its verdict SIGNOFF PASS signs a level off.
 Each check has a `-fault` target (`make check-skew-fault`, `make
 handoff-fault`) that passes only when the check fails on a bad input.
 `.ci/run` installs what CI needs and runs `make ci`, which took 20 to 23
-minutes in the fresh clones of the run history and passed on commit 2d77866
-in 25 minutes (fresh clone, empty HOME). Every OpenROAD stage runs at
+minutes in the fresh clones of the run history and passed on commits 2d77866
+and e7e24b8 in 25 and 27 minutes (fresh clone, empty HOME). Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
