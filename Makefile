@@ -243,11 +243,15 @@ run-openroad:
 	THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit flow/scripts/$(SCRIPT).tcl 2>&1 | tee $(LEVEL_DIR)/logs/$(notdir $(SCRIPT))$(if $(ABSTRACT_CORNER),_$(ABSTRACT_CORNER))$(if $(PLACE_STOP),_$(PLACE_STOP))$(if $(ECO_STEP),_$(ECO_STEP)).log
 
 # The DEF names its LEFs relative to its own folder, so the technology file is
-# written beside it.
+# written beside it. KLayout also reads every LEF in that folder, which holds
+# the level's own abstracts once they are written, and a GDS written again
+# after them stopped on a duplicate macro (final-1), so only the listed LEFs
+# are read.
 run-gds:
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH_FILE) \
 	  --output $(LEVEL_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --reference-dir $(LEVEL_DIR)
+	sed -i 's|<lefdef>|<lefdef><read-lef-with-def>false</read-lef-with-def>|' $(LEVEL_DIR)/klayout.lyt
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(LEVEL_DIR)/final.def -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(LEVEL_DIR)/klayout.lyt -rd out_file=$(LEVEL_DIR)/final.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LEVEL_DIR)/logs/gds.log
