@@ -150,5 +150,7 @@ whole sign-off failed ``electrical``::
 The run was stopped there and started again at 842cfef, whose partition ECO
 repairs slew on the extracted wires within 5% of the limit. The ECO added
 one buffer (``lane[3].u_lane/u_filter_q/wire9085``) and routed two nets
-again, with setup and hold unchanged. The run is recorded on its own when it
-ends.
+again, with setup and hold unchanged. Streaming the GDS again then stopped
+on a duplicate macro, since KLayout read the partition's abstracts beside its
+DEF, and the run went on at adde773, which reads only the listed LEFs. The
+run is recorded on its own when it ends.

@@ -23,7 +23,7 @@ beyond a stock block's, so the row stands as a fault of the command
 mutants. Closure work is in progress on the hot spots of IR drop, the top's
 M7 supply straps and the port timing, and the figures below stay those of
 route-4 and clean-4 until the next run of record. The flow changes for it
-are committed (d80d0a3 to 842cfef, runs/closure1.rst), and `make signoff`
+are committed (d80d0a3 to adde773, runs/closure1.rst), and `make signoff`
 with them, started from an empty build folder (run final-1), had not ended
 at commit time. Its partition routed with no marker, setup +22.9 ps, hold
 +9.5 ps and 63.3 ps of skew at the final stage (flow figures).
