@@ -152,5 +152,39 @@ repairs slew on the extracted wires within 5% of the limit. The ECO added
 one buffer (``lane[3].u_lane/u_filter_q/wire9085``) and routed two nets
 again, with setup and hold unchanged. Streaming the GDS again then stopped
 on a duplicate macro, since KLayout read the partition's abstracts beside its
-DEF, and the run went on at adde773, which reads only the listed LEFs. The
-run is recorded on its own when it ends.
+DEF, and the run went on at adde773, which reads only the listed LEFs.
+
+The partition's whole sign-off then passed::
+
+  SIGNOFF PASS rbf_antenna: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - route-4
+     - final-1
+   * - setup slack, SS (ps)
+     - +24.1
+     - +22.9
+   * - hold slack, FF (ps)
+     - +8.8
+     - +9.5
+   * - clock skew (ps)
+     - 68.9
+     - 63.3
+   * - clock slew at TT (ps)
+     - 47.1
+     - 46.8
+   * - port registers off the mean (ps)
+     - not recorded
+     - 21.5
+   * - IR drop, VDD and VSS
+     - 0.51%, 0.47%
+     - 0.45%, 0.44%
+   * - die area (um2), goal 18,900
+     - 18,895.68
+     - 18,895.68
+
+The top had not started when this was written. The run is recorded on its
+own when it ends.

@@ -415,6 +415,17 @@ how each level reached its run of record.
      - n/a
      - Closure trials: IR hot spots, the top's M7 pairs and the port references
 
+   * - final-1 (partition)
+     - rbf_antenna
+     - ``make signoff`` from an empty folder (476a4fc, continued at 2d77866, 842cfef and adde773); partition to GDS and whole sign-off, SIGNOFF PASS
+     - +22.9 (sign-off)
+     - 0 (sign-off)
+     - +9.5 (sign-off)
+     - 0
+     - 0 router markers; DRC deck passes
+     - 7,266 cell area
+     - Closure trials: IR hot spots, the top's M7 pairs and the port references
+
 .. toctree::
 
    history

@@ -25,8 +25,9 @@ M7 supply straps and the port timing, and the figures below stay those of
 route-4 and clean-4 until the next run of record. The flow changes for it
 are committed (d80d0a3 to adde773, runs/closure1.rst), and `make signoff`
 with them, started from an empty build folder (run final-1), had not ended
-at commit time. Its partition routed with no marker, setup +22.9 ps, hold
-+9.5 ps and 63.3 ps of skew at the final stage (flow figures).
+at commit time. Its partition gives **SIGNOFF PASS** (29 checks): setup
++22.9 ps, hold +9.5 ps, skew 63.3 ps, IR drop 0.45% VDD and 0.44% VSS, die
+18,895.68 um2 within its goal of 18,900 (runs/closure1.rst).
 
 The partition's figures come from run route-4, built by `make
 abstract-antenna` from commit de15f4d (views written again at bea32d2). The
