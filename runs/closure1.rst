@@ -186,5 +186,18 @@ The partition's whole sign-off then passed::
      - 18,895.68
      - 18,895.68
 
-The top had not started when this was written. The run is recorded on its
-own when it ends.
+A scratch in-place analysis (``make run-ir-in-place``) of final-1's
+partition with its sign-off power, under grt-e's top (clean-4's placement
+with the committed grid, clean-4's top power), gave the partition's own drop
+within both of its shares, where route-4 with clean-4 missed the clock
+cells' share::
+
+  partition u_antenna0, pins to cells    2.50 mV  0.40%  within share (0.8%)  place3878
+  partition u_antenna0, clock cells      1.87 mV  0.30%  within share (0.4%)  clkbuf_2_1_0_lane[2].u_lane/gated_clk
+  partition u_antenna0, pins to cells    1.95 mV  0.31%  within share (0.8%)  place3878            (VSS)
+  partition u_antenna0, clock cells      1.55 mV  0.25%  within share (0.4%)  clkbuf_leaf_1_lane[2].u_lane/gated_clk  (VSS)
+
+The worst cell in place was 0.96% (VDD) and 1.06% (VSS), against 1.28% and
+1.17% in clean-4. These are estimates until the top of final-1 is routed and
+its own in-place check runs. The top had not started when this was written.
+The run is recorded on its own when it ends.

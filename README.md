@@ -27,7 +27,9 @@ are committed (d80d0a3 to adde773, runs/closure1.rst), and `make signoff`
 with them, started from an empty build folder (run final-1), had not ended
 at commit time. Its partition gives **SIGNOFF PASS** (29 checks): setup
 +22.9 ps, hold +9.5 ps, skew 63.3 ps, IR drop 0.45% VDD and 0.44% VSS, die
-18,895.68 um2 within its goal of 18,900 (runs/closure1.rst).
+18,895.68 um2 within its goal of 18,900 (runs/closure1.rst). A scratch
+in-place analysis under the new top grid puts its clock cells' own drop at
+0.30% (0.4% share; route-4 0.58%), an estimate until final-1's top is routed.
 
 The partition's figures come from run route-4, built by `make
 abstract-antenna` from commit de15f4d (views written again at bea32d2). The
