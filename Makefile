@@ -203,7 +203,8 @@ abstract-top: final-top
 
 # Every level from this checkout to GDS, then the whole sign-off of each and
 # the project's own checks. The partition goes first, since the top's check
-# of levels reads its run.
+# of levels reads its run. Each sign-off run writes its figures to
+# runs/signoff.csv, the record that CI and a release run compare with.
 .PHONY: signoff
 # A failing sign-off run or check does not stop the others; the target fails
 # at the end, naming each that failed.
@@ -211,9 +212,9 @@ signoff:
 	$(MAKE) --no-print-directory final-antenna
 	$(MAKE) --no-print-directory abstract-antenna
 	failed=""; \
-	signoff run signoff/rbf_antenna.toml || failed="$$failed rbf_antenna"; \
+	signoff run --record signoff/rbf_antenna.toml || failed="$$failed rbf_antenna"; \
 	$(MAKE) --no-print-directory abstract-top; \
-	signoff run signoff/rbf_tx.toml || failed="$$failed rbf_tx"; \
+	signoff run --record signoff/rbf_tx.toml || failed="$$failed rbf_tx"; \
 	for check in check-scan check-skew check-slvt check-reset-x check-flat-timing check-ir-in-place check-macro-pins \
 	  check-drc-antenna; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -291,14 +291,15 @@ with the pairs on the middles. The project's in-place
 check, which draws each copy's current at the top's V6 landings from the
 partition's own analysis, stands beside the sign-off figure.
 
-Over each partition the M7 straps land on its M6 wires through 1,411 vias a
-net with 6,806 V6 cuts (7,055 when each wire was one pin shape, counted on
-the top's power grid stage of top-2 and top-3),
-well above the 300 that the SRAM current of a partition needs. V6 cuts stand at a pitch of 78 nm and V7 and V8 cuts at
-114 nm, within the deck's cut spacing. The grid takes 7.7% of the M7 width
-(about 10% of the M7 tracks, with the spacing that a signal wire keeps from a
-strap), against 10.1% (12.6% of the tracks) with the former pairs of 0.544 um
-at 10.8 um.
+Over each partition the M7 straps land on its M6 wires through 1,577 vias a
+net with 7,802 V6 cuts, counted on the top's power grid stage of final-1
+(1,411 vias and 6,806 cuts at the former pitch of 10.863 um, in top-2 and
+top-3), well above the 300 that the SRAM current of a partition needs. V6
+cuts stand at a pitch of 78 nm and V7 and V8 cuts at 114 nm, within the
+deck's cut spacing. The grid's 43 straps a net of 0.416 um take 8.0% of the
+M7 width (about 10% of the M7 tracks, with the spacing that a signal wire
+keeps from a strap), against 7.7% at 10.863 um and 10.1% (12.6% of the
+tracks) with the former pairs of 0.544 um at 10.8 um.
 
 Scan chains
 -----------
