@@ -180,11 +180,17 @@ route-top: cts-top
 	  flow/rbf_tx/config.mk, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=detail_route)
 
+# When the ECO's routing leaves markers, the edit step writes its database and
+# fails, and eco_markers.tcl then routes the marked nets again; any other
+# failure of the edit step stops the stage.
 eco-top: route-top
 	$(call stage,$(TOP_DIR),5_3_eco.odb,$(TOP_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/eco.tcl \
-	  flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_tt.lib, \
+	  flow/scripts/eco_markers.tcl flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_tt.lib, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco ECO_STEP=measure; \
-	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco ECO_STEP=edit)
+	  if ! $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco ECO_STEP=edit; then \
+	    grep -q '^Error: .*eco: detailed routing left [0-9]* markers' $(TOP_DIR)/logs/eco_edit.log; \
+	    $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco_markers; \
+	  fi)
 
 final-top: eco-top
 	$(call stage,$(TOP_DIR),final.odb,$(TOP_DIR)/5_3_eco.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \

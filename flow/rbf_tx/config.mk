@@ -173,3 +173,7 @@ export ECO_REROUTE_ALL = 1
 export ECO_MAX_DISPLACEMENT = 40 20
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3
+# Markers that the ECO's routing leaves: their nets get new global routes and
+# are routed again around the kept wires, at most this many rounds (the
+# ECO's routing of final-1 held three markers from its 19th iteration on)
+export ECO_MARKER_ROUNDS = 3

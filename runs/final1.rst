@@ -1,0 +1,119 @@
+Run of record final-1
+=====================
+
+``make signoff`` from an empty build folder, at eight threads for every
+OpenROAD stage, in a clone of this repository with ``build`` linked to a
+folder of its own. The trials that led to its flow are in *Closure trials:
+IR hot spots, the top's M7 pairs and the port references*, which also gives
+the partition's part of this run up to its first whole sign-off.
+
+Timeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - What ran
+   * - 476a4fc
+     - started from an empty folder; stopped in the partition's detailed
+       routing when the global route script was found wrong
+   * - 2d77866
+     - the partition from global routing (synthesis to tree up to date by
+       content); the clone moved to 9143697 (top power grid script only)
+       before the top's grid was built
+   * - 842cfef
+     - the partition's ECO with slew repair on extracted wires, after its
+       first whole sign-off failed ``electrical`` (7 pins up to 338 ps)
+   * - adde773
+     - the partition's GDS again (only the listed LEFs read), its views and
+       its whole sign-off: SIGNOFF PASS; the top's synthesis, floorplan,
+       power grid, placement and the start of its tree
+   * - b5ea7b2
+     - ``make abstract-top``: the top's tree, global route, detailed
+       routing and ECO; the ECO's routing ended on 3 markers and the stage
+       failed
+   * - 85b2f7f
+     - the partition's whole sign-off again with ``--record`` and then with
+       ``--release``, both SIGNOFF PASS
+
+The partition
+-------------
+
+The partition's results are those of *Closure trials* (section *Run of
+record*). Its whole sign-off ran twice more on the same database at commit
+85b2f7f, each in its own output folder:
+
+::
+
+  signoff run signoff/rbf_antenna.toml --record -j 6
+  SIGNOFF PASS rbf_antenna: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  signoff run signoff/rbf_antenna.toml --release -j 6
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS rbf_antenna: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release run applies the release bars and compares every figure with the
+record that the first run wrote to ``runs/signoff.csv``. Its figures: setup
++22.864 ps, hold +9.490 ps, clock skew 63.3 ps, port registers within
+21.5 ps of the mean, clock slew 46.8 ps at TT, IR drop 0.452% (2.85 mV),
+power 52.52 mW, die 18,895.68 um2 (goal 18,900), cell area 7,266.3 um2,
+utilization 57.6%, 0 router markers, DRC deck and LVS pass, lines 100% and
+branches 99.6% covered, mutants 30 of 30 and 19 of 20 in control.
+
+The top
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, TNS (ps)
+     - Hold (ps)
+     - Notes
+   * - tree
+     - -69.87, -1,749.1
+     - +14.71
+     - 478 clock cells centred on M5 strap pairs, 29 with no free pair
+       within 6 um; core_clk skew 42.4 ps at SS
+   * - global route, before repair
+     - -302.82, -20,573.8
+     - -32.05
+     - no overflow on any layer
+   * - global route, after repair
+     - -59.09, -5,207.9
+     - +5.95
+     - core_clk skew 69.7 ps; grt-e had -8.50 on clean-4's placement
+   * - detailed routing
+     - not timed
+     - not timed
+     - 2 markers, both on ``net582`` (``u_antenna3/scan_out[4]``)
+   * - ECO, before its repair (extracted)
+     - -111.40, -3,756.9
+     - -13.53
+     - clean-4: -47.91
+   * - ECO, its estimate after repair
+     - -1.56, -3.6
+     - +12.00
+     - clean-4: +9.59; 112 repeaters on long wires, 123 split nets
+   * - ECO, detailed routing
+     - not timed
+     - not timed
+     - 3 markers: M6 shorts with the top's M6 blockage over ``u_antenna3``
+       (2, ``net582``) and ``u_antenna1`` (1,
+       ``u_deframer/u_dispatch/net3246``), at their west edges
+
+The worst path at global route runs from
+``u_deframer/u_dispatch/sample_lane[0]`` through the dispatch logic at the
+staging buffer in the west strip to ``grp_data[85]`` in the channel west of
+``u_antenna3``, over about 420 um of wire where the direct distance is
+about 250 um: the repeaters that repair put on it stand at (20, 173),
+(88, 118) and (220, 173) um. Its launching register is clocked 60 ps after
+the capturing one. The next class is ``m_duc_tready`` to the skid registers
+of the output alignment buffer, whose OR3 stands 45 um south of the port's
+other logic, below the 256x128 SRAM.
+
+The three markers are where a top wire on M6 ends 0.075 um inside the M6
+blockage that covers a north-row partition whole. The ECO of clean-4 kept
+M7 off a band along those edges, which closure removed together with the
+M7 straps' overlap of the edges; the band had also kept the router from
+bringing M7 down to M6 at those edges.
