@@ -181,8 +181,8 @@ route-top: cts-top
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=detail_route)
 
 # When the ECO's routing leaves markers, the edit step writes its database and
-# fails, and eco_markers.tcl then routes the marked nets again; any other
-# failure of the edit step stops the stage.
+# fails, and eco_markers.tcl then routes every wire again with M7 kept off the
+# edges where they lay; any other failure of the edit step stops the stage.
 eco-top: route-top
 	$(call stage,$(TOP_DIR),5_3_eco.odb,$(TOP_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/eco.tcl \
 	  flow/scripts/eco_markers.tcl flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_tt.lib, \

@@ -173,7 +173,8 @@ export ECO_REROUTE_ALL = 1
 export ECO_MAX_DISPLACEMENT = 40 20
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3
-# Markers that the ECO's routing leaves: their nets get new global routes and
-# are routed again around the kept wires, at most this many rounds (the
-# ECO's routing of final-1 held three markers from its 19th iteration on)
-export ECO_MARKER_ROUNDS = 3
+# When the ECO's routing leaves markers, the marker step keeps M7 off a band
+# this far (um) inside the east and west edges of the north-row partitions,
+# whose M6 the top blocks whole, and routes every wire again (final-1 held
+# three M6 shorts at those edges; clean-4's ECO had the band and none)
+export ECO_EDGE_BAND = 1.2

@@ -1,108 +1,107 @@
 # Routing markers that the ECO's detailed routing leaves, routed again.
 #
 # The ECO stage writes its database and then fails when detailed routing has
-# left markers. In final-1 the top's ECO routing held three markers from its
-# 19th iteration to its last (64th). This step, run by the ECO stage only
-# after such a failure, reads that database, destroys the wires of every
-# signal net that the marker report names, gives them new global routes and
-# runs detailed routing again around the kept wires, at most ECO_MARKER_ROUNDS
-# times. A pin without an access point (DRT-1231) has its net's wire destroyed
-# as well before the next round. The step fails if any marker remains.
+# left markers. This step, run by the ECO stage only after such a failure,
+# reads that database, keeps M7 off a band along the east and west edges of
+# every partition whose M6 the top blocks whole, destroys every signal and
+# clock wire and routes again from the global routes that the database keeps.
+# It fails if any marker remains.
+#
+# In final-1 the ECO's routing held three markers from its 19th iteration to
+# its 64th: M6 shorts with the M6 blockage over u_antenna3 and u_antenna1, at
+# their west edges, where a wire came down from M7 and its via's M6 enclosure
+# reached 0.075 um into the blockage. The ECO of clean-4 had the same band
+# and ended with no marker. It had been put in for the M7 supply straps that
+# then stood 0.1 um outside those edges, and was taken out when the straps
+# moved 3.65 um clear of them; final-1 shows that the router comes down at
+# those edges without the straps too. Routing around the kept wires instead
+# is no remedy: a scratch run of it on final-1 stood at 87 markers after its
+# first pass, as top-3's had.
 
 source [file join [file dirname [info script]] libraries.tcl]
 
 set_thread_count $::env(THREADS)
 read_db [stage_path 5_3_eco.odb]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports [stage_path reports]
 set report $reports/5_3_eco_drc.rpt
 
-# {count nets}: markers in a report and the signal nets that they name
-proc read_markers { block report } {
+proc count_markers { report } {
   set file [open $report]
-  set text [read $file]
+  set count [llength [lsearch -all [split [read $file] "\n"] "violation type:*"]]
   close $file
-  set nets {}
-  foreach { match name } [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if { $net eq "NULL" } {
-      error "eco markers: net $name of a routing marker is not in the database"
-    }
-    if { ![$net isSpecial] && $net ni $nets } {
-      lappend nets $net
-    }
-  }
-  return [list [llength [lsearch -all [split $text "\n"] "violation type:*"]] $nets]
+  return $count
 }
 
-proc destroy_wire { net why } {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  puts "eco markers: wire of net [$net getName] destroyed ($why)"
-}
-
-lassign [read_markers $block $report] markers nets
+set markers [count_markers $report]
 puts "eco markers: $markers markers after the ECO's detailed routing"
 if { $markers == 0 } {
   error "eco markers: the ECO's marker report holds no marker, so its failure had another cause"
 }
+if { ![grt::have_routes] } {
+  error "eco markers: 5_3_eco.odb holds no global routes"
+}
+
+# M7 off the east and west edges of the partitions whose M6 is blocked whole,
+# from two M7 pitches outside each edge to ECO_EDGE_BAND um inside it
+set m6 [[ord::get_db_tech] findLayer M6]
+set m7 [[ord::get_db_tech] findLayer M7]
+set outside [expr { 2 * [$m7 getPitch] }]
+set inside [expr { round($::env(ECO_EDGE_BAND) * $dbu) }]
+set partitions {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] in $::env(PARTITION_MASTERS) } {
+    lappend partitions [$inst getBBox]
+  }
+}
+set edge_blocks 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if { [$box getTechLayer] ne $m6 } {
+    continue
+  }
+  foreach partition $partitions {
+    if { [$box xMin] != [$partition xMin] || [$box xMax] != [$partition xMax] \
+        || [$box yMin] != [$partition yMin] || [$box yMax] != [$partition yMax] } {
+      continue
+    }
+    odb::dbObstruction_create $block $m7 [expr { [$partition xMin] - $outside }] [$partition yMin] \
+      [expr { [$partition xMin] + $inside }] [$partition yMax]
+    odb::dbObstruction_create $block $m7 [expr { [$partition xMax] - $inside }] [$partition yMin] \
+      [expr { [$partition xMax] + $outside }] [$partition yMax]
+    incr edge_blocks 2
+  }
+}
+puts "eco markers: $edge_blocks M7 blockages along the edges of partitions with M6 blocked whole"
+if { $edge_blocks == 0 } {
+  error "eco markers: no partition has its M6 blocked whole, so the band has no edge to keep"
+}
+
+# every signal and clock wire routed again from the global routes
+set destroyed 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK} } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco markers: wires of $destroyed nets destroyed"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach { layer adjustment } $::env(ROUTING_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-
-set stopped_pins {}
-for { set round 1 } { $markers > 0 && $round <= $::env(ECO_MARKER_ROUNDS) } { incr round } {
-  if { [llength $nets] == 0 && [llength $stopped_pins] == 0 } {
-    error "eco markers: the $markers markers name no signal net"
-  }
-  global_route -start_incremental
-  foreach net $nets {
-    destroy_wire $net "marker, round $round"
-  }
-  foreach pin $stopped_pins {
-    set cut [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr { $cut - 1 }]]]
-    if { $inst eq "NULL" } {
-      error "eco markers: pin $pin of DRT-1231 is not in the database"
-    }
-    destroy_wire [[$inst findITerm [string range $pin [expr { $cut + 1 }] end]] getNet] \
-      "no access point at $pin, round $round"
-  }
-  global_route -end_incremental -congestion_report_file $reports/5_3_eco_markers_congestion_$round.rpt
-
-  set log $reports/5_3_eco_markers_route_$round.log
-  set stopped_pins {}
-  if { [catch { tee -file $log [list detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-      -output_drc $report -verbose 1] } message] } {
-    if { ![string match *DRT-1231* $message] } {
-      error $message
-    }
-    set file [open $log]
-    foreach { match pin } [regexp -all -inline {Pin (\S+) does not have access point} [read $file]] {
-      lappend stopped_pins $pin
-    }
-    close $file
-    if { [llength $stopped_pins] == 0 } {
-      error "eco markers: detailed routing stopped with DRT-1231 and $log names no pin"
-    }
-    puts "eco markers: round $round stopped on [llength $stopped_pins] pins without an access point"
-    continue
-  }
-  lassign [read_markers $block $report] markers nets
-  puts "eco markers: $markers markers after round $round"
-}
-if { [llength $stopped_pins] > 0 } {
-  error "eco markers: detailed routing still stopped after $::env(ECO_MARKER_ROUNDS) rounds"
-}
+tee -file $reports/5_3_eco_markers_route.log [list detailed_route \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -output_drc $report -verbose 1]
+set markers [count_markers $report]
+puts "eco markers: $markers markers after detailed routing"
 check_antennas -report_file $reports/5_3_eco_antenna.rpt
 
 name_port_nets $block
 write_db [stage_path 5_3_eco.odb]
 if { $markers > 0 } {
-  error "eco markers: $markers markers left after $::env(ECO_MARKER_ROUNDS) rounds, see $report"
+  error "eco markers: $markers markers left, see $report"
 }
