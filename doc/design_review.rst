@@ -251,9 +251,10 @@ The Verification chapter says which of them have been run.
      - The pitch is the column spacing divided by the count nearest 10.8 um
        that keeps every pair 1 um or more from each partition edge (20, so
        10.32 um and 3.65 um), with a pair still on each partition middle.
-       The band is gone from the ECO. Placing the pairs for the largest
-       clearance instead put a landing of every copy over its 256x32 SRAMs,
-       which then drew 3.2 mA each in the in-place analysis.
+       The band was taken out of the ECO's first routing. Placing the pairs
+       for the largest clearance instead put a landing of every copy over
+       its 256x32 SRAMs, which then drew 3.2 mA each in the in-place
+       analysis. R32 found that the band was needed for another reason.
      - ``routing`` of the top's sign-off on the run of record
    * - R28
      - The port delays take the register nearest the mean clock arrival as
@@ -304,3 +305,20 @@ The Verification chapter says which of them have been run.
        distance from its bumps would need another bump pattern. The drop
        stays listed with its figure.
      - ``ir`` of the top's sign-off on the run of record
+   * - R32
+     - With the M7 pairs 3.65 um clear of the partition edges and no M7
+       band, the top's routing in final-1 still brought wires down from M7
+       to M6 at the west edges of ``u_antenna3`` and ``u_antenna1``, whose M6
+       the top blocks whole, and each via's M6 enclosure reached 0.075 um
+       into the blockage: 2 markers after detailed routing and 3 after the
+       ECO's, held from its 19th iteration to its 64th. So the band of R27
+       guarded against the router's descent at a blocked edge, not only
+       against the straps.
+     - medium
+     - When the ECO's routing leaves markers, its marker step keeps M7 off a
+       band from two M7 pitches outside to 1.2 um inside the east and west
+       edges of each partition whose M6 is blocked whole and routes every
+       wire again from the stored global routes. Routing only around the
+       kept wires was tried and stood at 87 markers after its first pass.
+     - ``routing`` of the top's sign-off on the run of record (final-1, not
+       ended when this was written)

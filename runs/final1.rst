@@ -32,17 +32,23 @@ Timeline
    * - b5ea7b2
      - ``make abstract-top``: the top's tree, global route, detailed
        routing and ECO; the ECO's routing ended on 3 markers and the stage
-       failed
+       failed. Beside it, the partition's whole sign-off again with
+       ``--record`` and then with ``--release``, both SIGNOFF PASS
    * - 85b2f7f
-     - the partition's whole sign-off again with ``--record`` and then with
-       ``--release``, both SIGNOFF PASS
+     - ``make signoff`` writes the record from here on (the clone moved
+       here during the top's ECO)
+   * - eae6195
+     - ``make abstract-top`` and then ``make signoff``: the top's ECO again
+       (it had failed, so it has no result up to date), now followed by the
+       marker step; started at 21:12 and not ended when this record was
+       written
 
 The partition
 -------------
 
 The partition's results are those of *Closure trials* (section *Run of
 record*). Its whole sign-off ran twice more on the same database at commit
-85b2f7f, each in its own output folder:
+b5ea7b2, each in its own output folder:
 
 ::
 
@@ -117,3 +123,29 @@ blockage that covers a north-row partition whole. The ECO of clean-4 kept
 M7 off a band along those edges, which closure removed together with the
 M7 straps' overlap of the edges; the band had also kept the router from
 bringing M7 down to M6 at those edges.
+
+The marker step
+---------------
+
+Commit d0a3f82 first added a step that routes only the marked nets again
+around the kept wires. A scratch run of it on the ECO's database stood at
+87 markers after its first pass over the die, as the same kind of routing
+had on top-3, and was stopped. Commit eae6195 replaces it: the step keeps
+M7 off a band from two M7 pitches outside to 1.2 um inside the east and
+west edges of each partition whose M6 the top blocks whole, as the ECO of
+clean-4 did, and routes every signal and clock wire again from the global
+routes stored in the database. The ECO stage runs it only when its edit
+step has failed on routing markers.
+
+Open at the time of writing: the top's ECO and marker step, its final
+stage, GDS and views, both whole sign-off runs of ``make signoff`` and the
+project's own checks, the maps after the hot spots were cleared, and the
+top's 20 worst setup and hold endpoints by class. Until then the top's
+figures of record stay those of clean-4.
+
+``duplicates`` finds two pieces of the marker step repeated from other
+stages: the loop that destroys every signal and clock wire (as in the ECO
+with ``ECO_REROUTE_ALL``) and the loop that collects the partitions' boxes
+(as in the detailed routing stage). They stay repeated while final-1 runs,
+since a shared procedure in ``libraries.tcl`` or ``back_end.tcl`` would
+change the inputs of every stage of both levels.

@@ -425,6 +425,26 @@ how each level reached its run of record.
      - 0 router markers; DRC deck passes
      - 7,266 cell area
      - Closure trials: IR hot spots, the top's M7 pairs and the port references
+   * - final-1 (partition, record and release)
+     - rbf_antenna
+     - ``signoff run --record`` and then ``--release`` on final-1's partition at b5ea7b2, SIGNOFF PASS both
+     - +22.9 (sign-off)
+     - 0 (sign-off)
+     - +9.5 (sign-off)
+     - 0
+     - 0 router markers; DRC deck passes
+     - 7,266 cell area
+     - Run of record final-1
+   * - final-1 (top, first ECO)
+     - rbf_tx
+     - ``make abstract-top`` at b5ea7b2: tree, global route, detailed routing, ECO; the ECO failed on 3 routing markers
+     - -1.56 (ECO estimate; -59.09 at global route)
+     - -3.6 (ECO estimate)
+     - +12.00 (ECO estimate)
+     - 0
+     - 3 M6 shorts at the west edges of ``u_antenna1`` and ``u_antenna3``
+     - n/a
+     - Run of record final-1
 
 .. toctree::
 
@@ -447,3 +467,4 @@ how each level reached its run of record.
    clean4
    clean5
    closure1
+   final1

@@ -3,18 +3,18 @@ rbf_antenna,bench_cycles_per_sample,9
 rbf_antenna,bench_virus_end_ns,15554.7
 rbf_antenna,bench_virus_start_ns,12837.3
 rbf_antenna,bench_wideband_fixed_latency_cycles,8
-rbf_antenna,cell_area_um2,7260.49
+rbf_antenna,cell_area_um2,7266.29
 rbf_antenna,core_area_um2,18270.5
 rbf_antenna,die_area_um2,18895.7
 rbf_antenna,excepted_endpoints,0
 rbf_antenna,exceptions,1
-rbf_antenna,hold_slack_ns,0.008774
+rbf_antenna,hold_slack_ns,0.00949
 rbf_antenna,period_ns,0.90422
-rbf_antenna,power_mw,52.4963
-rbf_antenna,setup_slack_ns,0.024059
+rbf_antenna,power_mw,52.522
+rbf_antenna,setup_slack_ns,0.022864
 rbf_antenna,synth_cells,52143
 rbf_antenna,timed_endpoints,35778
-rbf_antenna,wire_length_um,266194
+rbf_antenna,wire_length_um,265661
 rbf_tx,bench_cycles_per_sample,9
 rbf_tx,bench_virus_end_ns,15554.7
 rbf_tx,bench_virus_start_ns,12837.3
