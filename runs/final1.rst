@@ -137,6 +137,40 @@ clean-4 did, and routes every signal and clock wire again from the global
 routes stored in the database. The ECO stage runs it only when its edit
 step has failed on routing markers.
 
+A scratch run of the marker step on a copy of the ECO's database, at six
+threads (the run of record uses eight, so its routing may differ), ended
+with 0 markers after 55 minutes of detailed routing. The final stage run on
+that scratch database gave, in the flow's own report::
+
+  final: setup WNS -19.99 ps TNS -450.2 ps, hold WNS 8.54 ps TNS 0.0 ps
+  final: core_clk at slow, 2439 registers, latency 437.2 to 541.3 ps (mean 487.1), skew 104.1 ps, port registers within 54.2 ps of the mean (u_output_align/skid[46]$_SDFFE_PN0P_/CLK)
+
+and one load over its capacitance limit (``u_deframer/lower_beat[26]``,
+53.5 fF against 46.1 fF). All 20 worst setup endpoints are port registers:
+``m_duc_tready`` to ``u_output_align/skid[*]``, -20.0 to -11.3 ps. Their
+path runs from the port through an OR2, an AO21, two repeaters and an OR3
+to a BUFx12f that drives 10 loads and one that drives 15, then a NAND2 and
+an OA211 into each skid register. The OR3 and the first BUFx12f stand at
+(426, 68) um, 45 um south of the port's other logic at (409, 112) and below
+the 256x128 SRAM, so the path goes south and back; the second BUFx12f
+alone takes 94 ps. The ECO had clocked those registers one or two buffers
+later within the port skew bound it planned, and the routing that followed
+moved the mean, so the port registers came 54.2 ps off it against the
+sign-off's bound of 45.2 ps. If final-1's own routing comes out alike, its
+top fails ``slack``, ``clocks`` (port skew) and ``electrical`` at sign-off.
+
+Fixes at the cause, not yet made:
+
+* ``m_duc_tready``: the port's control logic (``_3895_``, ``_5453_``,
+  ``_5454_`` and the enable buffers) placed beside the port and the skid
+  registers, or the skid buffer's enable reduced to one gate after the
+  port, which is an RTL change after the freeze and needs its report;
+* the dispatch paths from the staging buffer to the group registers west
+  of ``u_antenna3``: about 420 um of wire for 250 um of distance, with the
+  launching register clocked 60 ps after the capturing one;
+* the ECO's port skew plan on the extracted wires of its own routing, not
+  of the routing before it.
+
 Open at the time of writing: the top's ECO and marker step, its final
 stage, GDS and views, both whole sign-off runs of ``make signoff`` and the
 project's own checks, the maps after the hot spots were cleared, and the

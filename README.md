@@ -80,8 +80,13 @@ Open in the run of record (runs/final1.rst):
   -59.1 ps of setup (clean-4: -37.6 ps), on the dispatch paths from the
   staging buffer in the west strip to the group registers west of
   `u_antenna3` and on `m_duc_tready` to the skid registers, and the ECO's
-  estimate after its repair is -1.6 ps of setup and +12.0 ps of hold. The
-  10 ps of margin that closure aims at is not reached in that estimate.
+  estimate after its repair is -1.6 ps of setup and +12.0 ps of hold. A
+  scratch run of the marker step and the final stage at six threads read
+  -20.0 ps of setup, all 20 worst endpoints on `m_duc_tready` to the skid
+  registers, and port registers 54.2 ps off the mean against a bound of
+  45.2 ps, so final-1's top is expected to fail its sign-off; the cause of
+  each class is in runs/final1.rst. The 10 ps of margin that closure aims
+  at is not reached.
 * The ECO's first routing left three M6 shorts where top wires came down
   from M7 at the west edges of the north-row partitions, whose M6 the top
   blocks whole. The band that clean-4's ECO kept along those edges had
