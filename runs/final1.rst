@@ -171,6 +171,33 @@ Fixes at the cause, not yet made:
 * the ECO's port skew plan on the extracted wires of its own routing, not
   of the routing before it.
 
+A scratch trial (trial-rtl1, not committed) made the first of these
+changes in the RTL of the output alignment buffer: each skid slot is written
+whenever ``data_valid`` is high, while its write pointer still moves only on
+a push, and the output register takes the skid's head whenever the skid
+holds an entry. The slot written without a push is a free one, so the ports
+see the same sequence, and ``m_duc_tready`` then reaches only the 128
+output registers, through ``head_free``, instead of the 384 skid registers
+as well. With final-1's partition and the committed flow at eight threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - final-1
+     - trial-rtl1
+   * - tree, setup WNS and TNS (ps)
+     - -69.87, -1,749.1
+     - +3.51, 0
+   * - global route before repair, setup WNS and TNS (ps)
+     - -302.82, -20,573.8
+     - -282.00, -11,434.3
+
+The sign-off's bench passes on the changed RTL (16 of 16 items, the same
+cycles per sample, latency and power-virus window). It is an RTL change
+after the freeze: it needs its report, the full function checks (coverage,
+mutants, equivalence at the ports) and a new run from the top's synthesis.
+
 Open at the time of writing: the top's ECO and marker step, its final
 stage, GDS and views, both whole sign-off runs of ``make signoff`` and the
 project's own checks, the maps after the hot spots were cleared, and the

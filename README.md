@@ -153,8 +153,9 @@ repository, and only its verdict SIGNOFF PASS signs a level off.
 Each check has a `-fault` target (`make check-skew-fault`, `make
 handoff-fault`) that passes only when the check fails on a bad input.
 `.ci/run` installs what CI needs and runs `make ci`, which took 20 to 23
-minutes in the fresh clones of the run history and passed on commits 2d77866
-and e7e24b8 in 25 and 27 minutes (fresh clone, empty HOME). Every OpenROAD stage runs at
+minutes in the fresh clones of the run history and passed on commits 2d77866,
+e7e24b8, d0a3f82 and e8f95be in 20 to 27 minutes (fresh clone, empty HOME);
+later commits change documents only. Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
