@@ -175,8 +175,9 @@ A scratch trial (trial-rtl1, not committed) made the first of these
 changes in the RTL of the output alignment buffer: each skid slot is written
 whenever ``data_valid`` is high, while its write pointer still moves only on
 a push, and the output register takes the skid's head whenever the skid
-holds an entry. The slot written without a push is a free one, so the ports
-see the same sequence, and ``m_duc_tready`` then reaches only the 128
+holds an entry. The slot written without a push is a free one, so by that
+argument the ports see the same sequence (no equivalence check was run),
+and ``m_duc_tready`` then reaches only the 128
 output registers, through ``head_free``, instead of the 384 skid registers
 as well. With final-1's partition and the committed flow at eight threads:
 
