@@ -193,6 +193,24 @@ as well. With final-1's partition and the committed flow at eight threads:
    * - global route before repair, setup WNS and TNS (ps)
      - -302.82, -20,573.8
      - -282.00, -11,434.3
+   * - global route, repair's own estimate (ps)
+     - -39.46
+     - -1.11
+   * - global route after repair, setup WNS and TNS (ps)
+     - -59.09, -5,207.9
+     - -199.01, -3,436.1
+   * - global route after repair, hold (ps)
+     - +5.95
+     - +0.22
+
+In the trial the repair's estimate was -1.1 ps, but after its cells were
+legalized and routed again the worst path ran from
+``u_reset_tree/ingress_rst_n`` to ``u_wideband_ingress/wb_data[123]``
+through a BUFx3 driving 64.6 fF and a BUFx16f whose wire took 362 ps, and
+beat_data paths stood at -82 ps. The m_duc_tready class is gone from the
+worst endpoints, but legalizing the repair's repeaters far from their wires
+(the same mechanism that cost final-1 20 ps between repair and report)
+cost the trial about 200 ps, so the trial is no evidence of closure yet.
 
 The sign-off's bench passes on the changed RTL (16 of 16 items, the same
 cycles per sample, latency and power-virus window). It is an RTL change
