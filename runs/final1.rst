@@ -169,7 +169,11 @@ Fixes at the cause, not yet made:
   of ``u_antenna3``: about 420 um of wire for 250 um of distance, with the
   launching register clocked 60 ps after the capturing one;
 * the ECO's port skew plan on the extracted wires of its own routing, not
-  of the routing before it.
+  of the routing before it;
+* the repeaters that global-route repair puts over a partition, which the
+  legalizer may move up to 8,000 by 1,000 um (``ROUTE_MAX_DISPLACEMENT``),
+  that is anywhere on the die: final-1 lost 20 ps between the repair's
+  estimate and the stage's report, and trial-rtl1 below about 200 ps.
 
 A scratch trial (trial-rtl1, not committed) made the first of these
 changes in the RTL of the output alignment buffer: each skid slot is written
