@@ -116,7 +116,7 @@ module rbf_output_align
       if (!port_rst_n) begin
         m_duc_tvalid <= 1'b0;
       end else if (head_free) begin
-        if (pop) begin
+        if (skid_count != 2'd0) begin
           m_duc_tvalid <= 1'b1;
           m_duc_tdata <= skid[skid_read];
         end else if (data_valid) begin
@@ -127,8 +127,12 @@ module rbf_output_align
         end
       end
 
-      if (push) begin
+      // A beat that is not pushed finds the skid empty, so every valid beat
+      // can be written at skid_write and m_duc_tready reaches no skid register.
+      if (data_valid) begin
         skid[skid_write] <= incoming;
+      end
+      if (push) begin
         skid_write <= skid_write == SKID_LAST ? 2'd0 : skid_write + 2'd1;
       end
       if (pop) begin
