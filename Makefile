@@ -221,7 +221,7 @@ signoff:
 	signoff run --record signoff/rbf_antenna.toml || failed="$$failed rbf_antenna"; \
 	$(MAKE) --no-print-directory abstract-top; \
 	signoff run --record signoff/rbf_tx.toml || failed="$$failed rbf_tx"; \
-	for check in check-scan check-skew check-slvt check-reset-x check-flat-timing check-ir-in-place check-macro-pins \
+	for check in check-scan check-skew check-slvt check-reset-x check-skid-equivalence check-flat-timing check-ir-in-place check-macro-pins \
 	  check-drc-antenna; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -300,8 +300,8 @@ check-floorplan-fault:
 
 # project checks beside the sign-off command
 CHECK_WORK = build/scripts
-.PHONY: check-slvt check-reset-x check-skew check-scan run-check check-flat-timing \
-        check-slvt-fault check-reset-x-fault check-skew-fault check-scan-fault check-flat-timing-fault
+.PHONY: check-slvt check-reset-x check-skew check-scan run-check check-flat-timing check-skid-equivalence \
+        check-skid-equivalence-fault check-slvt-fault check-reset-x-fault check-skew-fault check-scan-fault check-flat-timing-fault
 
 # the first of the named files that exists in a level folder, else the last name
 latest = $(or $(firstword $(wildcard $(addprefix $(1)/,$(2)))),$(1)/$(lastword $(2)))
@@ -322,6 +322,34 @@ check-slvt:
 # NETLIST lists the top's netlist and the partition's, which are simulated after the RTL
 check-reset-x:
 	python3 scripts/check_reset_x.py --work $(CHECK_WORK)/reset_x $(if $(NETLIST),--netlist $(NETLIST))
+
+# The output alignment's skid write enable changed after the RTL freeze, so
+# its ports are proven equal to the frozen module's by k-induction.
+FROZEN_RTL_COMMIT = 43ee2d0
+SKID_RTL ?= rtl/top/rbf_output_align.sv
+SKID_WORK ?= $(CHECK_WORK)/skid_equivalence
+
+check-skid-equivalence:
+	@rm -rf $(SKID_WORK) && mkdir -p $(SKID_WORK)
+	git show $(FROZEN_RTL_COMMIT):rtl/top/rbf_output_align.sv \
+	  | sed 's/^module rbf_output_align$$/module rbf_output_align_frozen/' > $(SKID_WORK)/frozen.sv
+	grep -q '^module rbf_output_align_frozen$$' $(SKID_WORK)/frozen.sv
+	cp rtl/common/rbf_pkg.sv scripts/skid_sram_stub.sv scripts/skid_equivalence.sv $(SKID_WORK)/
+	cp $(SKID_RTL) $(SKID_WORK)/rbf_output_align.sv
+	printf '%s\n' '[options]' 'mode prove' 'depth 4' '[engines]' 'smtbmc yices' '[script]' \
+	  'read_slang --top skid_equivalence rbf_pkg.sv skid_sram_stub.sv frozen.sv rbf_output_align.sv skid_equivalence.sv' \
+	  'prep -top skid_equivalence' '[files]' rbf_pkg.sv skid_sram_stub.sv frozen.sv rbf_output_align.sv \
+	  skid_equivalence.sv > $(SKID_WORK)/skid.sby
+	cd $(SKID_WORK) && sby -f skid.sby > sby.log 2>&1; status=$$?; tail -3 sby.log; \
+	  grep -q 'DONE (PASS, rc=0)' sby.log && [ $$status -eq 0 ]
+
+# the skid pointer moved on every valid beat instead of on a push
+check-skid-equivalence-fault:
+	@mkdir -p $(CHECK_WORK)/fault
+	sed 's/^      if (push) begin$$/      if (data_valid) begin/' rtl/top/rbf_output_align.sv > $(CHECK_WORK)/fault/rbf_output_align.sv
+	! diff -q rtl/top/rbf_output_align.sv $(CHECK_WORK)/fault/rbf_output_align.sv
+	! $(MAKE) --no-print-directory check-skid-equivalence SKID_RTL=$(CHECK_WORK)/fault/rbf_output_align.sv \
+	  SKID_WORK=$(CHECK_WORK)/fault/skid_equivalence
 
 SKEW_ANTENNA_DB ?= $(call latest,$(ANTENNA_DIR),final.odb 5_route.odb 5_1_grt.odb 4_cts.odb)
 SKEW_PARTITION_TARGET = 80
