@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements alone before any design
 work, and was later read a second time. Each fault below was shown with a
 concrete failing case. R1 to R18 come from the review and R19 to R22 from the
-second reading, and R23 to R25 from the first runs of the testbench. Every
-fix is written into the Specification or the Interface chapter. The last
+second reading, R23 to R25 from the first runs of the testbench, and R26 to
+R34 from the closure runs. Every fix is written into the Specification or the
+Interface chapter. The last
 column names the testbench run, flow step or script that covers each case.
 The Verification chapter says which of them have been run.
 
@@ -322,3 +323,31 @@ The Verification chapter says which of them have been run.
        kept wires was tried and stood at 87 markers after its first pass.
      - ``routing`` of the top's sign-off on the run of record (final-1, not
        ended when this was written)
+   * - R33
+     - ``m_duc_tready`` enabled the 384 skid registers of the output
+       alignment through ``push`` as well as the 128 output registers, so
+       the port's path fanned out over the east strip. In final-1 the tree
+       stage read -69.9 ps on this class, and the preview of its final
+       stage -20.0 ps on all 20 worst endpoints
+       (``m_duc_tready`` to ``u_output_align/skid[*]``).
+     - medium
+     - RTL change after the freeze: every valid beat is written at
+       ``skid_write``, which is free whenever the beat is not pushed, and the
+       output register takes the skid whenever it holds a beat. The pointers
+       still move on ``push`` and ``pop``. The ports, the latency and the skid
+       depth are unchanged.
+     - ``make check-skid-equivalence`` (k-induction against the frozen
+       module); ``bench`` and ``mutants`` of the top's sign-off
+   * - R34
+     - Global-route repair puts repeaters on wires over a partition, where
+       the top has no rows, and legalizing moves them up to 95 um into a
+       strip or channel. The repair's estimate does not see the move: final-1
+       lost 20 ps between the estimate and the stage's report, and trial-rtl1
+       read -199 ps on a reset path (``u_reset_tree/ingress_rst_n`` to
+       ``u_wideband_ingress/wb_data[123]``) against an estimate of -1.1 ps.
+     - medium
+     - None in the flow yet. The ECO sizes the cells again on the extracted
+       wires of the routed database, which see the repeaters where they
+       stand. Repeaters planned in the channels at placement would remove the
+       cause.
+     - ECO and final report of the run of record

@@ -369,6 +369,16 @@ and each has a make target that runs it on a bad input, which must fail.
      - passed on top-15 with route-4: worst cell 1.28% and worst clock
        cell 1.28% (VDD); the partition's own clock-cell drop, 0.58%, is
        over its 0.4% share (see In-place IR)
+   * - output alignment against the frozen RTL
+       (``make check-skid-equivalence``)
+     - k-induction (SymbiYosys, depth 4) that ``m_duc_tdata``,
+       ``m_duc_tvalid``, ``credit_available`` and ``bist_fail`` of
+       ``rbf_output_align`` equal those of the module at the freeze, from a
+       reset and under free inputs, with both copies reading one SRAM model
+       that returns arbitrary data
+     - proof passes
+     - passed at 093b5fc in 10 s; failed (induction undecided) on a copy
+       whose skid pointer moves on every valid beat
    * - DRC deck on the partition (``make check-drc-antenna``)
      - the flow's KLayout deck on the partition's final GDS around every
        kit SRAM, then ``make check-macro-pins`` on its markers
@@ -680,3 +690,13 @@ each partition, after the top's global route). Coverage has run in CI since
 then, on both levels, against 90% of lines and branches. After the freeze, a
 change to the RTL needs a reason from a report, a review or a failing test,
 and its commit states that reason.
+
+One such change was made. Commit f39ef07 writes the skid slot of the output
+alignment on every valid beat, so that ``m_duc_tready`` reaches only the
+output register (design review R33), on the top's timing of final-1. The
+proof of ``make check-skid-equivalence`` assumes that the skid never takes a
+fourth beat, which the output credits ensure and the bench's long stalls of
+``m_duc_tready`` exercise. The SRAM model of the proof returns the write data
+of its last access, a free input, so the proof holds for any data through the skid
+and says nothing about the alignment buffer's addressing, which did not
+change.
