@@ -170,7 +170,11 @@ export ECO_CRITICAL_NETS = 10
 export ECO_ROUTE_MARKERS = 1
 export ECO_REROUTE_ALL = 1
 # new cells move at most this far (microns, across and up)
-export ECO_MAX_DISPLACEMENT = 40 20
+# Repair may put a cell over the middle of a partition, 194.4 x 97.2 um, and
+# the nearest row then lies up to half the partition's width or height away
+# (final-2's first ECO could not place u_config_forwarder/wire7547 within
+# 40 x 20 um).
+export ECO_MAX_DISPLACEMENT = 100 50
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3
 # When the ECO's routing leaves markers, the marker step keeps M7 off a band
