@@ -40,8 +40,10 @@ Timeline
    * - eae6195
      - ``make abstract-top`` and then ``make signoff``: the top's ECO again
        (it had failed, so it has no result up to date), now followed by the
-       marker step; started at 21:12 and not ended when this record was
-       written
+       marker step. The machine stopped during the marker step, and the
+       same command was started again: the ECO, the marker step, the final
+       stage, GDS and views, then the whole sign-off of both levels and the
+       own checks
 
 The partition
 -------------
@@ -221,11 +223,76 @@ cycles per sample, latency and power-virus window). It is an RTL change
 after the freeze: it needs its report, the full function checks (coverage,
 mutants, equivalence at the ports) and a new run from the top's synthesis.
 
-Open at the time of writing: the top's ECO and marker step, its final
-stage, GDS and views, both whole sign-off runs of ``make signoff`` and the
-project's own checks, the maps after the hot spots were cleared, and the
-top's 20 worst setup and hold endpoints by class. Until then the top's
-figures of record stay those of clean-4.
+The top to its end
+------------------
+
+The restarted ``make abstract-top`` (commit eae6195) ran the ECO again,
+whose routing again ended its 64 iterations with 3 markers, and then the
+marker step::
+
+  eco markers: 3 markers after the ECO's detailed routing
+  eco markers: 4 M7 blockages along the edges of partitions with M6 blocked whole
+  eco markers: wires of 22426 nets destroyed
+  eco markers: 0 markers after detailed routing
+  final: setup WNS -19.99 ps TNS -450.2 ps, hold WNS 8.54 ps TNS 0.0 ps
+  final: core_clk at slow, 2439 registers, latency 437.2 to 541.3 ps (mean 487.1), skew 104.1 ps, port registers within 54.2 ps of the mean (u_output_align/skid[46]$_SDFFE_PN0P_/CLK)
+  final: 4218 of 21629 cells (19.5%) are SLVT
+
+These are the figures of the scratch preview at six threads, to the
+digit. ``make signoff`` followed. The partition's whole sign-off passed a
+third time on the same database, and the top's failed three checks::
+
+  SIGNOFF PASS rbf_antenna: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  FAIL  electrical   1 of 19 items passed, 360 s
+        fail slew/func/SS: 34 pins over; worst u_deframer/hold7648/A 0.7444 ns (at most 0.32), u_deframer/hold7482/A 0.7074 ns (at most 0.32)
+        fail capacitance/func/SS: 1 pins over; worst u_deframer/lower_beat[26]$_SDFFE_PN0P_/QN 53.5 fF (at most 46.08)
+  FAIL  slack        70 of 72 items passed, 363 s
+        fail setup/func/SS: -0.021459 ns (at least 0), m_duc_tready to u_output_align/skid[110]$_SDFFE_PN0P_/D; 45 of 6775 endpoints miss, by 0.5154 ns in all
+  FAIL  clocks       29 of 33 items passed, 882 s
+        fail port_skew/func/SS/core_clk: 0.054159 ns (at most 0.045211), u_output_align/skid[46]$_SDFFE_PN0P_/CLK at 0.5413, mean 0.4871; 34 of 734 port registers over
+
+The 20 worst endpoints, from the sign-off's own timing sessions (``func``,
+setup at SS and hold at FF), by class:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Class
+     - Endpoints
+     - Slack (ps)
+     - Cause
+   * - setup
+     - port register
+     - 20 of 20, ``m_duc_tready`` to ``u_output_align/skid[*]``
+     - -21.5 to -12.7
+     - the port enables the 384 skid registers through ``push``, over an OR3
+       45 um south of the port (R33)
+   * - hold
+     - internal
+     - 18 of 20, inside the deframer, dispatch and skid buffer
+     - +8.8 to +12.5
+     - short register-to-register paths with the ECO's 12 ps hold margin
+   * - hold
+     - partition pin
+     - 2 of 20, ``u_antenna2`` to the alignment buffer's SRAM
+     - +8.5 and +11.1
+     - the same margin, on the typical-only SRAM view
+
+The slew misses lie on the deframer's ``lower_beat`` and ``beat_data``
+registers and the hold buffers on their scan and data nets at (34 to 38,
+113 to 115) um in the channel between the rows. A flip-flop's QN drives
+each of them over a wire that the marker step routed again after the ECO
+had repaired slew on the wires before it, so the repair saw shorter wires
+than the ones that were built (the known weakness that the ECO estimates on
+the old wires). The port skew misses are the skid registers again, which
+the ECO clocked later within the bound it planned on the old wires.
+
+Each miss stands in ``signoff/pending`` with its figure. The causes and
+their fixes go to final-2 (*Run final-2*): the skid write enable (R33) takes
+``m_duc_tready`` and the port skew bound off the skid registers, while the
+ECO's repair on wires that its own routing then replaces stays a known
+weakness.
 
 ``duplicates`` finds two pieces of the marker step repeated from other
 stages: the loop that destroys every signal and clock wire (as in the ECO

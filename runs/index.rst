@@ -445,6 +445,46 @@ how each level reached its run of record.
      - 3 M6 shorts at the west edges of ``u_antenna1`` and ``u_antenna3``
      - n/a
      - Run of record final-1
+   * - final-1 (top)
+     - rbf_tx
+     - ``make abstract-top`` at eae6195 to its end: the ECO again (3 markers), the marker step, final stage, GDS and views
+     - -19.99 (flow)
+     - -450.2 (flow)
+     - +8.54 (flow)
+     - 0
+     - 0 router markers after the marker step
+     - 21,629 cells
+     - Run of record final-1
+   * - final-1 (top sign-off)
+     - rbf_tx
+     - ``make signoff`` at eae6195 on final-1's databases; the top's sign-off fails ``slack``, ``clocks`` (port skew) and ``electrical``
+     - -21.46 (sign-off)
+     - 45 endpoints, -515.4 in all
+     - +8.5 (sign-off, FF)
+     - 0
+     - 0 router markers
+     - 21,629 cells
+     - Run of record final-1
+   * - trial-rtl1
+     - rbf_tx
+     - scratch: the skid write enable of f39ef07 on final-1's partition, through global route
+     - -199.01
+     - -3,436.1
+     - +0.22
+     - 0
+     - n/a
+     - n/a
+     - Run of record final-1
+   * - final-2
+     - rbf_tx
+     - ``make abstract-top`` at f39ef07 and ab7d8dd on trial-rtl1's global route: detailed routing (5 markers), ECO (3 markers), marker step running at landing
+     - -15.09 (ECO estimate)
+     - -15.1 (ECO estimate)
+     - +12.02 (ECO estimate)
+     - 0
+     - 5 and 3 markers before the marker step
+     - n/a
+     - Run final-2
 
 .. toctree::
 
@@ -468,3 +508,4 @@ how each level reached its run of record.
    clean5
    closure1
    final1
+   final2
