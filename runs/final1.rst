@@ -294,6 +294,49 @@ their fixes go to final-2 (*Run final-2*): the skid write enable (R33) takes
 ECO's repair on wires that its own routing then replaces stays a known
 weakness.
 
+IR drop before and after the hot spots
+--------------------------------------
+
+The sign-off's static analysis at 1.25 times the power-virus power, drawn by
+``make ir-maps`` at one colour scale per level (the level's share of the
+drop limit):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and rail
+     - Before (route-4, clean-4)
+     - After (final-1)
+   * - ``rbf_antenna`` VDD
+     - 0.45% (route-4)
+     - 0.45%, 2.85 mV, at group buffer 0's supply point
+   * - ``rbf_antenna`` VSS
+     - 0.44% (route-4)
+     - 0.44%, 2.78 mV
+   * - ``rbf_tx`` VDD
+     - 1.43% (clean-4)
+     - 1.38%, 8.69 mV, at (435.5, 115.4) um, the east end of the channel
+       between the rows
+   * - ``rbf_tx`` VSS
+     - 1.41% (clean-4)
+     - 1.35%, 8.49 mV, at (11.6, 115.4) um, the west end of that channel
+
+.. image:: ../doc/images/rbf_antenna_ir_vdd_final1.png
+.. image:: ../doc/images/rbf_tx_ir_vdd_final1.png
+
+The partition's worst point stays at an SRAM's supply point, where the
+analysis draws the macro's stated power. Its worst standard cell sees
+0.33% (``place3878`` at (79.5, 41.3) um, beside lane 2's filter) and 99% of
+its cell pins see 0.09% or less, with the clock cells on strap pairs (R26). The top's worst
+points moved from the side strips' SRAMs to the ends of the channel between
+the rows, 1.38% and 1.35% against the top's 1.6% share. The side strips
+still lie under bumps of one rail only (R31), so the top's hot spots are
+lowered, not cleared.
+
+.. image:: ../doc/images/rbf_tx_final1.png
+
+The top of final-1: partition outlines and the M9 straps.
+
 ``duplicates`` finds two pieces of the marker step repeated from other
 stages: the loop that destroys every signal and clock wire (as in the ECO
 with ``ECO_REROUTE_ALL``) and the loop that collects the partitions' boxes
