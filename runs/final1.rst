@@ -251,6 +251,17 @@ third time on the same database, and the top's failed three checks::
   FAIL  clocks       29 of 33 items passed, 882 s
         fail port_skew/func/SS/core_clk: 0.054159 ns (at most 0.045211), u_output_align/skid[46]$_SDFFE_PN0P_/CLK at 0.5413, mean 0.4871; 34 of 734 port registers over
 
+The rest of the top's sign-off passed, with ``drc`` open on its ``tool:``
+row (1,120 M4.W.3 markers, all on kit SRAM pins) and these figures: hold
++8.54 ps at FF, clock slew 38.8 ps at TT, IR drop 1.379% VDD and 1.347% VSS,
+power 235.5 mW, die 98,256.2 um2 (goal 98,400), coverage 99.3% of lines and
+97.7% of branches, mutant survivors 90, 95 and 98. The flow's final report
+read the same hold (+8.54 ps) and the same worst setup endpoint class as the
+sign-off, so the flow now times the ports against the sign-off's reference
+(R28). Its setup WNS (-19.99 ps) is 1.5 ps less pessimistic than the
+sign-off's (-21.46 ps), and the cause of that difference was not looked
+into.
+
 The 20 worst endpoints, from the sign-off's own timing sessions (``func``,
 setup at SS and hold at FF), by class:
 
@@ -336,6 +347,35 @@ lowered, not cleared.
 .. image:: ../doc/images/rbf_tx_final1.png
 
 The top of final-1: partition outlines and the M9 straps.
+
+Known weaknesses
+----------------
+
+These stand in the design and flow of final-1 and are not mended:
+
+* The ECO estimates on the old wires, and routing every wire again moves
+  paths over the partitions by up to 20 ps either way. Final-1's slew misses
+  come from it.
+* The ECO takes out a repeater that it cannot place near its point (11 of
+  123 in final-1's first ECO, 10 of 157 in final-2's), and repeaters stay
+  off their path where every point back onto it lies over a partition
+  (R34).
+* The top's detailed routing and the ECO's first routing leave M6 shorts at
+  the west edges of the north-row partitions (R32), so every top build
+  routes all wires a third time in the marker step (about an hour).
+* The side strips lie under bumps of one rail only, so the east strip's VDD
+  and the west strip's VSS come 33 to 50 um from their nearest bump (R31).
+  Own M5 pairs over the 256x128 SRAMs cost their read paths up to 100 ps and
+  were taken out again.
+* The sign-off IR analysis draws a partition copy's current at the middle of
+  each pin shape, so the abstract writes each M6 supply wire in 18 pieces and
+  the figure rests on that model. Sign-off counts each SRAM's stated power on
+  top of its Liberty power (52.5 mW a partition against 33.8 mW in the
+  in-place check).
+* The channels between the partitions are full, and the north row's reserved
+  M6 tracks cannot line up with the top's, so the top's buses cross the south
+  row only. A partition takes a group sample only about every eight cycles,
+  and the testbench waits a fixed time for dispatch in two places.
 
 ``duplicates`` finds two pieces of the marker step repeated from other
 stages: the loop that destroys every signal and clock wire (as in the ECO
