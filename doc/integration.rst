@@ -329,28 +329,27 @@ SAIF. The sources are these runs (runs, table of runs).
      - Run of record
      - Commit
    * - ``rbf_antenna``
-     - route-4
-     - built by ``make abstract-antenna`` from commit de15f4d, abstract and
-       timing views written again at bea32d2
+     - final-1
+     - built by ``make signoff`` from an empty folder, at commits 476a4fc
+       to adde773 (runs, *Run of record final-1*)
    * - ``rbf_tx``
-     - clean-4
-     - ``make signoff`` in a clean clone of commit 1c16a70, whose flow is that
-       of 8f088cc
+     - final-1
+     - built and signed by ``make signoff`` at commit eae6195 on final-1's
+       partition
    * - SAIF of both levels
-     - clean-4
-     - the whole sign-off runs of clean-4, on route-4's database and on the
-       top's
+     - final-1
+     - the whole sign-off runs of final-1 at eae6195
    * - IR maps
-     - route-2 (``rbf_antenna_ir_*``), top-3 (``rbf_tx_ir_vdd.png`` and
-       ``rbf_tx_ir_vss.png``), the run in the name of every other
-       ``rbf_tx_ir_*`` map, and clean-4 (``in_place_*``)
-     - the commits of those runs. No map of route-4's own analysis was drawn,
-       and top-15's maps stand for clean-4's, which equal them.
+     - route-4 and clean-4 before the hot spots were cleared (the run in
+       each file's name), final-1 after (``*_final1``, and ``in_place_*``
+       of final-1's in-place check)
+     - the commits of those runs
 
-The SDCs and the flow scripts that the hand-off sessions read besides
-``handoff.tcl`` have not changed since commit 1c16a70, so the SDCs and the
-top's timing models written at a later commit describe those databases as
-clean-4's sign-off saw them.
+The hand-off ran at commit c221a58, whose hand-off scripts and SDCs are
+those of eae6195, so the views describe final-1's databases as its
+sign-off saw them. Final-1's top does not pass its sign-off (setup, port
+skew and slew), so these views are those of a design that is not signed
+off.
 
 Power-virus activity
 ....................

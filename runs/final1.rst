@@ -305,6 +305,59 @@ their fixes go to final-2 (*Run final-2*): the skid write enable (R33) takes
 ECO's repair on wires that its own routing then replaces stays a known
 weakness.
 
+Own checks
+----------
+
+``make signoff`` runs the own checks one after another once both sign-offs
+have ended. To have their figures before this record was written, the same
+checks also ran beside it on final-1's databases from a clone at commit
+c221a58 (same check scripts as eae6195, RTL with the skid change of
+f39ef07), in a work folder of their own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Where it ran
+   * - ``check-scan``
+     - pass, all 8 partition chains and all 9 top chains
+     - ``make signoff``
+   * - ``check-skew``
+     - **fail**: 108.9 ps across the hierarchy (func, SS) against 100 ps,
+       from ``u_deframer/u_dispatch/word[64]`` at 471.0 ps to
+       ``u_output_align/skid[46]`` at 579.8 ps; 73.5 ps in the partition
+       alone and 72.9 ps inside a copy in place (80 ps) pass
+     - ``make signoff``
+   * - ``check-slvt``
+     - pass, 20.1% and 19.5%
+     - both
+   * - ``check-reset-x``
+     - pass on the RTL
+     - beside (RTL of c221a58)
+   * - ``check-skid-equivalence``
+     - pass
+     - beside
+   * - ``check-flat-timing``
+     - **fail**: setup -15.9 ps, TNS -290.4 ps at SS in func and mbist,
+       ``m_duc_tready`` to ``u_output_align/skid[110]``; hold +22.6 ps at SS;
+       paths inside a partition +22.9 ps setup. The fast corner's sessions
+       had not ended when this was written
+     - beside
+   * - ``check-ir-in-place``
+     - pass: worst cell 1.06% and clock cell 1.02% (VSS); the top's share to
+       the partition pins 0.84% VDD and 0.89% VSS (1.6%); a partition's own
+       drop 0.40% VDD and 0.31% VSS (0.8%), its clock cells 0.30% and 0.25%
+       (0.4%)
+     - beside
+
+The in-place check clears the partition's hot spot of route-4, whose leaf
+clock buffer saw 0.58% against the clock cells' 0.4% share. The worst
+partition cell in place is now ``place3878`` beside lane 2's filter, and the
+worst clock cells are lane gates' buffers at 0.30%.
+
+.. image:: ../doc/images/rbf_tx_ir_in_place_vss_final1.png
+
 IR drop before and after the hot spots
 --------------------------------------
 

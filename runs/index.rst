@@ -457,7 +457,7 @@ how each level reached its run of record.
      - Run of record final-1
    * - final-1 (top sign-off)
      - rbf_tx
-     - ``make signoff`` at eae6195 on final-1's databases; the top's sign-off fails ``slack``, ``clocks`` (port skew) and ``electrical``
+     - ``make signoff`` at eae6195 on final-1's databases; the top's sign-off fails ``slack``, ``clocks`` (port skew) and ``electrical``, and the own checks of flat timing (-15.9 ps) and skew across the hierarchy (108.9 ps)
      - -21.46 (sign-off)
      - 45 endpoints, -515.4 in all
      - +8.5 (sign-off, FF)

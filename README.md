@@ -14,114 +14,63 @@ BIST controller, and four identical hardened antenna partitions
 
 ## Status
 
-The partition is signed off and the top is not, so the design is **not
-signed off**. It cannot be while any row of `signoff/pending` stands open,
-and two do. At the top, the DRC deck's rule M4.W.3 flags the M4 supply pins
-of the kit SRAM abstracts, and the sign-off command judges these markers
-beyond a stock block's, so the row stands as a fault of the command
-(`tool:`). The other row, one of the project's own, lists the surviving
-mutants. Release 1.0 is not marked: it waits for the top of the run of
-record.
+The design is **not signed off**. The partition gives SIGNOFF PASS, and the
+top fails its sign-off on setup slack, port skew and slew, and two own
+checks (flat timing and skew across the hierarchy), so release 1.0 is not
+marked. A level is signed off only by the sign-off command's SIGNOFF
+PASS, and the design cannot be while any row of `signoff/pending` stands
+open.
 
-The run of record is final-1, `make signoff` from an empty build folder
-(runs/final1.rst). Its partition gives **SIGNOFF PASS** in its whole run,
-again with `--record` and again with `--release` (29 checks, release bars
-applied, every figure equal to the record), at commit b5ea7b2 on the
-database built at adde773. Its top had reached the ECO when this was
-written: the ECO's routing left three M6 shorts at the west edges of the
-north-row partitions, and the ECO is running again with a marker step that
-keeps M7 off those edges and routes every wire again (eae6195, design
-review R32). Until it ends, the top's figures stay those of clean-4, `make
-signoff` in a clean clone of commit 1c16a70, whose flow is that of 8f088cc.
-The RTL is frozen from commit 43ee2d0. The table of runs, the record of
-each and the history that led to them are in [runs/index.rst](runs/index.rst).
+The run of record is final-1 (runs/final1.rst), `make signoff` from an
+empty build folder at eight threads. Its partition was built at adde773 and
+signed at b5ea7b2 and again at eae6195, and its top was built and signed at
+eae6195. The RTL is frozen from commit 43ee2d0, with one change after the
+freeze (f39ef07, the output alignment's skid write enable, design review
+R33), which final-2 is building (runs/final2.rst).
 
-| target | bar | `rbf_antenna`, final-1 (adde773, signed at b5ea7b2) | `rbf_tx`, clean-4 (1c16a70) | check |
+| target | bar | `rbf_antenna`, final-1 | `rbf_tx`, final-1 | check |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +22.9 ps | +3.8 ps (`m_duc_tready` to `u_output_align/credits[1]`, func and mbist); flat +10.9 ps | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +9.5 ps | +3.4 ps (FF, `s_grp_tdata[45]` to `u_deframer/beat_data[45]`), met in every mode and corner; flat +4.9 ps at FF | sign-off `slack`; `make check-flat-timing` |
-| SLVT share of cells | 25% at most | 20.1% | 18.5% | `make check-slvt` (final-1's partition: scratch run of the same script) |
-| clock skew | 80 ps in a partition, 100 ps across | 63.3 ps (sign-off); 73.5 ps (own check, scratch run on final-1) | 91.8 ps across the hierarchy (flat, func, SS); 78.9 ps inside a partition in place; port registers within 40.0 ps of the mean (bound 45.2 ps) | sign-off `clocks`; `make check-skew` |
-| clock slew at TT | 60 ps | 46.8 ps | 31.2 ps | sign-off `clocks` |
-| static IR drop | 0.8% partition, 1.6% top | 0.45% VDD, 0.44% VSS | 1.43% VDD, 1.41% VSS (map doc/images/rbf_tx_ir_vdd_clean4.png) | sign-off `ir`; `make ir-maps` draws the VDD and VSS maps |
-| IR drop in place, every cell 2.4% and clock cells 2.0% at measured power | as stated | own drop 0.40% VDD, 0.31% VSS (share 0.8%); clock cells 0.30%, 0.25% (share 0.4%): scratch estimate under clean-4's placement with the new grid | worst 1.28% (VDD, u_antenna2), clock cells 1.28%; the top's share to the partition pins 0.84% VDD, 0.94% VSS (map doc/images/rbf_tx_ir_in_place_vdd_clean4.png) | `make check-ir-in-place` |
-| cells | 27,000 and 14,000 planned | 52,143 after synthesis at `GROUPS` = 4 | 21,524 after the ECO, less fill and taps | sign-off `size`; flow report |
+| setup slack, SS with OCV, every mode | 0 ps or more | +22.9 ps | **-21.5 ps** (`m_duc_tready` to `u_output_align/skid[110]`, 45 endpoints); flat **-15.9 ps** | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +9.5 ps | +8.5 ps (FF, `u_antenna2` to the alignment buffer's SRAM); the flow's final report reads the same +8.54 ps; flat +22.6 ps at SS (the fast corner's flat runs had not ended at this commit) | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.1% | 19.5% | `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 73.5 ps alone and 72.9 ps in place (own check) | **108.9 ps** across the hierarchy (flat, func, SS); port registers **54.2 ps** off the mean (bound 45.2 ps) | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | 46.8 ps | 38.8 ps | sign-off `clocks` |
+| slew and capacitance | the kit's limits | met | **34 pins** over 320 ps (worst 744 ps), one load at 53.5 fF against 46.1 fF | sign-off `electrical` |
+| static IR drop | 0.8% partition, 1.6% top | 0.45% VDD, 0.44% VSS | 1.38% VDD, 1.35% VSS (at the ends of the channel between the rows) | sign-off `ir`; `make ir-maps` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop 0.40% VDD, 0.31% VSS (share 0.8%); clock cells 0.30% and 0.25% (share 0.4%) | worst cell 1.06% and clock cell 1.02% (VSS); the top's share to the partition pins 0.84% VDD, 0.89% VSS | `make check-ir-in-place` |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
-| testbench | every run passes | 14 of 14 items | 16 of 16 items | sign-off `bench` |
-| coverage | 90% of lines and branches | 100% and 99.6% | 99.3% and 97.7% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | passes, control survivors 90, 95 and 98 | sign-off `mutants` |
-| routing | no DRC, LVS clean | 0 router markers, DRC deck and LVS pass | 0 router markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins; LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 14 of 14; 100% and 99.6%; 30 of 30 and 19 of 20 | 16 of 16; 99.3% and 97.7%; control survivors 90, 95 and 98 | sign-off `bench`, `coverage`, `mutants` |
+| routing, DRC, LVS | no marker, clean | 0 markers, DRC deck and LVS pass | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins; LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
 | die area | 18,900 and 98,400 um2 at most | 18,895.68 um2 | 98,256.17 um2 | sign-off `goals` |
-| whole sign-off | SIGNOFF PASS | **PASS**, 29 checks with the release bars | OPEN: 30 checks pass, `drc` open on its `tool:` row | runs/signoff.csv |
+| whole sign-off | SIGNOFF PASS | **PASS** (28 checks; 29 with the release bars at b5ea7b2) | **FAIL** on `slack`, `clocks`, `electrical`; `drc` on its `tool:` row | runs/signoff.csv |
 
 ## Closed and open
 
-The partition is closed. In final-1 it was rebuilt from an empty build
-folder by `make signoff`, and its whole sign-off run passes, also with the
-release bars. Both levels are built to GDS with their views by make, and in
-clean-4 `make signoff` ran to its end with no failed item: the top's whole
-run passed every check but the DRC deck's `tool:` row, and every own check
-passed on the pair of levels (flat timing, skew across the hierarchy, scan
-shift, SLVT, reset X, IR drop in place and the SRAM pin markers). The
-testbench also passes at 6 and 8 groups, CI runs coverage and mutants, and
-memory BIST is seen to fail on a faulty SRAM model.
+Closed: the partition, rebuilt from an empty folder and signed off three
+times on the same database, once with the release bars; the IR hot spots of
+the partition (its clock cells within their share); the top's M7 straps
+3.65 um clear of every partition edge (the ECO's marker step still keeps M7
+off a band at the north row's edges, design review R32); the flow's port delays read against the same
+reference as the sign-off; the partition's DRC on its kit SRAM pins; and
+`make ci`, which passed on ab7d8dd in a fresh clone with an empty HOME.
 
-Open, each with its figure in `signoff/pending`:
+Open, each a row of `signoff/pending` with its figure:
 
-| item | figure | stand-in |
+| item | figure | next step |
 |---|---|---|
-| DRC deck, `tool:` row | 1,120 M4.W.3 markers in clean-4, on the M4 supply pins of the fakeram7_256x32 abstracts, which the design cannot change. The partition's own sign-off DRC passes only because its sampled windows miss those pins: the flow's deck around every kit SRAM of route-4 finds 2,320 such markers (256x32 and 128x64) | `make check-macro-pins` and `make check-drc-antenna` pass |
-| surviving mutants | top 90, 95 and 98, partition 97, and partition 8 when its equivalence proof does not finish in time; none changes a port or register (the argument for each is in the verification chapter), and 90 is caught by `make check-reset-x`, which the mutant check does not count | reasons in the verification chapter |
+| top setup slack | -21.5 ps on `m_duc_tready` to the skid registers | the skid write enable (f39ef07), in final-2 |
+| top port skew | port registers 54.2 ps off the mean against 45.2 ps | the same change takes the skid registers out of the port set; the ECO plans the port registers' clocks on the wires of the routing before its own |
+| top slew and capacitance | 34 pins over 320 ps, one load over 46.1 fF | the ECO repairs slew on wires that its marker step then routes again |
+| flat timing (own check) | setup -15.9 ps, the same `m_duc_tready` paths | as top setup slack |
+| skew across the hierarchy (own check) | 108.9 ps against 100 ps, up to a skid register that the ECO clocked later | as top port skew |
+| DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's 256x32 SRAM abstracts, which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
+| surviving mutants | top 90, 95 and 98, partition 97, and partition 8 when its proof times out; none changes a port or register | reasons in the verification chapter |
 
-Open in the run of record (runs/final1.rst):
-
-* The top of final-1 has not ended. Its global route after repair stood at
-  -59.1 ps of setup (clean-4: -37.6 ps), on the dispatch paths from the
-  staging buffer in the west strip to the group registers west of
-  `u_antenna3` and on `m_duc_tready` to the skid registers, and the ECO's
-  estimate after its repair is -1.6 ps of setup and +12.0 ps of hold. A
-  scratch run of the marker step and the final stage at six threads read
-  -20.0 ps of setup, all 20 worst endpoints on `m_duc_tready` to the skid
-  registers, and port registers 54.2 ps off the mean against a bound of
-  45.2 ps, so final-1's top is expected to fail its sign-off; the cause of
-  each class is in runs/final1.rst. The 10 ps of margin that closure aims
-  at is not reached.
-* The ECO's first routing left three M6 shorts where top wires came down
-  from M7 at the west edges of the north-row partitions, whose M6 the top
-  blocks whole. The band that clean-4's ECO kept along those edges had
-  guarded against this, not only against the former M7 straps (R32); the
-  marker step now puts it back when markers remain.
-* Not done: placing the port registers at their pins (the lane-2/3 input
-  registers stand about 220 um from their ports), planning the port
-  registers' clock latency in the tree, and repeaters for the long buses
-  at placement.
-* The maps after the hot spots were cleared and the top's in-place IR
-  figures come with final-1's top. The partition's own drop under the new
-  top grid is within its shares in a scratch analysis (clock cells 0.30%
-  against 0.4%, route-4 0.58%).
-
-Known weaknesses, not yet mended:
-
-* The ECO estimates on the old wires, and routing every wire again moves
-  paths over the partitions by up to 20 ps either way.
-* The ECO takes out a repeater that it cannot place near its point (11 of
-  123 in final-1's first ECO), and repeaters stay off their path where every point back
-  onto it lies over a partition.
-* The side strips lie under bumps of one rail only, so the east strip's VDD
-  and the west strip's VSS come 33 to 50 um from their nearest bump, and the
-  256x128 SRAMs there see the top's worst drop (1.43% and 1.41% in clean-4).
-  Own M5 pairs over them cost their read paths up to 100 ps and were taken
-  out again (R31).
-* The sign-off IR analysis draws a partition copy's current at the middle of
-  each pin shape, so the abstract writes each M6 supply wire in 18 pieces and
-  the figure rests on that model. Sign-off counts each SRAM's stated power on
-  top of its Liberty power (52.5 mW a partition against 33.8 mW in the
-  in-place check).
-* The channels between the partitions are full, and the north row's reserved
-  M6 tracks cannot line up with the top's, so the top's buses cross the south
-  row only. A partition takes a group sample only about every eight cycles,
-  and the testbench waits a fixed time for dispatch in two places.
+The known weaknesses of the flow and the grid (repair cells legalized off
+their wires, the ECO's repair on wires that its routing replaces, the side
+strips' distance from their bumps, the north row's reserved M6 tracks that
+the top cannot use) are listed with their figures in runs/final1.rst.
 
 ## Building and testing
 
@@ -149,13 +98,13 @@ repository, and only its verdict SIGNOFF PASS signs a level off.
 | `make check-groups` | short RTL runs at 4, 6 and 8 groups against the model's cases |
 | `make check-macro-pins` | every M4.W.3 marker of the top's DRC run lies on a kit SRAM pin shape |
 | `make check-drc-antenna` | the flow's DRC deck around every kit SRAM of the partition's GDS, each M4.W.3 marker held to an SRAM pin shape |
+| `make check-skid-equivalence` | k-induction proof (SymbiYosys) that the output alignment's ports equal those of the module at the RTL freeze |
 
 Each check has a `-fault` target (`make check-skew-fault`, `make
 handoff-fault`) that passes only when the check fails on a bad input.
-`.ci/run` installs what CI needs and runs `make ci`, which took 20 to 23
-minutes in the fresh clones of the run history and passed on commits 2d77866,
-e7e24b8, d0a3f82 and e8f95be in 20 to 27 minutes (fresh clone, empty HOME);
-later commits change documents only. Every OpenROAD stage runs at
+`.ci/run` installs what CI needs and runs `make ci`. It passed in fresh
+clones with an empty HOME on commits d0a3f82 and e8f95be (20 to 27 minutes)
+and on ab7d8dd (30 minutes, beside two routing runs). Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
