@@ -345,8 +345,8 @@ SAIF. The sources are these runs (runs, table of runs).
        of final-1's in-place check)
      - the commits of those runs
 
-The hand-off ran at commit c221a58, whose hand-off scripts and SDCs are
-those of eae6195, so the views describe final-1's databases as its
+The hand-off ran at commits c221a58 and 18f2b73, whose hand-off scripts
+and SDCs are those of eae6195, so the views describe final-1's databases as its
 sign-off saw them. Final-1's top does not pass its sign-off (setup, port
 skew and slew), so these views are those of a design that is not signed
 off.
@@ -393,15 +393,17 @@ file. A file that sources another, an error, or any warning of ``read_sdc``
 fails the check. ``make handoff-fault`` shows that the SDC, SAIF and manifest
 checks fail on a bad input.
 
-``make -j4 handoff THREADS=1`` ran on the build of route-4 and clean-4 in
-6 min 43 s and wrote 61 files (726.4 MB). It ran again at commit 9b98765,
-where only the SAIFs and the read-back were out of date, in 2 min 54 s. All 18 SDCs read back without a
-warning, each with its clocks (one in the partition, three in the top), and
-the SAIFs matched the sign-off tables entry for entry (195,564 pins and ports
-of the partition, 74,325 of the top). ``make handoff-fault`` then gave the
-read-back an SDC that sources a file and one with a reference pin renamed, the
-SAIF check a SAIF with one toggle count changed, and the manifest check a line
-for a file that is not there, and each failed for that reason.
+``make -j2 handoff THREADS=1`` ran on final-1's build folder, from a
+clone at commit c221a58 with the own checks' work folder of final-1
+(``CHECK_WORK``), and again at 18f2b73 after the manifest named final-1, in
+2 s. All 18 SDCs read back without a warning, each with its clocks (one in
+the partition, three in the top), and the SAIFs matched the sign-off tables
+entry for entry (195,748 pins and ports of the partition, 74,543 of the
+top). The manifest lists 73 files (726.9 MB). ``make handoff-fault`` was not
+run again on final-1; on route-4 and clean-4 it gave the read-back an SDC
+that sources a file and one with a reference pin renamed, the SAIF check a
+SAIF with one toggle count changed, and the manifest check a line for a
+file that is not there, and each failed for that reason.
 
 
 Estimates
