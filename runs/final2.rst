@@ -71,3 +71,13 @@ frozen module's by ``make check-skid-equivalence``, and the top's bench,
 coverage and mutants pass on the changed RTL (``signoff run --only
 lock,design,bench,mutants,coverage`` on commit f39ef07: 16 of 16 bench
 items, mutant survivors 90, 95 and 98 as before).
+
+At landing the marker step's routing stood at 964 violations after its
+second iteration, as final-1's had at the same point before it ended with
+none.
+
+``duplicates`` pairs the port lists and the two instances of the
+equivalence check's miter (``scripts/skid_equivalence.sv``) with the
+module under proof and with each other, and its SRAM model with the SRAM
+wrapper's ports. They are port declarations that the proof must repeat, so
+they stay as they are.
