@@ -72,9 +72,9 @@ coverage and mutants pass on the changed RTL (``signoff run --only
 lock,design,bench,mutants,coverage`` on commit f39ef07: 16 of 16 bench
 items, mutant survivors 90, 95 and 98 as before).
 
-At landing the marker step's routing stood at 964 violations after its
-second iteration, as final-1's had at the same point before it ended with
-none.
+At landing the marker step's routing stood at 10,252 and then 964
+violations after its first two iterations. Final-1's marker step read
+11,239 and 900 at the same points and 0 after its fifth.
 
 ``duplicates`` pairs the port lists and the two instances of the
 equivalence check's miter (``scripts/skid_equivalence.sv``) with the
