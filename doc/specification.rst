@@ -411,22 +411,22 @@ cells.
      - Requirement (estimate)
      - First synthesis
      - Synthesis of the build of record
-     - Routed (route-4, clean-4)
+     - Routed (final-1)
    * - partition, ``GROUPS`` = 4
      - 27,000
      - 52,041 (synth-g4-noabc)
      - 52,143 and 6 SRAMs
-     - 55,872
+     - 55,964
    * - top's own logic
      - 14,000
      - 17,286 (place-2)
      - 18,968 and 2 SRAMs
-     - 21,524
+     - 21,633
    * - design
      - 4 x 27,000 + 14,000 = 122,000
      - 4 x 52,041 + 17,286 = 225,450
      - 4 x 52,143 + 18,968 = 227,540 and 26 SRAMs
-     - 4 x 55,872 + 21,524 = 245,012
+     - 4 x 55,964 + 21,633 = 245,489
 
 The synthesis counts are those of ``synth_stat.txt`` in each level's build
 folder less its macros, and equal the sign-off figure ``synth_cells``. The
