@@ -340,9 +340,9 @@ f39ef07), in a work folder of their own:
      - beside
    * - ``check-flat-timing``
      - **fail**: setup -15.9 ps, TNS -290.4 ps at SS in func and mbist,
-       ``m_duc_tready`` to ``u_output_align/skid[110]``; hold +22.6 ps at SS;
-       paths inside a partition +22.9 ps setup. The fast corner's sessions
-       had not ended when this was written
+       ``m_duc_tready`` to ``u_output_align/skid[110]``; hold +1.5 ps at FF
+       and +22.6 ps at SS in every mode; paths inside a partition +22.9 ps
+       of setup and +9.5 ps of hold
      - beside
    * - ``check-ir-in-place``
      - pass: worst cell 1.06% and clock cell 1.02% (VSS); the top's share to

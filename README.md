@@ -31,7 +31,7 @@ R33), which final-2 is building (runs/final2.rst).
 | target | bar | `rbf_antenna`, final-1 | `rbf_tx`, final-1 | check |
 |---|---|---|---|---|
 | setup slack, SS with OCV, every mode | 0 ps or more | +22.9 ps | **-21.5 ps** (`m_duc_tready` to `u_output_align/skid[110]`, 45 endpoints); flat **-15.9 ps** | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +9.5 ps | +8.5 ps (FF, `u_antenna2` to the alignment buffer's SRAM); the flow's final report reads the same +8.54 ps; flat +22.6 ps at SS (the fast corner's flat runs had not ended at this commit) | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +9.5 ps | +8.5 ps (FF, `u_antenna2` to the alignment buffer's SRAM); the flow's final report reads the same +8.54 ps; flat +1.5 ps at FF | sign-off `slack`; `make check-flat-timing` |
 | SLVT share of cells | 25% at most | 20.1% | 19.5% | `make check-slvt` |
 | clock skew | 80 ps in a partition, 100 ps across | 73.5 ps alone and 72.9 ps in place (own check) | **108.9 ps** across the hierarchy (flat, func, SS); port registers **54.2 ps** off the mean (bound 45.2 ps) | sign-off `clocks`; `make check-skew` |
 | clock slew at TT | 60 ps | 46.8 ps | 38.8 ps | sign-off `clocks` |
