@@ -41,7 +41,7 @@ R33), which final-2 is building (runs/final2.rst).
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 14 of 14; 100% and 99.6%; 30 of 30 and 19 of 20 | 16 of 16; 99.3% and 97.7%; control survivors 90, 95 and 98 | sign-off `bench`, `coverage`, `mutants` |
-| routing, DRC, LVS | no marker, clean | 0 markers, DRC deck and LVS pass | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins; LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
+| routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows, which miss the kit SRAM pins that carry M4.W.3 markers in every copy at the top (`make check-drc-antenna`); LVS passes | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins; LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
 | die area | 18,900 and 98,400 um2 at most | 18,895.68 um2 | 98,256.17 um2 | sign-off `goals` |
 | whole sign-off | SIGNOFF PASS | **PASS** (28 checks; 29 with the release bars at b5ea7b2) | **FAIL** on `slack`, `clocks`, `electrical`; `drc` on its `tool:` row | runs/signoff.csv |
 
