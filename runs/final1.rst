@@ -344,6 +344,10 @@ f39ef07), in a work folder of their own:
        and +22.6 ps at SS in every mode; paths inside a partition +22.9 ps
        of setup and +9.5 ps of hold
      - beside
+   * - ``check-macro-pins``
+     - pass: all 1,120 M4.W.3 markers of the top's DRC run lie on pin shapes
+       of the kit SRAMs
+     - beside
    * - ``check-ir-in-place``
      - pass: worst cell 1.06% and clock cell 1.02% (VSS); the top's share to
        the partition pins 0.84% VDD and 0.89% VSS (1.6%); a partition's own
