@@ -52,8 +52,10 @@ times on the same database, once with the release bars; the IR hot spots of
 the partition (its clock cells within their share); the top's M7 straps
 3.65 um clear of every partition edge (the ECO's marker step still keeps M7
 off a band at the north row's edges, design review R32); the flow's port delays read against the same
-reference as the sign-off; the partition's DRC on its kit SRAM pins; and
-`make ci`, which passed on ab7d8dd in a fresh clone with an empty HOME.
+reference as the sign-off; the partition's DRC on its kit SRAM pins; the
+hand-off views of both levels, written by `make handoff` from final-1 (the
+integration notes list them); and `make ci`, which passed on ab7d8dd in a
+fresh clone with an empty HOME.
 
 Open, each a row of `signoff/pending` with its figure:
 
