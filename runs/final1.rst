@@ -348,6 +348,10 @@ f39ef07), in a work folder of their own:
      - pass: all 1,120 M4.W.3 markers of the top's DRC run lie on pin shapes
        of the kit SRAMs
      - beside
+   * - ``check-drc-antenna``
+     - pass: the flow's deck around every kit SRAM of the partition's GDS
+       finds 2,320 M4.W.3 markers, all on SRAM pin shapes
+     - beside
    * - ``check-ir-in-place``
      - pass: worst cell 1.06% and clock cell 1.02% (VSS); the top's share to
        the partition pins 0.84% VDD and 0.89% VSS (1.6%); a partition's own
