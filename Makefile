@@ -83,7 +83,7 @@ pdn-antenna: floorplan-antenna
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=pdn_antenna)
 
 place-antenna: pdn-antenna
-	$(call stage,$(ANTENNA_DIR),3_place.odb,$(ANTENNA_DIR)/2_pdn.odb $(STAGE_TCL) flow/scripts/place.tcl \
+	$(call stage,$(ANTENNA_DIR),3_place.odb,$(ANTENNA_DIR)/2_pdn.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/place.tcl \
 	  flow/scripts/scan.tcl flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=place)
 
@@ -124,14 +124,14 @@ pdn-top: floorplan-top
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=pdn_top)
 
 place-top: pdn-top
-	$(call stage,$(TOP_DIR),3_place.odb,$(TOP_DIR)/2_pdn.odb $(STAGE_TCL) flow/scripts/place.tcl \
+	$(call stage,$(TOP_DIR),3_place.odb,$(TOP_DIR)/2_pdn.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/place.tcl \
 	  flow/scripts/scan.tcl flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_ss.lib \
 	  $(ANTENNA_DIR)/rbf_antenna_ff.lib, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=place)
 
 # continuous integration
 ci-place: pdn-antenna
-	$(call stage,$(ANTENNA_DIR),3_1_global.odb,$(ANTENNA_DIR)/2_pdn.odb $(STAGE_TCL) flow/scripts/place.tcl \
+	$(call stage,$(ANTENNA_DIR),3_1_global.odb,$(ANTENNA_DIR)/2_pdn.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/place.tcl \
 	  flow/scripts/scan.tcl flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=place PLACE_STOP=global)
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(ANTENNA_DIR)/3_1_global.odb

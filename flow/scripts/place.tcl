@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] back_end.tcl]
 
 read_corners
 read_db [stage_path 2_pdn.odb]
@@ -55,6 +56,11 @@ for { set k 0 } { $k < [llength $orders] } { incr k } {
   }
 }
 check_constraints
+
+# the scan flops are new instances, so they reach the supplies only here
+global_connect
+check_supplies
+
 name_port_nets $block
 write_db [stage_path 3_1_global.odb]
 if { [info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global" } {
@@ -172,18 +178,7 @@ check_placement -verbose
 
 # new cells on the supplies
 global_connect
-set open 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if { ($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL" } {
-      incr open
-    }
-  }
-}
-if { $open > 0 } {
-  error "place: $open supply pins are not connected"
-}
+check_supplies
 
 name_port_nets $block
 write_db [stage_path 3_place.odb]

@@ -28,8 +28,12 @@ set_clock_uncertainty -hold 8.0 [get_clocks core_clk]
 
 # test controls
 if {!$flow_timing} {
-  # scan_en and test_mode are static within a mode, high in shift and low in func and mbist
-  set_case_analysis $shift_mode [get_ports {scan_en test_mode}]
+  # test_mode is static within a mode, high in shift and low in func and mbist. scan_en is held low
+  # outside shift and is timed in shift, where it switches between shift and capture.
+  set_case_analysis $shift_mode [get_ports test_mode]
+  if {!$shift_mode} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # drivers and loads
@@ -46,9 +50,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the srams have a typical view only, so they take 10% at every corner
+# The srams have a typical view only, so they take 10% at every corner. Their setup and hold
+# times grow by 10% both, so the check arcs take the late factor on both sides.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # partition boundary
 # rst_n arrives registered from the top's reset tree, so it gets the same budget as the data ports.

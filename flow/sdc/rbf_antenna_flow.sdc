@@ -8,7 +8,7 @@ if {![file exists [file join $sdc_folder rbf_antenna.sdc]] && [info exists ::env
 }
 source [file join $sdc_folder rbf_antenna.sdc]
 
-# scan_en switches only in shift, at 10 ns, where the shift mode times its setup; the flow keeps its hold check
+# scan_en switches only in shift, whose sign-off mode times it at 10 ns, so the flow keeps its hold check alone
 set_false_path -setup -from [get_ports scan_en]
 # test_mode is held in every mode and changes only between them, so it keeps its hold check alone
 set_false_path -setup -from [get_ports test_mode]

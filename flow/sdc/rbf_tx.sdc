@@ -32,9 +32,11 @@ set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # test controls
 if {!$flow_timing} {
-  # scan_en and test_mode are static within a mode, high in shift and low in func and mbist
-  set_case_analysis $shift_mode [get_ports {scan_en test_mode}]
+  # test_mode is static within a mode, high in shift and low in func and mbist. scan_en is held low
+  # outside shift and is timed in shift, where it switches between shift and capture.
+  set_case_analysis $shift_mode [get_ports test_mode]
   if {!$shift_mode} {
+    set_case_analysis 0 [get_ports scan_en]
     # scan_in feeds only the scan muxes, which scan_en holds closed outside shift
     set_case_analysis 0 [get_ports {scan_in[*]}]
   }
@@ -54,9 +56,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the srams have a typical view only, so they take 10% at every corner
+# The srams have a typical view only, so they take 10% at every corner. Their setup and hold
+# times grow by 10% both, so the check arcs take the late factor on both sides.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 
 # port budgets
 source /opt/signoff/sdc.tcl

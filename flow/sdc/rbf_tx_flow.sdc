@@ -8,5 +8,5 @@ if {![file exists [file join $sdc_folder rbf_tx.sdc]] && [info exists ::env(SDC_
 }
 source [file join $sdc_folder rbf_tx.sdc]
 
-# scan_en switches only in shift, at 10 ns, where the shift mode times its setup; the flow keeps its hold check
+# scan_en switches only in shift, whose sign-off mode times it at 10 ns, so the flow keeps its hold check alone
 set_false_path -setup -from [get_ports scan_en]

@@ -30,7 +30,7 @@ module rbf_antenna
   output logic [SCAN_CHAINS-1:0]       scan_out
 );
 
-  localparam int SUM_BITS = 20;
+  localparam int SUM_BITS = 21;
   localparam int LEAF_CONFIG = 0;
   localparam int LEAF_STORE = 1;
   localparam int LEAF_TABLES = 2;
@@ -81,6 +81,7 @@ module rbf_antenna
   logic                                             coefficient_read_first;
   logic                                             coefficient_read_second;
   logic                                             load_decision;
+  logic                                             load_summed;
   logic                                             load_second;
   logic                                             load_even;
   logic                                             load_odd;
@@ -104,7 +105,7 @@ module rbf_antenna
   logic [GROUPS-1:0][31:0]                          history_sample;
   logic [PAIRS-1:0][15:0]                           coefficient;
   logic [GROUPS-1:0][7:0]                           phase_index;
-  logic [GROUPS-1:0][31:0]                          modulated;
+  logic [GROUPS-1:0][32:0]                          modulated;
   logic                                             delayed_valid;
   logic [31:0]                                      delayed_data;
   logic signed [SUM_BITS-1:0]                       head_i;
@@ -233,6 +234,7 @@ module rbf_antenna
     .load_second,
     .load_even,
     .load_odd,
+    .load_summed,
     .taps_load_low,
     .taps_load_high,
     .tap,
@@ -263,6 +265,8 @@ module rbf_antenna
     .load_second,
     .load_even,
     .load_odd,
+    .load_summed,
+    .sum_groups,
     .group_active,
     .history_load,
     .history_valid,

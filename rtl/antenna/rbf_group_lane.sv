@@ -21,7 +21,7 @@ module rbf_group_lane
   input  logic               quadrature,
   input  logic               product_first,
   input  logic               product_second,
-  output logic signed [31:0] modulated
+  output logic signed [32:0] modulated
 );
 
   localparam int ACCUMULATOR_BITS = 35;
@@ -160,11 +160,12 @@ module rbf_group_lane
     .product(modulator_second)
   );
 
+  // one bit more than a product, since both products at -32768 squared sum to 2^31
   always_ff @(posedge gated_clk) begin
     if (product_first)
-      modulated <= modulator_first - modulator_second;
+      modulated <= 33'(modulator_first) - 33'(modulator_second);
     else if (product_second)
-      modulated <= modulator_first + modulator_second;
+      modulated <= 33'(modulator_first) + 33'(modulator_second);
   end
 
 endmodule

@@ -13,6 +13,8 @@ module rbf_group_store
   input  logic                                 load_second,
   input  logic                                 load_even,
   input  logic                                 load_odd,
+  input  logic                                 load_summed,
+  input  logic [GROUPS-1:0]                    sum_groups,
   output logic [GROUPS-1:0]                    group_active,
   output logic [GROUPS-1:0]                    history_load,
   output logic [GROUPS-1:0]                    history_valid,
@@ -51,6 +53,7 @@ module rbf_group_store
   } rmw_state_t;
 
   logic                                 store_busy;
+  logic [GROUPS-1:0]                    underflow_pending;
   sample_t                              fifo_entry [FIFO_DEPTH];
   logic [2:0]                           fifo_write_pointer;
   logic [2:0]                           fifo_read_pointer;
@@ -253,7 +256,16 @@ module rbf_group_store
       end
     end
 
-    assign underflow[g] = load_decision && group_enable[g] && (fill_count[g] == '0);
+    // the underflow of a load counts only if the group is still in that slot's
+    // sum, because a disable drops the group from every slot still in flight
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        underflow_pending[g] <= 1'b0;
+      else if (load_decision)
+        underflow_pending[g] <= group_enable[g] && (fill_count[g] == '0);
+    end
+
+    assign underflow[g] = load_summed && underflow_pending[g] && sum_groups[g];
     assign credit[g] = (load_decision && group_enable[g] && (fill_count[g] != '0))
                        || ((rmw_late || rmw_out_of_sequence) && rmw_sample.group == 3'(g));
     assign late[g] = rmw_late && rmw_sample.group == 3'(g);

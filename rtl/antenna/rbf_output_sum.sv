@@ -1,5 +1,5 @@
 module rbf_output_sum #(
-  parameter int SUM_BITS = 20
+  parameter int SUM_BITS = 21
 ) (
   input  logic                       clk,
   input  logic                       rst_n,

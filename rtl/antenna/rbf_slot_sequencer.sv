@@ -13,6 +13,7 @@ module rbf_slot_sequencer
   output logic              load_second,
   output logic              load_even,
   output logic              load_odd,
+  output logic              load_summed,
   output logic              taps_load_low,
   output logic              taps_load_high,
   output logic [2:0]        tap,
@@ -45,7 +46,7 @@ module rbf_slot_sequencer
   localparam int STEP_SUM_HOLD = 21;
   localparam int STEP_SUM_PUSH = 22;
   localparam int STEPS = STEP_SUM_PUSH + 1;
-  localparam int LOAD_STEPS = 5;
+  localparam int LOAD_STEPS = STEP_SUM_HOLD + 1;
 
   logic                  slot_start;
   logic [STEPS-1:0]      slot_token;
@@ -132,6 +133,7 @@ module rbf_slot_sequencer
   assign load_second = load_token[1];
   assign load_even = load_token[3];
   assign load_odd = load_token[4];
+  assign load_summed = load_token[STEP_SUM_HOLD];
   assign taps_load_low = slot_token[STEP_TAPS_LOW];
   assign taps_load_high = slot_token[STEP_TAPS_HIGH];
   assign accumulate_first = slot_token[STEP_ACCUMULATE_FIRST];

@@ -1,11 +1,11 @@
 module rbf_sum_queue
   import rbf_pkg::*;
 #(
-  parameter int SUM_BITS = 20
+  parameter int SUM_BITS = 21
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic [GROUPS-1:0][31:0]       modulated,
+  input  logic [GROUPS-1:0][32:0]       modulated,
   input  logic [GROUPS-1:0]             sum_groups,
   input  logic                          sum_hold,
   input  logic                          sum_push,
@@ -15,11 +15,11 @@ module rbf_sum_queue
   output logic                          ready_next
 );
 
-  localparam int PAIR_BITS = 33;
-  localparam int TOTAL_BITS = 35;
+  localparam int PAIR_BITS = 34;
+  localparam int TOTAL_BITS = 36;
   localparam logic signed [TOTAL_BITS-1:0] HALF_STEP = TOTAL_BITS'(1 << 14);
 
-  logic [31:0]                            counted [GROUPS];
+  logic [32:0]                            counted [GROUPS];
   logic signed [PAIR_BITS-1:0]            pair_sum [PAIRS];
   logic signed [TOTAL_BITS-1:0]           total;
   logic signed [SUM_BITS-1:0]             rounded;
