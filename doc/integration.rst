@@ -105,10 +105,10 @@ cycles (14.5 ns) on both resets together therefore meets both minimums.
 
 After release, the register block replays the settings to the core side and
 then sets ``core_ready`` (``STATUS`` bit 0). ``STATUS`` is read from a copy on
-``axil_clk``, so it can be polled at any time without an error response. The
-AXI4-Lite slave holds its ready signals low until its own replay is done, and
-a first access simply waits. The data ports accept nothing until
-``core_ready`` is 1.
+``axil_clk``, so it can be polled at any time without an error response. An
+access made while the core is still in reset is answered at once, and one
+made during the replay waits for it, as the Interface chapter gives under
+Clocks and resets. The data ports accept nothing until ``core_ready`` is 1.
 
 A reset of one domain alone is allowed at any time. The coefficient and
 sine/cosine tables survive a core reset, but the group buffers, the sum
@@ -142,13 +142,10 @@ A driver brings the block into operation in this order.
    start at slot 0 with sample index 0.
 6. Preload the first bursts of every enabled group, from index 0, keeping to
    the burst rules below.
-7. Allow the deframer to dispatch the preload. No register shows that it has
-   finished. The staging buffer holds at most 1,024 samples. Dispatch sends
-   one a cycle at most, and a partition takes a sample only about every
-   eight cycles, since each one is a read-modify-write of a group buffer
-   word, so allow 10,000 core cycles for a full staging buffer. An
-   underflow bit in ``GROUP_STATUS`` after the next step shows a preload that
-   was late.
+7. Allow the deframer to dispatch the preload, for the time that the
+   Interface chapter gives under Group input for the samples in the staging
+   buffer. No register shows that it has finished. An underflow bit in
+   ``GROUP_STATUS`` after the next step shows a preload that was late.
 8. Set ``RUN``. The group path of every partition fills its sum queue, and
    ``s_wb_tready`` rises once every partition has a sum queued. The
    modulator then starts the wideband stream at sample 0.
@@ -203,8 +200,16 @@ floor(m/64) + ``DEPTH``. Before the first beat the limit is index
 
 At the other end, sample n of a group must be in its group buffer before the
 group path reaches slot 64n. The group path runs up to four slots ahead, so
-that can happen as soon as wideband beat 64n - 4 is accepted. Bursts are sent
-in turn for all groups of all antennas, and a burst that waits for credits
+that can happen as soon as wideband beat 64n - 4 is accepted. A burst of a
+running stream must therefore have its ``tlast`` accepted no later than the
+time that its first sample needs to reach its group buffer (Interface
+chapter, Group input) before beat 64n - 4 can be accepted, where n is the
+index of that sample. Slots are
+at least nine cycles apart, so the 956 slots from wideband beat 64 (n - 15)
+to beat 64n - 4 take at least 8,604 cycles, longer than a full staging
+buffer takes to reach the partitions. A burst whose ``tlast`` is accepted no
+later than beat 64 (n - 15) is therefore always in time. Bursts are sent in
+turn for all groups of all antennas, and a burst that waits for credits
 holds back every burst behind it, so a modulator that sends one group far
 ahead of the others can make the others late.
 

@@ -69,11 +69,15 @@ A reset of one domain alone does the following.
   synchronizer output asserts until ``core_ready`` (bit 0 of ``STATUS``)
   is 1 again. After the reset ends, the register block writes every setting
   to the core side again (the replay) and then sets ``core_ready``. An
-  AXI4-Lite access to a core resource that is pending when the core reset
-  arrives, or that is made while ``core_ready`` is 0, ends with ``SLVERR``.
-  A table write that reached the partition in the cycles before the reset
-  may have taken effect, so the entry then holds either its old or its new
-  value and should be written again. Any other such access has no effect.
+  AXI4-Lite access made while the core is in reset is answered at once,
+  with ``SLVERR`` for a core resource and ``OKAY`` for anything else. Once
+  the core is out of reset, every access waits with its ready signals low
+  until the replay is done, and is then served normally. An access to a
+  core resource that is pending when the core reset arrives also ends with
+  ``SLVERR``. A table write that reached the partition in the cycles before
+  the reset may have taken effect, so the entry then holds either its old or
+  its new value and should be written again. Any other such access has no
+  effect.
 * Register reset: the AXI4-Lite slave and the register file return to their
   reset values, and those values are replayed to the core side, so ``RUN``
   becomes 0 and every group is disabled. The core side keeps its working
@@ -177,6 +181,10 @@ The deframer checks each burst and discards it whole, sets a bit in
    * - 3
      - ``tdest`` changes within the burst
 
+A discarded burst sets every bit whose condition holds at its header, or
+else in the first cycle of the burst in which one holds, and nothing is
+checked after that. A group field of ``GROUPS`` or more sets bit 0 without
+bit 1.
 A burst of bit 2 or 3 is dropped up to and including its ``tlast`` beat.
 A burst that has passed its checks is kept in the staging buffer until it
 has been handed to its partition. The staging buffer holds 256 words of two
@@ -186,10 +194,19 @@ the staging buffer or its list of eight bursts is full, and while
 being dispatched, so nine checked bursts can be held at once.
 
 Bursts are dispatched in arrival order, one sample a cycle at most, and a
-sample is sent only when its group has a credit. A partition takes a sample
-about every eight cycles, since each one is a read-modify-write of a group
-buffer word, so a full staging buffer of 1,024 samples can take up to
-10,000 cycles to reach the partitions. A sample that reaches its partition
+sample is sent only when its group has a credit. Each sample is a
+read-modify-write of a group buffer word, so a partition stores one sample
+every eight cycles, and waits two cycles more in each slot with p = 0, whose
+first two cycles the filter uses to read the buffers. While no burst waits for
+credits, a sample is therefore in its group buffer at most 8 (k + 8) cycles
+after the ``tlast`` of its burst is accepted, plus two cycles for each slot
+with p = 0 that starts meanwhile. Here k is the number of samples queued ahead
+of it in the staging buffer (those of earlier bursts not yet dispatched, and
+those before it in its own burst). The 8 in k + 8 counts the sample itself, up
+to six samples that its partition already holds, and one for the pipeline from
+the staging buffer to the group buffer. A full staging buffer (k = 1,023) thus
+reaches the partitions within 8 x 1,031 + 2 x 15 = 8,278 cycles, since at most
+15 slots with p = 0 start in that time. A sample that reaches its partition
 after the group path has loaded its index is late (see below), so software
 must allow that time between the last burst of a preload and ``RUN``. Each group starts with
 ``DEPTH`` credits, spends one for each sample sent, and gets one back when
@@ -203,11 +220,17 @@ bursts behind it. To avoid that, the modulator must keep to these rules:
   waits for more than the credits that the next read returns.
 
 Inside the partition, a group accepts a sample whose index is exactly the
-read index plus the number of samples it holds. A sample with an index below
-the read index is late. Any other index is out of sequence. Late and
-out-of-sequence samples are dropped, set their bit in ``GROUP_STATUS`` and
-return their credit. So a group that has fallen behind takes up its stream
-again at the first sample that arrives in time.
+read index plus the number of samples it holds. A sample is late when its
+index i is below the read index n, that is, when (n - i) mod 65,536 is 1 to
+32,768. Any other index is out of sequence. Late and out-of-sequence
+samples are dropped, set their bit in ``GROUP_STATUS`` and return their
+credit. So a group that has fallen behind takes up its stream again at the
+first sample that arrives in time. A discarded burst, however, leaves a gap
+in its group's sequence, so every later sample of that group that arrives
+ahead of the read index is out of sequence. For a stream that keeps ahead,
+the group contributes zero from the gap on until it is disabled and enabled
+again, after which the modulator sends its stream from ``READ_INDEX`` as for
+an enable while running (Integration notes, Start-up sequence).
 
 Output
 ------
@@ -294,7 +317,8 @@ addresses and 32-bit data (``s_axil_awaddr``, ``awvalid``, ``awready``,
 ``wdata``, ``wstrb``, ``wvalid``, ``wready``, ``bresp``, ``bvalid``,
 ``bready``, ``araddr``, ``arvalid``, ``arready``, ``rdata``, ``rresp``,
 ``rvalid``, ``rready``). There are no protection signals, and ``wstrb`` is
-ignored: a write always writes the whole register.
+ignored: a write always writes the whole register. Bits that a register
+does not list read 0, and writes to them are ignored.
 
 The slave serves one transaction at a time and takes the next one only after
 the response handshake of the last. A write is taken when both ``awvalid``
@@ -308,14 +332,15 @@ copy. A write to a setting updates the register file and is forwarded to the
 core side before the response. Reading a setting returns the register file's
 value at once. Everything else (status, counters and tables) is a core
 resource, read and written on the core side. An access to a core resource
-while ``core_ready`` is 0 returns ``SLVERR``. Note that a core write whose
+made while the core is in reset returns ``SLVERR``. Note that a core write whose
 acknowledgement is lost to a core reset arriving in the same cycles answers
 ``SLVERR`` although it took effect (see the core reset above). Any other access returns
 ``OKAY``. An address that is not listed, an offset that is not a multiple of
 4, and a ``PHASE_INC`` or ``START_INDEX`` offset of a group ``GROUPS`` or
-above read 0 and ignore writes. A write to a read-only register has no
-effect, and for a core register (``DISCARDED``, ``READ_INDEX``,
-``START_INDEX``) it still answers ``SLVERR`` while ``core_ready`` is 0.
+above read 0, ignore writes and answer ``OKAY`` at any time, also while
+``core_ready`` is 0. A write to a read-only register has no effect, and for
+a core register (``DISCARDED``, ``READ_INDEX``, ``START_INDEX``) it still
+answers ``SLVERR`` while the core is in reset.
 
 Global registers (0x0000 to 0x0FFF)
 ...................................
@@ -387,7 +412,8 @@ a read there returns antenna 0's value.
      - RW setting
      - 0
      - [GROUPS-1:0], one bit a group. The response comes once both the
-       partition and the deframer use the new value.
+       partition and the deframer use the new value. Writing 1 for a group
+       that is already enabled changes nothing for that group.
    * - 0x004
      - ``WB_DELAY``
      - RW setting
@@ -504,15 +530,17 @@ outcome is as follows. No other resource is shared between requests.
 
    * - Requests
      - Outcome
-   * - AXI4-Lite write and read offered in the same cycle
-     - The write is served first. The read is taken after the write's
-       response handshake, so a read of the address just written returns the
-       new value.
+   * - AXI4-Lite write (address and data) and read both offered when the
+       slave takes its next transaction
+     - The write is served first, whichever was offered first. The read is
+       taken after the write's response handshake, so a read of the address
+       just written returns the new value.
    * - AXI4-Lite write address without its data (or data without its
        address) while a read is offered
      - The read is served. The write is taken once both halves are present.
    * - AXI4-Lite access during the replay after a reset
-     - Waits with its ready signals low until the replay is done.
+     - Waits with its ready signals low until the replay is done, and is
+       then served normally (Clocks and resets).
    * - two accesses to the same partition (settings, status or tables)
      - They take effect in the order of their responses, since the slave
        serves one transaction at a time.
@@ -549,7 +577,9 @@ outcome is as follows. No other resource is shared between requests.
    * - BIST start while a run is busy
      - Ignored, and not kept for later. The run in progress goes on.
    * - BIST start while the core is in reset
-     - Lost. No run starts, and ``bist_busy`` stays 0.
+     - Lost. No run starts, and ``bist_busy`` stays 0. A start that reaches
+       the controller after the core reset has ended starts a run, also
+       during the replay before ``core_ready`` is 1.
    * - core reset during a BIST run
      - The run stops. Busy, done and the fail bits are cleared, and the
        SRAMs hold whatever the run had written.

@@ -72,9 +72,10 @@ edges aligned, so paths between the two are timed as synchronous paths and
 the two trees are balanced to each other at the top. The crossing between
 them uses a four-phase request and acknowledge with single registers and
 held payload, not synchronizers. ``tck`` is asynchronous to both. The BIST
-start crosses from ``tck`` as a toggle through a synchronizer, busy and done
-come back through synchronizers, and the fail bits are captured only after
-the synchronized done is seen. The constraints of each mode are given in the
+start crosses from ``tck`` as a level that the TAP holds until the
+controller's synchronized copy comes back, busy and done come back through
+synchronizers, and the fail bits are captured only after the synchronized
+done is seen. The constraints of each mode are given in the
 Constraints chapter.
 
 Resets
