@@ -44,7 +44,8 @@ Every clock has an uncertainty of 27 ps for setup and 8 ps for hold.
 
 Cells and nets are derated by 5% early and late (0.95 and 1.05). The SRAM
 macros (``fakeram*``) have only a typical view, so their cell delays are
-derated by 10% instead. Every input, clocks included, is driven by
+derated by 10% instead, and their setup and hold times both grow by 10%
+(``-cell_check`` at 1.10 early and late). Every input, clocks included, is driven by
 ``BUFx4_ASAP7_75t_R``, and every output carries 10 fF.
 
 Modes
@@ -64,7 +65,7 @@ Modes
      - 0
      - hold only
    * - ``shift``
-     - 1
+     - 2,000 ps budget
      - 1
      - 2,000 ps budget
      - 2,000 ps budget
@@ -74,7 +75,9 @@ Modes
      - 0
      - hold only
 
-The values are set by case analysis. Outside ``shift`` the scan ports have a
+The values are set by case analysis. In ``shift`` only ``test_mode`` is held,
+so ``scan_en`` is timed into the scan enable of every flip-flop, where it
+switches between shift and capture. Outside ``shift`` the scan ports have a
 budget of 0 against the clock of their chain, and ``scan_out`` keeps only its
 hold check. The ``mbist`` mode uses the same constraints as ``func``, because
 the BIST controller and the SRAM collars run on ``core_clk``.
@@ -184,9 +187,12 @@ Exceptions
    * - Exception
      - Modes
      - Reason
-   * - case analysis on ``scan_en`` and ``test_mode``
+   * - case analysis on ``test_mode``
      - all
-     - Both are static within a mode, high in ``shift`` and low otherwise.
+     - It is static within a mode, high in ``shift`` and low otherwise.
+   * - case analysis 0 on ``scan_en``
+     - ``func``, ``mbist``
+     - It is held low outside ``shift``.
    * - case analysis 0 on ``scan_in``
      - ``func``, ``mbist``
      - ``scan_in`` feeds only the scan multiplexers, which ``scan_en``
@@ -272,14 +278,19 @@ The physical flow reads ``flow/sdc/rbf_tx_flow.sdc`` and
 sign-off SDC of its level in ``func``, with ``scan_en`` and ``test_mode`` left
 free, so that placement, clock tree synthesis and repair also fix hold on the
 scan paths. ``scan_en``, ``test_mode`` and ``scan_in`` then have a budget of 0
-against their clocks, so their setup is easy to meet and their hold is
-repaired like that of any other port. The flow SDC sources its sibling in
+against their clocks, and their hold is repaired like that of any other port.
+The setup of ``scan_en`` and ``test_mode`` is cut in the flow, because they
+switch only between modes or, for ``scan_en``, in ``shift``, where the
+sign-off times it at the 10 ns shift clock. The flow SDC sources its sibling in
 ``flow/sdc``, and falls back to the folder of ``SDC_FILE`` when the flow reads
 a copy of it.
 
 The timing views of the partition are written with ``view_timing`` set to 1.
 The clock port then has no driving cell, because ``write_timing_model`` would
-add its delay to every arc of the view.
+add its delay to every arc of the view. The views are written in ``func``,
+where ``scan_en`` is held, so they carry no check at the partition's
+``scan_en`` pin. In ``shift``, ``scan_en`` is timed from that pin by the
+partition's own sign-off and across the hierarchy by the flat timing check.
 
 Port budgets follow the clock tree, so the flow reads the SDC again after the
 tree is built (with ``clock_tree_built`` set), and before timing repair.
