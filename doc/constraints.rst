@@ -262,11 +262,17 @@ Crossings
      - ``tck``
      - qualified by the synchronized done
      - all
+   * - BIST done mirror
+     - ``tck``
+     - ``core_clk``
+     - synchronizer, three stages
+     - all
 
 The start request is a level that the TAP holds until the mirror of the
-synchronized request comes back. The fail register is loaded in the cycle in
-which done rises and holds until the next run ends, and the TAP captures it
-only while the synchronized done is high, so it is stable when sampled. Paths
+synchronized request comes back. The fail register is loaded only as the
+done toward the TAP rises, and only while the TAP's synchronized done,
+mirrored back, is low. No reset clears it, so it holds whenever the TAP
+captures it under the synchronized done. Paths
 between ``core_clk`` and ``axil_clk`` are not crossings, and no path joins
 ``tck`` and ``axil_clk``.
 

@@ -230,8 +230,8 @@ the data path idle and followed by a core reset.
 4. When done is seen, bits 27 to 2 of the captured value are the 26 fail
    bits. All zero means that every SRAM passed. The Interface chapter maps
    each bit to its SRAM.
-5. Apply a core reset, which clears the fail bits, the group buffers, the
-   queues and the delay lines. Then run the start-up sequence again from
+5. Apply a core reset, which clears done (so a capture shows no fail bits),
+   the group buffers, the queues and the delay lines. Then run the start-up sequence again from
    step 3.
 
 Scan

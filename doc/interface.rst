@@ -62,7 +62,8 @@ A reset of one domain alone does the following.
 
 * Core reset: every ``clk`` register of the top and the partitions is
   cleared, including the deframer, the staging and alignment pointers, the
-  group queues, the sticky status flags and the BIST controller. SRAM
+  group queues, the sticky status flags and the BIST controller (but for
+  its fail register, which the TAP reads only under done). SRAM
   contents (coefficient and sine/cosine tables among them) are kept. The
   register file is not touched. ``s_wb_tready``, ``s_grp_tready`` and
   ``m_duc_tvalid`` are low from the first ``clk`` edge after the
@@ -287,14 +288,16 @@ A + 1 slots have run since the last reset or write of ``ALIGN_DELAY``.
 The group read index n advances by one at every slot with p = 0. At that
 slot each enabled group loads x[n] from its buffer into its history,
 frees the entry and returns its credit. A group that holds no sample then
-loads zero and sets its underflow bit in ``GROUP_STATUS``.
+loads zero and sets its underflow bit in ``GROUP_STATUS``. The bit is set
+when that slot's group sum is taken, and only if the group is still in it,
+so a disable that drops the group from that slot leaves the bit clear.
 
 A group that is enabled starts at the next slot with p = 0: its history is
 zero, its phase is 0, and its ``START_INDEX`` is the read index loaded at
 that slot. After reset every group is disabled and the read index is 0, so
 groups enabled before ``RUN`` is set start at slot 0 with index 0. A group
-that is disabled stops at once in the group path: from its next slot it
-contributes zero, its buffer is emptied, its history and phase are cleared,
+that is disabled stops at once in the group path: it contributes zero to
+every slot whose group sum is not yet taken, its buffer is emptied, its history and phase are cleared,
 the deframer drops the rest of its burst and its credits return to
 ``DEPTH``. Because the group path runs up to four slots ahead of the
 wideband stream, sums already queued keep the group, so the output changes
@@ -323,6 +326,10 @@ does not list read 0, and writes to them are ignored.
 The slave serves one transaction at a time and takes the next one only after
 the response handshake of the last. A write is taken when both ``awvalid``
 and ``wvalid`` are high, and ``awready`` and ``wready`` rise together. The
+ready signals are high for one cycle, from the cycle after the slave sees the
+valid signals, and the access takes place at the edge that ends it only if
+its valid signals are still high there. An access withdrawn before that edge
+(which only a master reset may do) has no effect and gets no response. The
 response comes when the access is complete, including its effect on the core
 side. ``bresp`` and ``rresp`` are ``OKAY`` (0b00) or ``SLVERR`` (0b10), never
 anything else.
@@ -499,11 +506,16 @@ address of each (addresses beyond an SRAM's depth are skipped), with solid
 antenna a owns bits 6a to 6a + 5 (group buffers 0 to 2, coefficient table,
 sine/cosine table, wideband delay), bit 24 is the staging buffer and bit 25
 the alignment buffer. Busy and done come through a synchronizer into the
-``tck`` domain, and the fail bits are captured only once done is seen.
+``tck`` domain, and the fail bits are captured only once done is seen. The
+done that the TAP sees rises only after the TAP has seen the previous done
+low, and the fail bits change only then, so a capture shows done only with
+the fail bits of the last run.
 A run overwrites every SRAM and leaves each holding one solid background
 (every word all zeros or all ones), and the data path must be idle (``RUN``
 0) while it runs. After reading the result, software resets the core (which
-clears the fail bits) and writes the tables again. A run takes about 2,600
+clears done, so a capture then shows no fail bits) and writes the tables
+again. For up to two rising edges of ``tck`` after the core reset, a capture
+can still show done with the fail bits of the last run. A run takes about 2,600
 core cycles.
 
 Scan
@@ -565,7 +577,10 @@ outcome is as follows. No other resource is shared between requests.
        bursts still in the deframer are discarded (``GROUP_ERRORS`` bit 1).
    * - ``WB_DELAY`` or ``ALIGN_DELAY`` written while ``RUN`` is 1
      - The delay line's fill counter restarts, and its part of the output is
-       zero until D (or A) samples have been written again (Data path).
+       zero until D (or A) samples have been written again (Data path). A
+       slot written into the delay line in the cycle of the write counts
+       before it, so the new delay and the restart take effect at the same
+       slot.
    * - memory BIST run and data traffic or table access
      - For the whole run the collars own every SRAM. Samples written to the
        group buffers, the staging buffer, the delay lines and the alignment
@@ -581,8 +596,9 @@ outcome is as follows. No other resource is shared between requests.
        the controller after the core reset has ended starts a run, also
        during the replay before ``core_ready`` is 1.
    * - core reset during a BIST run
-     - The run stops. Busy, done and the fail bits are cleared, and the
-       SRAMs hold whatever the run had written.
+     - The run stops. Busy and done are cleared, the TAP captures the fail
+       bits as 0 from the second rising edge of ``tck`` after the reset, and
+       the SRAMs hold whatever the run had written.
    * - test reset during a BIST run
      - The run goes on, and the reset itself never starts a run, because
        the start is a level that the reset clears.

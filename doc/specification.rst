@@ -75,7 +75,9 @@ held payload, not synchronizers. ``tck`` is asynchronous to both. The BIST
 start crosses from ``tck`` as a level that the TAP holds until the
 controller's synchronized copy comes back, busy and done come back through
 synchronizers, and the fail bits are captured only after the synchronized
-done is seen. The constraints of each mode are given in the
+done is seen. That synchronized done returns to the controller through a
+three-stage synchronizer, and new fail bits are loaded only while it is
+low. The constraints of each mode are given in the
 Constraints chapter.
 
 Resets
@@ -92,7 +94,8 @@ Resets
      - ``rst_n``
      - three-stage synchronizer on ``clk``, then a registered tree of two
        levels, with one leaf for each partition
-     - every ``clk`` register of the top and the partitions
+     - every ``clk`` register of the top and the partitions but the BIST
+       fail register
    * - register
      - ``axil_rst_n``
      - three-stage synchronizer on ``axil_clk``
@@ -192,11 +195,13 @@ Antenna partition
      - registers
    * - modulator
      - for each group, a 16-bit phase accumulator and one complex multiply a
-       slot on two real multipliers over two cycles
+       slot on two real multipliers over two cycles, into 33 bits, since yQ
+       reaches 2^31 when both products are (-32768)^2
      - sine/cosine table, 256 words, one read for each group a slot
        (``fakeram7_256x32``)
    * - sum queue
-     - four entries of the full-precision group sum
+     - four entries of the group sum, rounded to the output scale (21 bits),
+       which is exact because the wideband sample enters at that scale
      - registers
    * - wideband delay
      - D of 0 to 255 samples, one write and one read a slot, with a fill

@@ -114,7 +114,13 @@ reason = "start mirror, busy and done from the bist controller into the tap"
 scheme = "qualified"
 from = ["u_bist_controller*fail*"]
 gated_by = ["u_tap*u_done_sync*stage_q*1*"]
-reason = "fail is loaded in the cycle that done rises and holds until the next run ends, and the tap takes it only while the synchronized done is high"
+reason = "fail is loaded only as the done toward the tap rises, and only while the tap's synchronized done, mirrored back, is low; no reset clears it, so it holds whenever the tap takes it under the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap*u_done_sync*stage_q*1*"]
+stages = 3
+reason = "the tap's synchronized done, mirrored back so that the bist controller loads new fail bits only while the tap sees done low"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -9,7 +9,9 @@ module rbf_bist_controller
   output logic                                    start_mirror,
   output logic                                    busy,
   output logic                                    done,
+  output logic                                    report_done,
   output logic [ANTENNAS*ANTENNA_SRAMS+1:0]       fail,
+  input  logic                                    report_mirror,
 
   // collars
   output logic [ANTENNAS+1:0]                     destination_enable,
@@ -75,7 +77,6 @@ module rbf_bist_controller
       drain_count <= '0;
       busy <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
       fail_seen <= '0;
       enable <= 1'b0;
       command <= '0;
@@ -133,7 +134,6 @@ module rbf_bist_controller
           if (drain_count == '0) begin
             busy <= 1'b0;
             done <= 1'b1;
-            fail <= fail_seen;
             state <= IDLE;
           end else begin
             drain_count <= drain_count - 5'd1;
@@ -144,6 +144,34 @@ module rbf_bist_controller
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // result toward the tap
+  // fail is loaded only as report_done rises, and only while the mirror of the tap's synchronized
+  // done is low. A core reset clears report_done but not fail, so the tap never sees fail cleared
+  // under done. A report_done pulse cut short by a reset or a start can reach done_seen after the
+  // next load only if tck is slower than half a run, and the mirror then blocks every load from
+  // three cycles after done_seen rises, a tck period ahead of the capture. The collars hold
+  // fail_seen while done is high.
+  logic report_seen;
+
+  rbf_sync #(
+    .STAGES(3)
+  ) u_mirror_sync (
+    .clk (clk),
+    .d   (report_mirror),
+    .q   (report_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      report_done <= 1'b0;
+    end else if (!done) begin
+      report_done <= 1'b0;
+    end else if (!report_done && !report_seen) begin
+      report_done <= 1'b1;
+      fail <= fail_seen;
     end
   end
 

@@ -59,6 +59,7 @@ module rbf_config_forwarder
   logic [ANTENNAS-1:0]        pending;
   logic [ANTENNAS-1:0]        pending_next;
   logic                       pick_up;
+  logic [7:0]                 align_value;
   logic                       group_enable_write;
   logic [31:0]                local_value;
 
@@ -107,6 +108,7 @@ module rbf_config_forwarder
       cfg_wdata <= '0;
       run <= 1'b0;
       align_delay <= '0;
+      align_value <= '0;
       align_write <= 1'b0;
       errors_clear <= '0;
       group_enable <= '0;
@@ -126,6 +128,12 @@ module rbf_config_forwarder
       // dropped it, so a stale request never runs after the reset.
       if (!request_seen) begin
         armed <= 1'b1;
+      end
+
+      // The new delay follows the write pulse by a cycle, so that it takes effect in the cycle in
+      // which the alignment's fill count restarts.
+      if (align_write) begin
+        align_delay <= align_value;
       end
 
       // rising enables reach the deframer late
@@ -169,7 +177,7 @@ module rbf_config_forwarder
                   core_ready <= 1'b1;
                 end
                 REGISTER_ALIGN_DELAY: begin
-                  align_delay <= request_wdata[7:0];
+                  align_value <= request_wdata[7:0];
                   align_write <= 1'b1;
                 end
                 REGISTER_GROUP_ERRORS: begin

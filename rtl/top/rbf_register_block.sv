@@ -86,6 +86,7 @@ module rbf_register_block
   enum logic [2:0] {
     IDLE,
     ACCEPT,
+    APPLY,
     FORWARD,
     RESPOND,
     REPLAY,
@@ -301,7 +302,7 @@ module rbf_register_block
     response_code = RESPONSE_OKAY;
     response_value = '0;
     case (state)
-      ACCEPT: begin
+      APPLY: begin
         if (!forward) begin
           respond = 1'b1;
           if (core_access && !core_ready_seen) begin
@@ -401,7 +402,18 @@ module rbf_register_block
           end
         end
 
+        // The ready signals are high in ACCEPT, so its edge is the handshake. An access whose
+        // valid signals fell before that edge (a master reset ahead of the synchronized register
+        // reset) is dropped with no effect and no response.
         ACCEPT: begin
+          if (access_write ? (s_axil_awvalid && s_axil_wvalid) : s_axil_arvalid) begin
+            state <= APPLY;
+          end else begin
+            state <= IDLE;
+          end
+        end
+
+        APPLY: begin
           if (access_write && setting_access) begin
             if (is_control) begin
               run <= write_data[0];

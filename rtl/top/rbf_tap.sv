@@ -10,6 +10,7 @@ module rbf_tap (
   input  logic         bist_start_mirror,
   input  logic         bist_busy,
   input  logic         bist_done,
+  output logic         bist_done_mirror,
   input  logic [25:0]  bist_fail
 );
 
@@ -53,6 +54,8 @@ module rbf_tap (
     .d   (bist_done),
     .q   (done_seen)
   );
+
+  assign bist_done_mirror = done_seen;
 
   // tap controller
   localparam logic [3:0] TEST_LOGIC_RESET = 4'd0;

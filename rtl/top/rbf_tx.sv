@@ -264,6 +264,8 @@ module rbf_tx
   // test access and memory bist
   logic                                  bist_start_request;
   logic                                  bist_start_mirror;
+  logic                                  bist_report_done;
+  logic                                  bist_done_mirror;
   logic [ANTENNAS*ANTENNA_SRAMS+1:0]     bist_fail;
 
   rbf_tap u_tap (
@@ -276,7 +278,8 @@ module rbf_tx
     .bist_start_request (bist_start_request),
     .bist_start_mirror  (bist_start_mirror),
     .bist_busy          (bist_busy),
-    .bist_done          (bist_done),
+    .bist_done          (bist_report_done),
+    .bist_done_mirror   (bist_done_mirror),
     .bist_fail          (bist_fail)
   );
 
@@ -287,7 +290,9 @@ module rbf_tx
     .start_mirror        (bist_start_mirror),
     .busy                (bist_busy),
     .done                (bist_done),
+    .report_done         (bist_report_done),
     .fail                (bist_fail),
+    .report_mirror       (bist_done_mirror),
     .destination_enable  (bist_enable),
     .destination_command (bist_command),
     .antenna_fail        (antenna_bist_fail),
