@@ -21,6 +21,7 @@ module rbf_tap (
 
   logic test_rst_n;
   logic start_acknowledged;
+  logic start_pending;
   logic busy_seen;
   logic done_seen;
 
@@ -107,11 +108,16 @@ module rbf_tap (
   logic         select_idcode;
   logic         select_bist;
   logic [27:0]  bist_capture;
+  logic         result_valid;
+
+  // A done seen before the start's handshake has ended may still be the last run's, while the
+  // new run has ended unseen behind it at a slow tck, so the start reads as busy until then.
+  assign result_valid = done_seen && !start_pending;
 
   always_comb begin
     select_idcode = instruction == INSTRUCTION_IDCODE;
     select_bist = instruction == INSTRUCTION_BIST;
-    bist_capture = {done_seen ? bist_fail : 26'd0, done_seen, busy_seen};
+    bist_capture = {result_valid ? bist_fail : 26'd0, result_valid, busy_seen || start_pending};
   end
 
   always_ff @(posedge tck or negedge test_rst_n) begin
@@ -121,11 +127,18 @@ module rbf_tap (
       instruction_shift <= '0;
       data_shift <= '0;
       bist_start_request <= 1'b0;
+      start_pending <= 1'b0;
     end else begin
       state <= state_next;
 
       if (start_acknowledged) begin
         bist_start_request <= 1'b0;
+      end
+
+      if (state == UPDATE_DR && select_bist && data_shift[0] && !start_acknowledged) begin
+        start_pending <= 1'b1;
+      end else if (!bist_start_request && !start_acknowledged) begin
+        start_pending <= 1'b0;
       end
 
       case (state)
