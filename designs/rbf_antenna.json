@@ -72,7 +72,8 @@
       "+test=groups",
       "+test=bist",
       "+test=bist_fault",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=align_write,withdrawn_access,full_scale,disable_load,bist_capture"
     ]
   },
   "spec": "doc/interface.rst",

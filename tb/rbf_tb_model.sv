@@ -85,6 +85,7 @@ package rbf_tb_model;
     int align_fill;
 
     change_t pending[$];
+    int changed_slot;
     string label;
 
     function new();
@@ -95,6 +96,7 @@ package rbf_tb_model;
           sincos[a][i] = '0;
       end
       label = "";
+      changed_slot = -1;
       register_resets = 0;
       reset_registers(0);
       reset_core();
@@ -230,9 +232,10 @@ package rbf_tb_model;
 
       // changes due at this slot, in the order they were made
       foreach (pending[i]) begin
-        if (pending[i].slot <= slot)
+        if (pending[i].slot <= slot) begin
           apply(pending[i]);
-        else
+          changed_slot = slot;
+        end else
           remaining.push_back(pending[i]);
       end
       pending = remaining;

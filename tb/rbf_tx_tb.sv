@@ -38,6 +38,7 @@ module rbf_tx_tb;
     DATA_SMALL,
     DATA_ALTERNATING,
     DATA_ZERO,
+    DATA_MINIMUM,
     DATA_FILE
   } data_mode_e;
 
@@ -328,6 +329,9 @@ module rbf_tx_tb;
   int latency_max;
   int latency_count;
   longint output_cycle_q[$];
+  bit record_beats;
+  logic [127:0] beat_record[int];
+  logic [127:0] wideband_record[int];
 
   // group port and generator
   group_beat_t grp_q[$];
@@ -338,6 +342,7 @@ module rbf_tx_tb;
   int gen_max_beats;
   bit gen_mask[ANTENNAS][MAX_GROUPS];
   int next_index[ANTENNAS][MAX_GROUPS];
+  int gen_limit[ANTENNAS][MAX_GROUPS];
   bit zero_first_sample;
   int gen_turn;
   int expected_discarded;
@@ -350,6 +355,33 @@ module rbf_tx_tb;
   int partition_outputs;
   int partition_ready_count;
   logic [31:0] partition_ready_data;
+
+  // port and generator settings, set again before each test of a run that holds several
+  function automatic void default_knobs();
+    wb_data_mode = DATA_RANDOM;
+    wb_valid_percent = 100;
+    wb_late_max = 0;
+    wb_wait_left = 0;
+    wb_hold = 1'b0;
+    wb_budget = 0;
+    duc_ready_percent = 100;
+    duc_stall_percent_x10 = 0;
+    duc_stall_max = 0;
+    duc_stall_left = 0;
+    measure_latency = 1'b0;
+    grp_gap_percent = 0;
+    generator_on = 1'b0;
+    gen_data_mode = DATA_RANDOM;
+    gen_lead = 8;
+    gen_max_beats = 4;
+    vector_compare = 1'b0;
+    record_beats = 1'b0;
+    for (int a = 0; a < ANTENNAS; a++)
+      for (int g = 0; g < MAX_GROUPS; g++) begin
+        gen_mask[a][g] = 1'b0;
+        gen_limit[a][g] = 1 << 30;
+      end
+  endfunction
 
   initial begin : bench_defaults
     datapath_model first_model;
@@ -399,38 +431,20 @@ module rbf_tx_tb;
     partition_slots_on = 1'b0;
     partition_slot_wait = 0;
 
-    wb_data_mode = DATA_RANDOM;
-    wb_valid_percent = 100;
-    wb_late_max = 0;
-    wb_wait_left = 0;
-    wb_hold = 1'b0;
-    wb_budget = 0;
+    default_knobs();
     slots_accepted = 0;
     wb_file_index = 0;
     last_accept_cycle = 0;
-
-    duc_ready_percent = 100;
-    duc_stall_percent_x10 = 0;
-    duc_stall_max = 0;
-    duc_stall_left = 0;
     slots_out = 0;
     duc_waiting = 1'b0;
     duc_held_data = '0;
-    measure_latency = 1'b0;
     latency_min = 1 << 30;
     latency_max = -1;
     latency_count = 0;
-
-    grp_gap_percent = 0;
-    generator_on = 1'b0;
-    gen_data_mode = DATA_RANDOM;
-    gen_lead = 8;
-    gen_max_beats = 4;
     gen_turn = 0;
     zero_first_sample = 1'b0;
     expected_discarded = 0;
     expected_errors = '0;
-    vector_compare = 1'b0;
 
     reg_run = 1'b0;
     reg_align = '0;
@@ -441,7 +455,6 @@ module rbf_tx_tb;
       staged_half[a] = '0;
       for (int g = 0; g < MAX_GROUPS; g++) begin
         reg_phase[a][g] = '0;
-        gen_mask[a][g] = 1'b0;
         next_index[a][g] = 0;
       end
       for (int w = 0; w < 128; w++)
@@ -537,6 +550,11 @@ module rbf_tx_tb;
         latency_max = latency;
     end
 
+    if (record_beats) begin
+      beat_record[slot] = beat;
+      wideband_record[slot] = wideband;
+    end
+
     lag_wideband.push_back(wideband);
     lag_beat.push_back(beat);
     lag_slot.push_back(slot);
@@ -606,6 +624,8 @@ module rbf_tx_tb;
     wb_accepted_q.delete();
     accept_cycle_q.delete();
     output_cycle_q.delete();
+    beat_record.delete();
+    wideband_record.delete();
     slots_accepted = 0;
     slots_out = 0;
     duc_waiting = 1'b0;
@@ -883,6 +903,8 @@ module rbf_tx_tb;
           end
           DATA_ZERO:
             beat.data[32 * half +: 32] = '0;
+          DATA_MINIMUM:
+            beat.data[32 * half +: 32] = 32'h80008000;
           DATA_SMALL:
             beat.data[32 * half +: 32] = {16'(random_range(RANDOM_DATA, -9000, 9000)), 16'(random_range(RANDOM_DATA, -9000, 9000))};
           default:
@@ -917,6 +939,8 @@ module rbf_tx_tb;
           if (!gen_mask[a][g] || next_index[a][g] >= read_estimate() + gen_lead)
             continue;
           room = (read_estimate() + DEPTH - 4 - next_index[a][g]) / 2;
+          if (room > (gen_limit[a][g] - next_index[a][g]) / 2)
+            room = (gen_limit[a][g] - next_index[a][g]) / 2;
           beats = random_range(RANDOM_GENERATOR, 1, gen_max_beats);
           if (beats > room)
             beats = room;
@@ -2845,6 +2869,460 @@ module rbf_tx_tb;
     check_bist_status(3'b101);
   endtask
 
+  // ALIGN_DELAY written while slots run, landing at every cycle of two slots
+  task automatic wait_acceptance(input bit axil_phase);
+    int seen;
+    do begin
+      seen = slots_accepted;
+      while (slots_accepted == seen)
+        @(posedge clk);
+    end while (axil_clk !== axil_phase);
+  endtask
+
+  function automatic logic [127:0] aligned_beat(int m, int delay);
+    if (m < delay || !wideband_record.exists(m - delay))
+      return '0;
+    return wideband_record[m - delay];
+  endfunction
+
+  // beats before slot s keep the old delay, the next ones are zero until the line has refilled
+  function automatic bit align_order(int s, int first, int last, int old_delay, int new_delay);
+    for (int m = first; m <= last; m++) begin
+      logic [127:0] expected;
+      if (m < s)
+        expected = aligned_beat(m, old_delay);
+      else if (m < s + new_delay)
+        expected = '0;
+      else
+        expected = aligned_beat(m, new_delay);
+      if (!beat_record.exists(m) || beat_record[m] !== expected)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic string align_text(int m, int old_delay, int new_delay);
+    if (!beat_record.exists(m))
+      return "none";
+    if (beat_record[m] === '0)
+      return "0";
+    if (beat_record[m] === aligned_beat(m, old_delay))
+      return $sformatf("w[%0d]", m - old_delay);
+    if (beat_record[m] === aligned_beat(m, new_delay))
+      return $sformatf("w[%0d]", m - new_delay);
+    return "other";
+  endfunction
+
+  // With no group and WB_DELAY at 0, out[m] is the wideband beat w[m] itself.
+  task automatic test_align_write();
+    bring_up();
+    for (int a = 0; a < ANTENNAS; a++)
+      program_antenna(a, 8'h00, 0);
+    write_register(ALIGN_ADDR, 32'd4);
+    record_beats = 1'b1;
+    wb_budget = -1;
+    resume_wideband();
+    set_run(1'b1);
+    wait_outputs(40);
+
+    // A write reaches the core only at every other clk cycle, and slots are nine cycles apart, so
+    // each offset is taken from acceptances at both phases of axil_clk.
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = 0; offset < 18; offset++)
+        for (int step = 0; step < 2; step++) begin
+          int old_delay;
+          int new_delay;
+          int accepted;
+          int first;
+          int last;
+          bit found;
+          old_delay = (step == 0) ? 4 : 2;
+          new_delay = (step == 0) ? 2 : 4;
+          wait_acceptance(phase);
+          accepted = slots_accepted - 1;
+          wait_core(offset);
+          first = slots_accepted - 1;
+          write_register(ALIGN_ADDR, 32'(new_delay));
+          last = slots_accepted + 1;
+          wait_outputs(last + new_delay + 8);
+          wait_collapse();
+
+          found = 1'b0;
+          for (int s = first; s <= last && !found; s++)
+            found = align_order(s, first - 3, last + new_delay + 4, old_delay, new_delay);
+          if (!found) begin
+            string seen;
+            seen = "";
+            for (int m = first - 1; m <= last + new_delay + 1; m++)
+              seen = {seen, $sformatf(" %0d:%s", m, align_text(m, old_delay, new_delay))};
+            fail($sformatf("ALIGN_DELAY %0d to %0d written %0d cycles after wideband beat %0d: output beats%s, expected w[m - %0d], then %0d zero beats, then w[m - %0d]",
+                           old_delay, new_delay, offset, accepted, seen, old_delay, new_delay, new_delay));
+          end
+        end
+
+    drain();
+    check_counts();
+  endtask
+
+  // register reset that withdraws an offered access, with the handshakes and responses it saw
+  bit withdraw_watch;
+  bit withdraw_taken;
+  bit withdraw_answered;
+
+  always @(posedge axil_clk) begin : withdrawn_access_watch
+    if (withdraw_watch) begin
+      if ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1)
+          || (s_axil_arvalid && s_axil_arready === 1'b1))
+        withdraw_taken = 1'b1;
+      if (s_axil_bvalid === 1'b1 || s_axil_rvalid === 1'b1)
+        withdraw_answered = 1'b1;
+    end
+  end
+
+  // The address leads the data by address_lead cycles (the data leads if negative). The access is
+  // then offered whole for `edges` rising edges and withdrawn as the register reset asserts.
+  task automatic withdraw_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                 input int address_lead, input int edges, input bit response_held = 1'b0);
+    withdraw_taken = 1'b0;
+    withdraw_answered = 1'b0;
+    withdraw_watch = 1'b1;
+    @(negedge axil_clk);
+    if (write) begin
+      s_axil_awaddr = address;
+      s_axil_wdata = data;
+      s_axil_wstrb = 4'hF;
+      s_axil_bready = !response_held;
+      s_axil_awvalid = address_lead >= 0;
+      s_axil_wvalid = address_lead <= 0;
+      repeat ((address_lead < 0) ? -address_lead : address_lead)
+        @(negedge axil_clk);
+      s_axil_awvalid = 1'b1;
+      s_axil_wvalid = 1'b1;
+    end else begin
+      s_axil_araddr = address;
+      s_axil_rready = 1'b1;
+      s_axil_arvalid = 1'b1;
+    end
+    repeat (edges)
+      @(negedge axil_clk);
+    axil_rst_n = 1'b0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    repeat (8)
+      @(negedge axil_clk);
+    axil_rst_n = 1'b1;
+    repeat (20)
+      @(negedge axil_clk);
+    withdraw_watch = 1'b0;
+  endtask
+
+  // a write whose response the master then holds back with bready low
+  task automatic write_response_held(input logic [15:0] address, input logic [31:0] data);
+    @(negedge axil_clk);
+    s_axil_awaddr = address;
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b0;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    do
+      @(posedge axil_clk);
+    while (s_axil_awready !== 1'b1);
+    @(negedge axil_clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    do
+      @(posedge axil_clk);
+    while (s_axil_bvalid !== 1'b1);
+  endtask
+
+  task automatic test_withdrawn_access();
+    int leads[3];
+    int count;
+    int untaken_writes;
+    int untaken_reads;
+    logic [31:0] data;
+    bring_up();
+    for (int i = 0; i < 32; i++)
+      write_sincos(1, 64 + i, random32(RANDOM_DATA));
+
+    // writes, each 0 to 3 cycles after the response to a core read
+    leads = '{0, 2, -2};
+    count = 0;
+    untaken_writes = 0;
+    foreach (leads[l])
+      for (int gap = 0; gap < 4; gap++)
+        for (int edges = 1; edges <= 3; edges++) begin
+          int entry;
+          logic [15:0] address;
+          logic [31:0] old_value;
+          logic [31:0] new_value;
+          entry = 64 + count % 32;
+          count++;
+          address = window(1) + CFG_SINCOS + 16'(4 * entry);
+          old_value = sincos_mirror[1][entry];
+          new_value = ~old_value;
+          read_register(window(1) + CFG_SINCOS + 16'(4 * (entry + 100)), data);
+          repeat (gap)
+            @(posedge axil_clk);
+          withdraw_access(1'b1, address, new_value, leads[l], edges);
+          read_register(address, data);
+          if (!withdraw_taken) begin
+            untaken_writes++;
+            if (data !== old_value)
+              fail($sformatf("SINCOS write withdrawn by a register reset before any handshake (address lead %0d, gap %0d, %0d edges offered): entry reads 0x%08h, expected the old 0x%08h",
+                             leads[l], gap, edges, data, old_value));
+            if (withdraw_answered)
+              fail($sformatf("SINCOS write withdrawn by a register reset before any handshake (address lead %0d, gap %0d, %0d edges offered) got bvalid",
+                             leads[l], gap, edges));
+          end else if (data !== old_value && data !== new_value) begin
+            fail($sformatf("SINCOS write cut by a register reset: entry reads 0x%08h, neither 0x%08h nor 0x%08h",
+                           data, old_value, new_value));
+          end
+          if (data !== old_value)
+            write_sincos(1, entry, data);
+        end
+
+    // offered while the slave holds the last write's response, so it is never taken
+    for (int edges = 1; edges <= 4; edges++) begin
+      int entry;
+      logic [15:0] address;
+      logic [15:0] held_address;
+      logic [31:0] held_value;
+      logic [31:0] old_value;
+      entry = 64 + count % 32;
+      count++;
+      address = window(1) + CFG_SINCOS + 16'(4 * entry);
+      held_address = window(1) + CFG_SINCOS + 16'(4 * (entry + 64));
+      held_value = random32(RANDOM_DATA);
+      old_value = sincos_mirror[1][entry];
+      write_response_held(held_address, held_value);
+      withdraw_access(1'b1, address, ~old_value, 0, edges, 1'b1);
+      read_register(address, data);
+      if (withdraw_taken)
+        fail($sformatf("SINCOS write taken while the last write's response was held (%0d edges offered)", edges));
+      else
+        untaken_writes++;
+      if (data !== old_value)
+        fail($sformatf("SINCOS write withdrawn by a register reset while the last response was held (%0d edges offered): entry reads 0x%08h, expected the old 0x%08h",
+                       edges, data, old_value));
+      expect_register(held_address, held_value, "written before a register reset dropped its response");
+      write_sincos(1, entry + 64, held_value);
+      if (data !== old_value)
+        write_sincos(1, entry, data);
+    end
+
+    // reads of a setting answered at once and of a table entry forwarded to the core
+    untaken_reads = 0;
+    for (int target = 0; target < 2; target++)
+      for (int gap = 0; gap < 4; gap++)
+        for (int edges = 1; edges <= 3; edges++) begin
+          logic [15:0] address;
+          address = (target == 0) ? ID_ADDR : window(1) + CFG_SINCOS + 16'(4 * (64 + gap));
+          read_register(window(1) + CFG_SINCOS + 16'(4 * (200 + edges)), data);
+          repeat (gap)
+            @(posedge axil_clk);
+          withdraw_access(1'b0, address, 32'h0, 0, edges);
+          if (!withdraw_taken) begin
+            untaken_reads++;
+            if (withdraw_answered)
+              fail($sformatf("read of 0x%04h withdrawn by a register reset before any handshake (gap %0d, %0d edges offered) got rvalid",
+                             address, gap, edges));
+          end
+          expect_register(ID_ADDR, ID_VALUE, "after a withdrawn read");
+        end
+
+    $display("withdrawn accesses with no handshake: %0d writes, %0d reads", untaken_writes, untaken_reads);
+    if (untaken_writes < 16 || untaken_reads < 8)
+      fail($sformatf("only %0d writes and %0d reads were withdrawn before a handshake, expected 16 and 8 or more",
+                     untaken_writes, untaken_reads));
+    check_tables();
+  endtask
+
+  // every tap 32767 and every group sample (-32768, -32768), so each group's yQ is 2^31 with
+  // cosine and sine at -32768, and about -2^31 with both at 32767
+  task automatic test_full_scale();
+    logic [7:0] masks[ANTENNAS];
+    int counts[ANTENNAS];
+    logic [31:0] sincos_words[2];
+    logic [31:0] lanes[2];
+    bring_up();
+    for (int w = 0; w < 128; w++)
+      write_coef(BROADCAST, w, 64'h7FFF7FFF7FFF7FFF);
+    counts = '{1, 2, GROUPS - 1, GROUPS};
+    for (int a = 0; a < ANTENNAS; a++)
+      masks[a] = 8'((1 << counts[a]) - 1);
+    sincos_words = '{32'h80008000, 32'h7FFF7FFF};
+    lanes = '{32'h7FFF0000, 32'h80000000};
+    gen_data_mode = DATA_MINIMUM;
+    wb_data_mode = DATA_ZERO;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass > 0) begin
+        set_run(1'b0);
+        generator_on = 1'b0;
+        drain();
+        pulse_core_reset(16);
+        wait_core_ready();
+      end
+      for (int i = 0; i < 256; i++)
+        write_sincos(BROADCAST, i, sincos_words[pass]);
+      record_beats = 1'b1;
+      start_traffic(masks, 0, 0);
+      wait_outputs(3 * PHASES + 8);
+
+      for (int a = 0; a < ANTENNAS; a++)
+        for (int m = 0; m < slots_out; m++)
+          if (beat_record[m][32 * a +: 32] !== lanes[pass]) begin
+            fail($sformatf("full scale, cosine and sine %0d, antenna %0d with %0d groups: beat %0d is (%0d,%0d), expected (%0d,%0d)",
+                           signed'(sincos_words[pass][15:0]), a, counts[a], m,
+                           signed'(beat_record[m][32 * a +: 16]), signed'(beat_record[m][32 * a + 16 +: 16]),
+                           signed'(lanes[pass][15:0]), signed'(lanes[pass][31:16])));
+            break;
+          end
+    end
+
+    generator_on = 1'b0;
+    drain();
+    check_counts();
+    for (int a = 0; a < ANTENNAS; a++)
+      check_group_status(a, 32'h0);
+  endtask
+
+  // Group 2 of antenna 2 starts with two samples and then underflows at its third load. The
+  // disable is swept cycle by cycle across the slots before that load, and the slot at which the
+  // group left the output must agree with its underflow bit.
+  localparam int DISABLE_EARLY = 9;
+  localparam int DISABLE_SPAN = 99;
+
+  task automatic test_disable_load();
+    logic [7:0] masks[ANTENNAS];
+    int landed_min;
+    int landed_max;
+    bring_up();
+    load_tables_random(0);
+
+    // Bursts are dispatched in arrival order, so the other antennas feed two groups each, and the
+    // samples of a restart reach the partition well before their load at any group count.
+    masks = '{8'h03, 8'h03, ALL_GROUPS & ~8'h04, 8'h03};
+    gen_data_mode = DATA_SMALL;
+    gen_max_beats = 2;
+    wb_data_mode = DATA_SMALL;
+    start_traffic(masks, 0, 0);
+    wait_outputs(40);
+
+    landed_min = 1 << 30;
+    landed_max = -(1 << 30);
+    for (int offset = 0; offset < DISABLE_SPAN; offset++) begin
+      int start;
+      int load;
+      int landed;
+      logic [31:0] status;
+      bit underflow;
+
+      wait_mid_block();
+      start = read_estimate() + 1;
+      load = PHASES * (start + 2);
+      write_register(window(2) + CFG_GROUP_ENABLE, 32'(ALL_GROUPS));
+      next_index[2][2] = start;
+      gen_limit[2][2] = start + 2;
+      gen_mask[2][2] = 1'b1;
+
+      while (slots_accepted < load - DISABLE_EARLY)
+        @(posedge clk);
+      wait_core(offset);
+      write_register(window(2) + CFG_GROUP_ENABLE, 32'(ALL_GROUPS & ~8'h04));
+      wait_collapse();
+      while (hypotheses[0].slot <= load + 1)
+        @(posedge clk);
+
+      landed = hypotheses[0].changed_slot - load;
+      underflow = hypotheses[0].underflow[2][2];
+      read_register(window(2) + CFG_GROUP_STATUS, status);
+      $display("disable %0d cycles after wideband beat %0d: group 2 left the output %0d slots from its load, underflow bit %0b, model %0b",
+               offset, load - DISABLE_EARLY - 1, landed, status[2], underflow);
+      if (status[2] !== underflow)
+        fail($sformatf("GROUP_ENABLE disable %0d cycles after wideband beat %0d: group 2 of antenna 2 left the output at slot %0d, %0d from its load at slot %0d, and its underflow bit reads %0b, expected %0b",
+                       offset, load - DISABLE_EARLY - 1, load + landed, landed, load, status[2], underflow));
+      if (landed < landed_min)
+        landed_min = landed;
+      if (landed > landed_max)
+        landed_max = landed;
+      if (status[7:0] !== 8'h0)
+        write_register(window(2) + CFG_GROUP_STATUS, 32'hFF);
+      foreach (hypotheses[i])
+        hypotheses[i].underflow[2] = '0;
+    end
+
+    $display("group 2 disabled from %0d to %0d slots around its load", landed_min, landed_max);
+    if (landed_min > -5 || landed_max < 1)
+      fail($sformatf("the disable landed from %0d to %0d slots around the load, expected -5 to 1 or wider", landed_min, landed_max));
+    generator_on = 1'b0;
+    drain();
+    check_counts();
+    for (int a = 0; a < ANTENNAS; a++)
+      check_group_status(a, 32'h0);
+    check_deframer();
+  endtask
+
+  // A BIST run with a faulty SRAM is read, and a core reset then clears it while the TAP captures
+  // the BIST register again. The reset falls from 8 ns after the capture edge to 111 ns before it.
+  task automatic test_bist_capture();
+    int sites[2];
+    logic [25:0] fail_bits;
+    logic [25:0] run_bits;
+    logic [63:0] tap_data;
+    int done_captures;
+    int clear_captures;
+    sites = '{3, 25};
+    bring_up();
+    tap_idle(3);
+    check_idcode("after the test reset");
+
+    done_captures = 0;
+    clear_captures = 0;
+    for (int step = 0; step < 30; step++) begin
+      real lead_ns;
+      rbf_sram_fault::faulty_sram = sites[step % 2];
+      rbf_sram_fault::fault_address = 17 + step;
+      rbf_sram_fault::fault_bit = step;
+      run_bits = 26'(1) << sites[step % 2];
+      run_bist(fail_bits);
+      rbf_sram_fault::faulty_sram = -1;
+      if (fail_bits !== run_bits)
+        fail($sformatf("BIST with SRAM %0d reading wrong: fail bits 0x%07h", sites[step % 2], fail_bits));
+
+      // the capture is at the third rising tck edge of the scan
+      lead_ns = -8.0 + 4.1 * step;
+      @(posedge tck);
+      fork
+        tap_shift_dr(28, 64'h0, tap_data);
+        begin
+          #(120.0 - lead_ns);
+          pulse_core_reset(16);
+        end
+      join
+      if (tap_data[1] === 1'b1) begin
+        done_captures++;
+        if (tap_data[27:2] !== run_bits)
+          fail($sformatf("BIST capture with the core reset falling %0.1f ns before it shows done with fail bits 0x%07h, the run's are 0x%07h",
+                         lead_ns, tap_data[27:2], run_bits));
+      end else begin
+        clear_captures++;
+      end
+      wait_core_ready();
+    end
+
+    $display("BIST captures across the core reset: %0d with done, %0d cleared", done_captures, clear_captures);
+    if (done_captures == 0 || clear_captures == 0)
+      fail($sformatf("the core reset never fell between done and its clearing in a capture (%0d with done, %0d cleared)",
+                     done_captures, clear_captures));
+    check_bist_status(3'b001);
+  endtask
+
   // directed cases from the model
   logic [31:0] case_counts[5];
   logic [47:0] case_axil[8192];
@@ -2961,29 +3439,53 @@ module rbf_tx_tb;
   endtask
 
   initial begin : sequencer
-    logic [127:0] ignored;
+    string list;
+    string names[$];
+    int from;
     #0;
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     for (int i = 0; i < 8; i++)
       random_state[i] = 64'h9E3779B97F4A7C15 * longint'(seed * 8 + i + 1) ^ 64'hD1B54A32D192ED03;
     tap_shifting = 1'b0;
     tap_checks = 1'b1;
-    case (test_name)
-      "workload": test_workload();
-      "traffic": test_traffic();
-      "resets": test_resets();
-      "delays": test_delays();
-      "bursts": test_bursts();
-      "registers": test_registers();
-      "groups": test_groups();
-      "bist": test_bist();
-      "bist_fault": test_bist_fault();
-      "vectors": test_vectors();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // a comma-separated list runs its tests in turn, each from its own bring-up
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+
+    foreach (names[i]) begin
+      test_name = names[i];
+      if (i > 0) begin
+        compare_lagged(0);
+        default_knobs();
+        @(negedge clk);
+      end
+      case (test_name)
+        "workload": test_workload();
+        "traffic": test_traffic();
+        "resets": test_resets();
+        "delays": test_delays();
+        "bursts": test_bursts();
+        "registers": test_registers();
+        "groups": test_groups();
+        "bist": test_bist();
+        "bist_fault": test_bist_fault();
+        "vectors": test_vectors();
+        "align_write": test_align_write();
+        "withdrawn_access": test_withdrawn_access();
+        "full_scale": test_full_scale();
+        "disable_load": test_disable_load();
+        "bist_capture": test_bist_capture();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    end
     compare_lagged(0);
     finish_bench();
   end
