@@ -73,7 +73,7 @@
       "+test=bist",
       "+test=bist_fault",
       "+test=vectors",
-      "+test=align_write,withdrawn_access,full_scale,disable_load,bist_capture"
+      "+test=align_write,withdrawn_access,full_scale,disable_load,bist_capture,bist_slow_tck"
     ]
   },
   "spec": "doc/interface.rst",

@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements alone before any design
 work, and was later read a second time. Each fault below was shown with a
 concrete failing case. R1 to R18 come from the review and R19 to R22 from the
-second reading, R23 to R25 from the first runs of the testbench, and R26 to
-R34 from the closure runs. Every fix is written into the Specification or the
+second reading, R23 to R25 from the first runs of the testbench, R26 to
+R34 from the closure runs, and R35 from a review of the repairs to the
+alignment delay write, the AXI4-Lite handshake, the BIST result crossing,
+the underflow bit and the modulator width. Every fix is written into the Specification or the
 Interface chapter. The last
 column names the testbench run, flow step or script that covers each case.
 The Verification chapter says which of them have been run.
@@ -351,3 +353,16 @@ The Verification chapter says which of them have been run.
        stand. Repeaters planned in the channels at placement would remove the
        cause.
      - ECO and final report of the run of record
+   * - R35
+     - At a slow or stretched ``tck`` (100 kHz, or two edges more than a
+       run of about 2,600 core cycles after the Update-DR that starts a
+       run), the new run ends while the TAP still sees the last run's done,
+       and the controller holds the new result back until the TAP has seen
+       done low. A capture straight after the start showed done with the
+       last run's fail bits (0x0000000 where the new run had 0x0000008).
+     - medium
+     - The TAP reads a start as busy, with no done or fail bits, from the
+       Update-DR that raises it until the request and its acknowledge are
+       both low.
+     - unit bench of the TAP and BIST controller at 100 kHz and 25 MHz
+       (outside the project); ``bist_slow_tck`` run of the bench

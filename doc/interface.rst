@@ -509,7 +509,9 @@ the alignment buffer. Busy and done come through a synchronizer into the
 ``tck`` domain, and the fail bits are captured only once done is seen. The
 done that the TAP sees rises only after the TAP has seen the previous done
 low, and the fail bits change only then, so a capture shows done only with
-the fail bits of the last run.
+the fail bits of the last run. From the Update-DR that starts a run until
+the start's request and acknowledge are both low again, a capture shows
+busy, with no done and no fail bits.
 A run overwrites every SRAM and leaves each holding one solid background
 (every word all zeros or all ones), and the data path must be idle (``RUN``
 0) while it runs. After reading the result, software resets the core (which

@@ -61,8 +61,9 @@ Testbench runs
 
 The bench drives the AXI4-Lite, wideband, group and TAP ports, generates
 ``clk`` and ``axil_clk`` in one process with rising edges aligned and ``tck``
-at 40 ns with its own phase, and compares every output beat with a
-SystemVerilog scoreboard of the same arithmetic. It reads ``GROUPS`` and
+at 40 ns with its own phase (a test can hold ``tck`` low to stretch a
+period), and compares every output beat with a SystemVerilog scoreboard of
+the same arithmetic. It reads ``GROUPS`` and
 ``DEPTH`` from the package, so it runs at any group count. It has a watchdog
 in every run, and all runs together stay under 40 seconds, because the
 gate-level and mutant checks repeat them many times.
@@ -152,16 +153,70 @@ gate-level and mutant checks repeat them many times.
        compared with the model's expected output and with the scoreboard,
        so that the two models are seen to agree.
      - R1, R12
+   * - ``align_write``
+     - ``ALIGN_DELAY`` written from 4 to 2 and back while slots run, with no
+       group enabled and ``WB_DELAY`` at 0, so that every output beat is a
+       wideband beat. The write lands at each of the 18 core cycles of two
+       slots, from both phases of ``axil_clk``. The output keeps the old
+       delay for at most one more slot, then gives as many zero beats as the
+       new delay, then the new delay.
+     - R9
+   * - ``withdrawn_access``
+     - Writes of sine/cosine entries and reads of ``ID`` and of table
+       entries, offered for one to three edges and withdrawn by a register
+       reset before any handshake (36 write and 24 read cases, the address
+       ahead of, with or behind the data). A withdrawn access has no effect
+       and gets no response. A write offered while the slave holds the last
+       write's response is never taken, and the held write stays written.
+     -
+   * - ``full_scale``
+     - Every tap at 32767 and every group sample at (-32768, -32768), with
+       1, 2, ``GROUPS`` - 1 and ``GROUPS`` groups on antennas 0 to 3. With
+       cosine and sine at -32768 every output beat must be (0, 32767), and
+       with both at 32767 it must be (0, -32768).
+     -
+   * - ``disable_load``
+     - Group 2 of antenna 2 underflows at its third load, and the group is
+       disabled at each of 99 cycle offsets, so that it leaves the output
+       from five or more slots before that load to one after it. The
+       underflow bit of ``GROUP_STATUS`` must agree with the slot at which
+       the group leaves the output.
+     -
+   * - ``bist_capture``
+     - Thirty BIST runs, each with a read fault in one SRAM, read through
+       the TAP. A core reset then falls at a different time across the
+       next Capture-DR, from 8 ns after the capture edge to 111 ns before
+       it. A capture that shows done must carry exactly the run's fail
+       bits, and both outcomes (done, and cleared) must occur.
+     -
+   * - ``bist_slow_tck``
+     - Eight BIST runs back to back, without a core reset, alternately with
+       a read fault in one SRAM and with every SRAM good, so that each run's
+       fail bits differ from the last. Each run is started and read by
+       scans that go from Update-DR straight to Select-DR-Scan. After the
+       edge that leaves Update-DR and raises the start, ``tck`` is held low
+       before the next edge or the one after it, until ``STATUS`` shows
+       that the run has ended and 0 to 2,000 more core cycles have passed.
+       The first capture after the start must read busy alone. Later
+       captures may show fail bits only with done, and then exactly the
+       run's, and done must be read within five captures.
+     - R35
 
-Each run is selected by ``+test=NAME``, and ``traffic`` also takes
-``+seed=N``. The workload run is the one whose activity on the final netlist
-gives the power for IR analysis.
+A run is selected by ``+test=NAME``, and ``traffic`` also takes
+``+seed=N``. ``+test=`` also takes a comma-separated list, which runs its
+tests in turn, each from its own bring-up and with its own watchdog. The
+sign-off allows twelve runs for each level, so the last six tests above share
+the twelfth run of both levels
+(``+test=align_write,withdrawn_access,full_scale,disable_load,bist_capture,bist_slow_tck``).
+The workload run is the one whose activity on the final netlist gives the
+power for IR analysis.
 
 The SRAM models (``tb/models``) take their read fault from the package
-``rbf_sram_fault``, which the ``bist_fault`` run sets and clears between BIST
-runs. A model finds its own fail bit from its instance path. The RTL and the
-netlists write that path with different separators but keep the instance
-names, so the run needs no change for a netlist. With no fault set, the
+``rbf_sram_fault``, which the ``bist_fault``, ``bist_capture`` and
+``bist_slow_tck`` tests set and clear between BIST runs. A model finds its
+own fail bit from its instance path. The RTL and the netlists write that path
+with different separators but keep the instance names, so the tests need no
+change for a netlist. With no fault set, the
 models behave as the plain SRAMs.
 
 The bench holds a fifth copy of ``rbf_antenna`` (instance ``partition``),

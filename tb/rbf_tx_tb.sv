@@ -225,12 +225,19 @@ module rbf_tx_tb;
     end
   end
 
-  // the test clock runs at 25 MHz with a phase unrelated to the core clock
+  // The test clock runs at 25 MHz with a phase unrelated to the core clock. A test stretches a low
+  // phase by setting tck_hold, and the next rising edge comes 20 ns after it clears.
+  bit tck_hold;
+
   initial begin : test_clock
     tck = 1'b0;
+    tck_hold = 1'b0;
     #13.37;
-    forever
+    forever begin
       #20 tck = ~tck;
+      if (!tck && tck_hold)
+        wait (!tck_hold);
+    end
   end
 
   function automatic void finish_bench();
@@ -3323,6 +3330,122 @@ module rbf_tx_tb;
     check_bist_status(3'b001);
   endtask
 
+  task automatic wait_bist_end();
+    logic [31:0] status;
+    bit busy_seen;
+    longint deadline;
+    busy_seen = 1'b0;
+    deadline = cycle + 20000;
+    while (cycle < deadline) begin
+      read_register(STATUS_ADDR, status);
+      if (status[1] === 1'b1)
+        busy_seen = 1'b1;
+      if (busy_seen && status[2:1] === 2'b10)
+        return;
+    end
+    fail("STATUS never showed the BIST run end while tck was held");
+  endtask
+
+  // A scan of the BIST register from Update-DR or Run-Test/Idle through Select-DR-Scan, left in
+  // Update-DR. tck is held low before edge hold_edge (1 or 2, counted from the edge that leaves
+  // Update-DR) until STATUS shows the run ended and hold_cycles more core cycles have passed.
+  task automatic bist_scan(input logic [27:0] data_in, input int hold_edge, input int hold_cycles,
+                           output logic [27:0] data_out);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    for (int index = 1; index <= 2; index++) begin
+      if (index == hold_edge) begin
+        tck_hold = 1'b1;
+        @(negedge tck);
+        tap_tms = 1'b0;
+        tap_tdi = 1'b0;
+        wait_bist_end();
+        wait_core(hold_cycles);
+        tck_hold = 1'b0;
+        @(posedge tck);
+      end else begin
+        tap_step(1'b0, 1'b0, tdo);
+      end
+    end
+
+    tap_shifting = 1'b1;
+    for (int i = 0; i < 28; i++) begin
+      tap_step(i == 27, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_shifting = 1'b0;
+    tap_step(1'b1, 1'b0, tdo);
+  endtask
+
+  // BIST runs started and read back to back from Update-DR, each with fail bits unlike the run
+  // before, while tck stops after the start until the run has ended in the core.
+  task automatic test_bist_slow_tck();
+    int sites[4];
+    int holds[8];
+    logic [25:0] fail_bits;
+    logic [25:0] last_bits;
+    logic [25:0] run_bits;
+    logic [27:0] captured;
+    sites = '{3, 25, 14, 22};
+    holds = '{0, 700, 9, 2000, 33, 150, 1, 400};
+    bring_up();
+    tap_idle(3);
+    check_idcode("after the test reset");
+
+    rbf_sram_fault::faulty_sram = -1;
+    run_bist(fail_bits);
+    if (fail_bits !== '0)
+      fail($sformatf("BIST with every SRAM good: fail bits 0x%07h", fail_bits));
+    last_bits = '0;
+
+    for (int step = 0; step < 8; step++) begin
+      int hold_edge;
+      bit done_seen;
+      hold_edge = 1 + (step / 2) % 2;
+      if (step % 2 == 0) begin
+        rbf_sram_fault::faulty_sram = sites[step / 2];
+        rbf_sram_fault::fault_address = 40 + step;
+        rbf_sram_fault::fault_bit = 3 * step;
+        run_bits = 26'(1) << sites[step / 2];
+      end else begin
+        rbf_sram_fault::faulty_sram = -1;
+        run_bits = '0;
+      end
+
+      // start, with the capture ahead of it still showing the last run
+      bist_scan(28'h1, 0, 0, captured);
+      if (captured !== {last_bits, 2'b10})
+        fail($sformatf("BIST capture before start %0d reads 0x%07h, expected done with the last run's fail bits 0x%07h",
+                       step, captured, last_bits));
+
+      bist_scan(28'h0, hold_edge, holds[step], captured);
+      if (captured[1] === 1'b1 && captured[27:2] !== run_bits)
+        fail($sformatf("BIST capture after start %0d with tck held before edge %0d shows done with fail bits 0x%07h, the run's are 0x%07h",
+                       step, hold_edge, captured[27:2], run_bits));
+      else if (captured !== 28'h1)
+        fail($sformatf("BIST capture after start %0d with tck held before edge %0d reads 0x%07h, expected busy alone",
+                       step, hold_edge, captured));
+
+      done_seen = 1'b0;
+      for (int scan = 0; scan < 4 && !done_seen; scan++) begin
+        bist_scan(28'h0, 0, 0, captured);
+        done_seen = captured[1] === 1'b1;
+        if (done_seen && captured[27:2] !== run_bits)
+          fail($sformatf("BIST capture %0d after start %0d shows done with fail bits 0x%07h, the run's are 0x%07h",
+                         scan + 2, step, captured[27:2], run_bits));
+        if (!done_seen && captured[27:2] !== '0)
+          fail($sformatf("BIST capture %0d after start %0d shows fail bits 0x%07h without done",
+                         scan + 2, step, captured[27:2]));
+      end
+      if (!done_seen)
+        fail($sformatf("BIST start %0d never read done within five captures", step));
+      last_bits = run_bits;
+    end
+
+    rbf_sram_fault::faulty_sram = -1;
+    check_bist_status(3'b101);
+  endtask
+
   // directed cases from the model
   logic [31:0] case_counts[5];
   logic [47:0] case_axil[8192];
@@ -3462,6 +3585,7 @@ module rbf_tx_tb;
 
     foreach (names[i]) begin
       test_name = names[i];
+      watchdog_cycles = cycle + 600000;
       if (i > 0) begin
         compare_lagged(0);
         default_knobs();
@@ -3483,6 +3607,7 @@ module rbf_tx_tb;
         "full_scale": test_full_scale();
         "disable_load": test_disable_load();
         "bist_capture": test_bist_capture();
+        "bist_slow_tck": test_bist_slow_tck();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     end
