@@ -42,6 +42,11 @@ export CELL_DERATE = 0.05
 # floorplan
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.5
+# The die was sized at the RTL freeze, 352 rows at 53% of the area synthesized
+# then (194.4 x 97.2 um), and keeps that size: the wider modulator sum after
+# the freeze would otherwise add a row to every partition and push both dies
+# past their area goals.
+export CORE_ROWS = 352
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 1.08
 export MIN_ROW_WIDTH = 14
@@ -91,17 +96,28 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # fill
 export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
-# ECO on the routed database: slew repair alone, on the extracted wires, for
-# the few pins that routing puts over the limit (7 in lane 3, up to 338 ps
+# ECO on the routed database: slew repair, on the extracted wires, for the
+# few pins that routing puts over the limit (7 in lane 3, up to 338 ps
 # against 320, in final-1). Setup and hold already meet, so their repair
-# changes nothing at a margin of 0. With the port buffer on wb_valid and the
-# lane-3 clock leaf split (ECO_PORT_BUFFERS = 1, ECO_CLOCK_SLEW = 55),
-# detailed routing once left 5 markers on the split clock nets, so those stay
-# off. New cells move at most this far (microns, across and up)
+# changes nothing at a margin of 0. The port buffer on wb_valid
+# (ECO_PORT_BUFFERS) stays off, since together with a clock leaf split it
+# once left 5 markers on the split clock nets. New cells move at most this
+# far (microns, across and up)
 export ECO_TIMING = 1
 export ECO_SLEW_MARGIN = 5
 export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 0
 export ECO_MAX_DISPLACEMENT = 40 20
+# Repair judges slew at the driver and estimates the nets that it visits from
+# placement, so it left two group-store loads at 335 ps in final-3. A wire
+# whose load slew on the extracted wires exceeds ECO_LOAD_SLEW gets a
+# repeater halfway along instead, and the length test is kept out of reach.
+export ECO_REPEATER_BUFFER = BUFx4f_ASAP7_75t_SL
+export ECO_LOAD_SLEW = 256
+export ECO_REPEATER_LENGTH = 1000
+export ECO_REPEATER_SLACK = 0
+export ECO_REPEATER_DETOUR = 20
+# a group-store leaf of final-3 reached 74 ps at the typical corner
+export ECO_CLOCK_SLEW = 55
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3

@@ -39,10 +39,14 @@ set b [expr { -2.0 * $margin * ($ratio + 1.0) }]
 set c [expr { 4.0 * $margin * $margin - $core_target }]
 set die_height [expr { (-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) }]
 set rows [expr { int(ceil(($die_height - 2.0 * $margin) / 0.27)) }]
+if { [info exists ::env(CORE_ROWS)] } {
+  set rows $::env(CORE_ROWS)
+}
 set die_height [expr { $rows * 0.27 + 2.0 * $margin }]
 set die_width [expr { $ratio * $die_height }]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, %d rows" \
-  $cell_area $macro_area $die_width $die_height $rows]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, %d rows, %.1f%% utilization" \
+  $cell_area $macro_area $die_width $die_height $rows \
+  [expr { 100.0 * ($cell_area + $macro_area) / (($die_width - 2.0 * $margin) * ($die_height - 2.0 * $margin)) }]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
