@@ -76,6 +76,11 @@ At landing the marker step's routing stood at 10,252 and then 964
 violations after its first two iterations. Final-1's marker step read
 11,239 and 900 at the same points and 0 after its fifth.
 
+The machine was replaced before the marker step ended, and final-2's
+databases and logs went with it. It was not started again, because the RTL
+repairs that followed change both levels and were laid out from an empty
+folder in final-3 (*Run final-3*).
+
 ``duplicates`` pairs the port lists and the two instances of the
 equivalence check's miter (``scripts/skid_equivalence.sv``) with the
 module under proof and with each other, and its SRAM model with the SRAM

@@ -477,7 +477,7 @@ how each level reached its run of record.
      - Run of record final-1
    * - final-2
      - rbf_tx
-     - ``make abstract-top`` at f39ef07 and ab7d8dd on trial-rtl1's global route: detailed routing (5 markers), ECO (3 markers), marker step running at landing
+     - ``make abstract-top`` at f39ef07 and ab7d8dd on trial-rtl1's global route: detailed routing (5 markers), ECO (3 markers), marker step; lost with the machine before it ended
      - -15.09 (ECO estimate)
      - -15.1 (ECO estimate)
      - +12.02 (ECO estimate)
@@ -485,6 +485,36 @@ how each level reached its run of record.
      - 5 and 3 markers before the marker step
      - n/a
      - Run final-2
+   * - final-3 (partition)
+     - rbf_antenna
+     - ``make abstract-antenna`` at e8dd4e8 from an empty folder, whole sign-off at 7ac9d71: SIGNOFF FAIL on ``clocks`` (clock slew 74.2 ps), ``electrical`` (2 pins at 334.8 ps) and ``goals`` (die 19,000.8 um2)
+     - +25.1 (sign-off)
+     - 0 (sign-off)
+     - +9.1 (sign-off)
+     - 0
+     - 0 router markers; DRC deck passes
+     - 7,274 cell area
+     - Run final-3
+   * - final-3 (partition ECO copy)
+     - rbf_antenna
+     - scratch: the ECO of 32592bb (load-slew repeaters, clock leaves over 55 ps) on a copy of final-3's routed partition at 4 threads; ``electrical``, ``clocks`` and ``slack`` pass
+     - +24.8 (sign-off)
+     - 0
+     - +0.96 (sign-off)
+     - 0
+     - 0 router markers
+     - n/a
+     - Run final-3
+   * - final-3 (top)
+     - rbf_tx
+     - ``make abstract-top`` at 7fefc5e: the ECO stage ended on 2 markers after its marker step; final stage, GDS and views by hand; whole sign-off at 32592bb: SIGNOFF FAIL on ``routing`` (2 shorts), ``levels``, ``goals`` (die 98,735.5 um2) and ``slack`` (a stale pending row), with ``clocks`` (port skew 58.1 ps) and ``electrical`` (3 pins) judged against final-1's rows
+     - +10.71 (flow)
+     - 0 (flow)
+     - +3.23 (flow)
+     - 0
+     - 2 shorts at ``u_antenna3``'s clock pin
+     - 21,376 cells
+     - Run final-3
 
 .. toctree::
 
@@ -509,3 +539,4 @@ how each level reached its run of record.
    closure1
    final1
    final2
+   final3

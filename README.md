@@ -10,69 +10,74 @@ group-burst deframer, the output alignment buffer and the TAP with the memory
 BIST controller, and four identical hardened antenna partitions
 (`rbf_antenna`), with 26 SRAMs in all.
 
-![routed partition rbf_antenna (run final-1): three group buffers along the north edge, the coefficient table in the south half, the sine/cosine table and delay line to the east](doc/images/rbf_antenna_final.png)
+![routed partition rbf_antenna (run final-3): three group buffers along the north edge, the coefficient table in the south half, the sine/cosine table and delay line to the east](doc/images/rbf_antenna_final3.png)
 
 ## Status
 
-The design is **not signed off**. The partition gives SIGNOFF PASS, and the
-top fails its sign-off on setup slack, port skew and slew, and two own
-checks (flat timing and skew across the hierarchy), so release 1.0 is not
-marked. A level is signed off only by the sign-off command's SIGNOFF
-PASS, and the design cannot be while any row of `signoff/pending` stands
-open.
+The design is **not signed off**, and release 1.0 is not marked. A level is
+signed off only by the sign-off command's SIGNOFF PASS, and the design
+cannot be while any row of `signoff/pending` stands open.
 
-The run of record is final-1 (runs/final1.rst), `make signoff` from an
-empty build folder at eight threads. Its partition was built at adde773 and
-signed at b5ea7b2 and again at eae6195, and its top was built and signed at
-eae6195. The RTL is frozen from commit 43ee2d0, with one change after the
-freeze (f39ef07, the output alignment's skid write enable, design review
-R33), which final-2 is building (runs/final2.rst).
+The run of record is final-3 (runs/final3.rst): both levels laid out from
+an empty build folder at eight threads from the RTL with the repairs of
+commits e8dd4e8, 0b99480 and 7fefc5e, the partition built at e8dd4e8 and
+the top at 7fefc5e, each signed with `signoff run --record` at 7ac9d71
+(partition) and 32592bb (top). Its figures below come from those runs and
+from the own checks run beside them at 32592bb. The top's ECO stage ended
+on two routing markers, and its final stage, GDS and views were run by hand
+from the ECO's database. Commit 32592bb also changes the partition's
+floorplan and ECO for the partition's three misses, so the committed flow
+has not yet run at full length, and the next `make signoff` rebuilds both
+levels.
 
-| target | bar | `rbf_antenna`, final-1 | `rbf_tx`, final-1 | check |
+| target | bar | `rbf_antenna`, final-3 | `rbf_tx`, final-3 | check |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +22.9 ps | **-21.5 ps** (`m_duc_tready` to `u_output_align/skid[110]`, 45 endpoints); flat **-15.9 ps** | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +9.5 ps | +8.5 ps (FF, `u_antenna2` to the alignment buffer's SRAM); the flow's final report reads the same +8.54 ps; flat +1.5 ps at FF | sign-off `slack`; `make check-flat-timing` |
-| SLVT share of cells | 25% at most | 20.1% | 19.5% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 73.5 ps alone and 72.9 ps in place (own check) | **108.9 ps** across the hierarchy (flat, func, SS); port registers **54.2 ps** off the mean (bound 45.2 ps) | sign-off `clocks`; `make check-skew` |
-| clock slew at TT | 60 ps | 46.8 ps | 38.8 ps | sign-off `clocks` |
-| slew and capacitance | the kit's limits | met | **34 pins** over 320 ps (worst 744 ps), one load at 53.5 fF against 46.1 fF | sign-off `electrical` |
-| static IR drop | 0.8% partition, 1.6% top | 0.45% VDD, 0.44% VSS | 1.38% VDD, 1.35% VSS (at the ends of the channel between the rows) | sign-off `ir`; `make ir-maps` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop 0.40% VDD, 0.31% VSS (share 0.8%); clock cells 0.30% and 0.25% (share 0.4%) | worst cell 1.06% and clock cell 1.02% (VSS); the top's share to the partition pins 0.84% VDD, 0.89% VSS | `make check-ir-in-place` |
+| setup slack, SS with OCV, every mode | 0 ps or more | +25.1 ps; `shift` +3.51 ns with `scan_en` timed | +11.8 ps; flat +13.9 ps | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +9.1 ps | +3.2 ps (FF); flat **-4.2 ps** at FF (partition output to the alignment SRAM's data pins, whose hold time the 10% check derate raises to 55 ps) and **-6.1 ps** in `shift` at SS (`scan_in[6]`) | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.3% | 16.0% | `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 45.4 ps alone, 53.1 ps in place | **108.3 ps** across the hierarchy (flat, func, SS); port registers **58.1 ps** off the mean (bound 45.2 ps) | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | **74.2 ps** (6 pins of one group-store leaf) | 44.8 ps | sign-off `clocks` |
+| slew and capacitance | the kit's limits | **2 pins** at 334.8 ps against 320 | **3 pins** over 320 ps (worst 388.8 ps, hold buffers) | sign-off `electrical` |
+| static IR drop | 0.8% partition, 1.6% top | 0.45% | 1.46% (9.20 mV) | sign-off `ir` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop 0.27% VDD and 0.29% VSS (share 0.8%); clock cells 0.20% and 0.25% (share 0.4%) | worst cell 1.07% (VDD, a top cell) and clock cell 0.98%; the top's share to the partition pins 0.86% VDD and 0.88% VSS (1.6%) | `make check-ir-in-place` |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 14 of 14; 100% and 99.6%; 30 of 30 and 19 of 20 | 16 of 16; 99.3% and 97.7%; control survivors 90, 95 and 98 | sign-off `bench`, `coverage`, `mutants` |
-| routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows, which miss the kit SRAM pins that carry M4.W.3 markers in every copy at the top (`make check-drc-antenna`); LVS passes | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins; LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
-| die area | 18,900 and 98,400 um2 at most | 18,895.68 um2 | 98,256.17 um2 | sign-off `goals` |
-| whole sign-off | SIGNOFF PASS | **PASS** (28 checks; 29 with the release bars at b5ea7b2) | **FAIL** on `slack`, `clocks`, `electrical`; `drc` on its `tool:` row | runs/signoff.csv |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | 17 of 17; 99.3% and 97.8%; 96.7% and 80% | sign-off `bench`, `coverage`, `mutants` |
+| gate-level simulation | every run passes | passes | 24 of 24 | sign-off `gatesim` |
+| routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: 2,376 M4.W.3 markers around the kit SRAMs, all on their pins); LVS passes | **2 shorts** on the clock net into `u_antenna3`; DRC deck M4.W.3 x888, all on kit SRAM pins; LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
+| die area | 18,900 and 98,400 um2 at most | **19,000.8 um2** (353 rows) | **98,735.5 um2** (follows the partition) | sign-off `goals` |
+| whole sign-off | SIGNOFF PASS | **FAIL** on `clocks`, `electrical`, `goals` | **FAIL** on `routing`, `goals`, `levels` (the partition's verdict) and `slack` (a stale pending row, since removed); `clocks` and `electrical` open; `drc` on its `tool:` row | runs/signoff.csv |
 
 ## Closed and open
 
-Closed: the partition, rebuilt from an empty folder and signed off three
-times on the same database, once with the release bars; the IR hot spots of
-the partition (its clock cells within their share); the top's M7 straps
-3.65 um clear of every partition edge (the ECO's marker step still keeps M7
-off a band at the north row's edges, design review R32); the flow's port delays read against the same
-reference as the sign-off; the partition's DRC on its kit SRAM pins; the
-hand-off views of both levels, written by `make handoff` from final-1 (the
-integration notes list them); and `make ci`, which passed on ab7d8dd in a
-fresh clone with an empty HOME.
+Closed in final-3: the five RTL repairs, each with a bench test that fails on
+the RTL before it (the ALIGN_DELAY write, the AXI4-Lite handshake, the
+modulator's full range, the underflow bit against a disable, the BIST
+result under a core reset and at a slow `tck`); `scan_en` timed in `shift`;
+the SRAMs' setup and hold times derated by 10%; the supplies checked before
+the placed database that CI reads; the top's setup and hold in every mode
+and corner; scan, reset X, SLVT, the skid proof and the partition's DRC
+around its SRAMs.
 
 Open, each a row of `signoff/pending` with its figure:
 
 | item | figure | next step |
 |---|---|---|
-| top setup slack | -21.5 ps on `m_duc_tready` to the skid registers | the skid write enable (f39ef07), in final-2 |
-| top port skew | port registers 54.2 ps off the mean against 45.2 ps | the same change takes the skid registers out of the port set; the ECO plans the port registers' clocks on the wires of the routing before its own |
-| top slew and capacitance | 34 pins over 320 ps, one load over 46.1 fF | the ECO repairs slew on wires that its marker step then routes again |
-| flat timing (own check) | setup -15.9 ps, the same `m_duc_tready` paths | as top setup slack |
-| skew across the hierarchy (own check) | 108.9 ps against 100 ps, up to a skid register that the ECO clocked later | as top port skew |
+| partition die area | 19,000.8 um2 against 18,900 | the floorplan keeps the freeze's 352 rows (32592bb) |
+| partition slew and clock slew | 2 pins at 334.8 ps; one leaf at 74.2 ps | the partition's ECO splits long wires by load slew and clock leaves over 55 ps (32592bb); on a copy of final-3 both checks pass |
+| top die area | 98,735.5 um2 against 98,400 | follows the partition's size |
+| top routing | 2 shorts on the clock net into `u_antenna3` at its pin (x = 327.5 um) | final-1 routed the same pin at the freeze's partition width without a marker |
+| top port skew | port registers 58.1 ps off the mean against 45.2 ps (`m_duc_tdata`, clocked later by the ECO) | the ECO plans the port registers' clocks on the wires of the routing before its own |
+| top slew | 3 pins over 320 ps | the ECO repairs slew on wires that its marker step routes again |
+| skew across the hierarchy (own check) | 108.3 ps against 100 ps, up to `m_duc_tdata[63]` | as top port skew |
+| flat timing (own check) | hold -4.2 ps at FF and -6.1 ps in `shift` | the top's hold repair sees the SRAM's derated hold time only through the partition's view |
 | DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's 256x32 SRAM abstracts, which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
-| surviving mutants | top 90, 95 and 98, partition 97, and partition 8 when its proof times out; none changes a port or register | reasons in the verification chapter |
+| surviving mutants | top 1, 90, 95, 97 and 99 (1 is the new underflow timing in antenna 0, which no test observed) | reasons in the verification chapter |
 
-The known weaknesses of the flow and the grid (repair cells legalized off
-their wires, the ECO's repair on wires that its routing replaces, the side
-strips' distance from their bumps, the north row's reserved M6 tracks that
-the top cannot use) are listed with their figures in runs/final1.rst.
+The known weaknesses of the flow and the design are listed with their
+figures in runs/final3.rst and runs/final1.rst. Among them: at 8 groups the
+bench's `resets` run with seed 3 fails on the RTL before and after the
+repairs, and the registers behind clock gates are idle in `shift` timing.
 
 ## Building and testing
 
@@ -97,7 +102,7 @@ repository, and only its verdict SIGNOFF PASS signs a level off.
 | `make check-flat-timing` | flat timing of both final netlists and SPEFs, every mode and corner |
 | `make check-ir-in-place` | static IR drop in place, the top's drop at each landing plus each partition cell's own |
 | `make check-slvt` | SLVT share of each level's latest database |
-| `make check-groups` | short RTL runs at 4, 6 and 8 groups against the model's cases |
+| `make check-groups` | short RTL runs at 4, 6 and 8 groups against the model's cases, and the bench's `full_scale` and `disable_load` at each count |
 | `make check-macro-pins` | every M4.W.3 marker of the top's DRC run lies on a kit SRAM pin shape |
 | `make check-drc-antenna` | the flow's DRC deck around every kit SRAM of the partition's GDS, each M4.W.3 marker held to an SRAM pin shape |
 | `make check-skid-equivalence` | k-induction proof (SymbiYosys) that the output alignment's ports equal those of the module at the RTL freeze |
@@ -105,8 +110,8 @@ repository, and only its verdict SIGNOFF PASS signs a level off.
 Each check has a `-fault` target (`make check-skew-fault`, `make
 handoff-fault`) that passes only when the check fails on a bad input.
 `.ci/run` installs what CI needs and runs `make ci`. It passed in fresh
-clones with an empty HOME on commits d0a3f82 and e8f95be (20 to 27 minutes)
-and on ab7d8dd (30 minutes, beside two routing runs). Every OpenROAD stage runs at
+clones with an empty HOME on commits d0a3f82 and e8f95be (20 to 27 minutes),
+ab7d8dd (30 minutes, beside two routing runs) and 32592bb (11 minutes). Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
