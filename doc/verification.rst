@@ -180,7 +180,9 @@ gate-level and mutant checks repeat them many times.
        disabled at each of 99 cycle offsets, so that it leaves the output
        from five or more slots before that load to one after it. The
        underflow bit of ``GROUP_STATUS`` must agree with the slot at which
-       the group leaves the output.
+       the group leaves the output. Group 2 of antennas 0, 1 and 3 is then
+       enabled with no samples, and the underflow bits of every antenna
+       must agree with the model.
      -
    * - ``bist_capture``
      - Thirty BIST runs, each with a read fault in one SRAM, read through
@@ -273,9 +275,13 @@ in all four copies (whole sign-off of route-4) and on the top's final netlist
 with the copies from their RTL (whole sign-off of top-15), and on the
 synthesized netlists in the same runs.
 
-The mutant check of the top's bench catches 30 of 30 mutants over all modules
-and 17 of 20 in control logic. Three mutants survive (90, 95 and 98), and none
-of them changes anything that the Interface chapter defines at a port or
+The mutant check of the top's bench caught 30 of 30 mutants over all modules
+and 17 of 20 in control logic at commit f16f86f. At commit 32592bb the top's
+draw left mutants 1, 90, 95, 97 and 99. Mutant 1 (bit 18 of ``load_token`` in
+the sequencer of antenna 0 stuck at 0) stops antenna 0 from reporting an
+underflow, and the ``disable_load`` run now catches it, because it compares
+the underflow bits of all four antennas with the model. None of the other
+four changes anything that the Interface chapter defines at a port or
 register.
 
 The mutant check of the partition ``rbf_antenna`` draws its mutants over the
@@ -299,9 +305,10 @@ at commit 9f2d5f0, before it, the top's count was the same, and the
 partition's 19 and 105 were caught only by a separate bench that does not
 count at a release, so its release count was 29 of 30 and 18 of 20.
 
-The mutant check proves none of 90, 95, 97 and 98 equivalent within its time
-limit, so they stay as survivors. The first three rows of the table are the
-top's survivors, and the last two come from the partition's draw. Mutant 8 is
+The mutant check proves none of the top's 90, 95, 97 and 99, nor the
+partition's 97, equivalent within its time limit, so they stay as survivors.
+The first four rows of the table are the top's survivors, and the last two
+come from the partition's draw. Mutant 8 is
 equivalent, and its proof took 1.8 s at f16f86f and 1.6 s in the sign-off at
 9f2d5f0. The check leaves a proof undecided after about a minute, however,
 and in one earlier run on a busier machine it did so for mutant 8, which then
@@ -332,7 +339,15 @@ test and no change of the draw.
        from ``IDLE`` on a request that loads the register in the same cycle,
        and every reset returns the state to ``IDLE``. Its reset value is
        never read.
-   * - 98, the group store's merge register loaded in every cycle
+   * - 97, the Q sum loaded into ``modulated`` in every cycle (lane 0 of
+       antenna 1)
+     - The sum queue takes a lane's ``modulated`` only in the two cycles
+       after ``product_first`` and ``product_second``, and in the cycle of
+       ``product_second`` the mutant loads the same sum. Slots start at
+       least nine cycles apart, so the extra loads change the register only
+       between those two reads and never at them.
+   * - 99, the group store's merge register loaded in every cycle
+       (antenna 2)
      - A commit writes the word merged in the cycle before it. The merge
        input holds the sample's own word from ``RMW_MERGE`` on, until a later
        SRAM read reaches it three cycles after it is issued. The filter reads

@@ -3209,6 +3209,7 @@ module rbf_tx_tb;
     logic [7:0] masks[ANTENNAS];
     int landed_min;
     int landed_max;
+    int next_block;
     bring_up();
     load_tables_random(0);
 
@@ -3267,11 +3268,24 @@ module rbf_tx_tb;
     $display("group 2 disabled from %0d to %0d slots around its load", landed_min, landed_max);
     if (landed_min > -5 || landed_max < 1)
       fail($sformatf("the disable landed from %0d to %0d slots around the load, expected -5 to 1 or wider", landed_min, landed_max));
+
+    // group 2 of the other antennas enabled with no samples, so every antenna's underflow bit is seen
+    wait_mid_block();
+    next_block = PHASES * (slots_accepted / PHASES + 1);
+    for (int a = 0; a < ANTENNAS; a++)
+      if (a != 2)
+        write_register(window(a) + CFG_GROUP_ENABLE, 32'(masks[a] | 8'h04));
+    while (hypotheses[0].slot <= next_block + 1)
+      @(posedge clk);
+    for (int a = 0; a < ANTENNAS; a++)
+      if (a != 2 && hypotheses[0].underflow[a] == '0)
+        fail($sformatf("the model shows no underflow on antenna %0d", a));
+
     generator_on = 1'b0;
     drain();
     check_counts();
     for (int a = 0; a < ANTENNAS; a++)
-      check_group_status(a, 32'h0);
+      check_group_status(a, 32'(hypotheses[0].underflow[a]));
     check_deframer();
   endtask
 
