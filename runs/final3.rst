@@ -257,6 +257,13 @@ final-3's power grid stopped as it should::
 
   Error: place.tcl, 60 15860 supply pins are not connected
 
+The top's mutation run left survivor 1 (``load_token[18]`` of antenna 0's
+sequencer stuck at 0, so antenna 0 never reports an underflow), because only
+antenna 2's underflow bit was checked. From a2f93bf ``disable_load``
+compares every antenna's underflow bit with the model, and ``signoff run
+signoff/rbf_tx.toml --only mutants`` at a2f93bf then caught it, leaving
+survivors 90, 95, 97 and 99, whose reasons are in the Verification chapter.
+
 The bench's five new tests fail on the RTL of 8308b54 and pass on this RTL
 at 4 and 8 groups (commit 7ac9d71 gives their lines). ``check-groups`` at
 8 groups passes ``vectors``, ``workload`` and ``traffic`` on the partition's

@@ -72,7 +72,7 @@ Open, each a row of `signoff/pending` with its figure:
 | skew across the hierarchy (own check) | 108.3 ps against 100 ps, up to `m_duc_tdata[63]` | as top port skew |
 | flat timing (own check) | hold -4.2 ps at FF and -6.1 ps in `shift` | the top's hold repair sees the SRAM's derated hold time only through the partition's view |
 | DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's 256x32 SRAM abstracts, which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
-| surviving mutants | top 1, 90, 95, 97 and 99 (1 is the new underflow timing in antenna 0, which no test observed) | reasons in the verification chapter |
+| surviving mutants | top 90, 95, 97 and 99, partition 97, and partition 8 when its proof times out; none changes a port or register | reasons in the verification chapter; final-3's survivor 1 is caught since a2f93bf |
 
 The known weaknesses of the flow and the design are listed with their
 figures in runs/final3.rst and runs/final1.rst. Among them: at 8 groups the
