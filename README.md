@@ -111,7 +111,8 @@ Each check has a `-fault` target (`make check-skew-fault`, `make
 handoff-fault`) that passes only when the check fails on a bad input.
 `.ci/run` installs what CI needs and runs `make ci`. It passed in fresh
 clones with an empty HOME on commits d0a3f82 and e8f95be (20 to 27 minutes),
-ab7d8dd (30 minutes, beside two routing runs) and 32592bb (11 minutes). Every OpenROAD stage runs at
+ab7d8dd (30 minutes, beside two routing runs), 32592bb (11 minutes) and
+0659e36 (20 minutes, beside a routing run and a mutation run). Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
