@@ -383,6 +383,7 @@ FLAT_MODES ?= func shift mbist
 FLAT_CORNERS ?= slow fast
 FLAT_CHECKS ?= timing
 FLAT_WORK ?= $(CHECK_WORK)/flat
+FLAT_SDC ?= flow/sdc/rbf_tx.sdc
 # Reading the parasitics takes most of a session on one thread, so the
 # sessions run side by side with a thread each.
 FLAT_JOBS ?= 3
@@ -409,7 +410,7 @@ flat-%:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(word 2,$(subst _, ,$*)),$(FLAT_TOP_SPEF)) \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  FLAT_PARTITION_SPEF=$(subst %,$(word 2,$(subst _, ,$*)),$(FLAT_PARTITION_SPEF)) \
-	  FLAT_SDC=flow/sdc/rbf_tx.sdc SKEW_PARTITION_TARGET=$(SKEW_PARTITION_TARGET) \
+	  FLAT_SDC=$(FLAT_SDC) SKEW_PARTITION_TARGET=$(SKEW_PARTITION_TARGET) \
 	  SKEW_HIERARCHY_TARGET=$(SKEW_HIERARCHY_TARGET) \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1
 
@@ -449,8 +450,8 @@ check-reset-x-fault:
 check-skew-fault:
 	! $(MAKE) --no-print-directory check-skew SKEW_ANTENNA_DB=$(ANTENNA_DIR)/3_place.odb
 
-# a partition netlist under another module name, and partition parasitics
-# without the clock net, each at one mode and corner
+# a partition netlist under another module name, partition parasitics without
+# the clock net, and test_mode held high in shift, each at one mode and corner
 FLAT_FAULT = $(CHECK_WORK)/fault/flat
 
 check-flat-timing-fault:
@@ -466,6 +467,10 @@ check-flat-timing-fault:
 	! $(MAKE) --no-print-directory check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_PARTITION_SPEF=$(FLAT_FAULT)/no_clock_%.spef FLAT_WORK=$(FLAT_FAULT)/no_clock
 	grep "FAIL, parasitics are not fully annotated" $(FLAT_FAULT)/no_clock/summary.txt
+	{ cat $(FLAT_SDC); echo 'if {$$shift_mode} { set_case_analysis 1 [get_ports test_mode] }'; } > $(FLAT_FAULT)/held_test_mode.sdc
+	! $(MAKE) --no-print-directory check-flat-timing FLAT_MODES=shift FLAT_CORNERS=slow \
+	  FLAT_SDC=$(FLAT_FAULT)/held_test_mode.sdc FLAT_WORK=$(FLAT_FAULT)/held_test_mode
+	grep "registers see no active clock edge" $(FLAT_FAULT)/held_test_mode/summary.txt
 
 check-scan-fault:
 	@mkdir -p $(CHECK_WORK)/fault

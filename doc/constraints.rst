@@ -66,7 +66,7 @@ Modes
      - hold only
    * - ``shift``
      - 2,000 ps budget
-     - 1
+     - 2,000 ps budget
      - 2,000 ps budget
      - 2,000 ps budget
    * - ``mbist``
@@ -75,9 +75,13 @@ Modes
      - 0
      - hold only
 
-The values are set by case analysis. In ``shift`` only ``test_mode`` is held,
-so ``scan_en`` is timed into the scan enable of every flip-flop, where it
-switches between shift and capture. Outside ``shift`` the scan ports have a
+The values are set by case analysis. In ``shift`` no port is held, so
+``scan_en`` is timed into the scan enable of every flip-flop, where it
+switches between shift and capture. ``test_mode`` is high in ``shift``, but
+with a constant on the test enable of a clock gate the timer stops the clock
+at the gate, and every register behind it would go untimed. It is therefore
+left free in ``shift``, the clock reaches every register, and the gates'
+checks on ``test_mode`` are timed from its budget. Outside ``shift`` the scan ports have a
 budget of 0 against the clock of their chain, and ``scan_out`` keeps only its
 hold check. The ``mbist`` mode uses the same constraints as ``func``, because
 the BIST controller and the SRAM collars run on ``core_clk``.
@@ -187,9 +191,9 @@ Exceptions
    * - Exception
      - Modes
      - Reason
-   * - case analysis on ``test_mode``
-     - all
-     - It is static within a mode, high in ``shift`` and low otherwise.
+   * - case analysis 0 on ``test_mode``
+     - ``func``, ``mbist``
+     - It is static within a mode and low outside ``shift``.
    * - case analysis 0 on ``scan_en``
      - ``func``, ``mbist``
      - It is held low outside ``shift``.

@@ -594,11 +594,11 @@ the top's SPEF and then one partition SPEF for each copy
 tree built, and reports setup and hold in every mode at the slow and fast
 corners, one ``sta`` session each, three side by side. It fails on a missing
 file, a netlist that does not link cleanly, any net with loads that is not
-fully annotated, an unconstrained endpoint, and negative slack. In shift mode
-the clock gates pass no edge with ``test_mode`` high, so the registers behind
-them are untimed at both levels and are counted and excused by name. The fault
-target feeds a partition netlist under another module name, and a partition
-SPEF without its clock net, and passes only when each fails for that reason.
+fully annotated, an unconstrained endpoint, a register that sees no active
+clock edge, and negative slack. The fault target feeds a partition netlist
+under another module name, a partition SPEF without its clock net, and a
+``shift`` SDC that holds ``test_mode`` high, which stops the clock at every
+clock gate, and passes only when each fails for that reason.
 
 Run on a trial (the top's clock-tree database of an earlier run, with
 placement-estimated parasitics, and the routed partition of run route-1), the

@@ -143,63 +143,32 @@ if { [catch { read_strict_sdc $::env(FLAT_SDC) } message] } {
 }
 set_propagated_clock [all_clocks]
 
-# an endpoint of an idle register, or one that only idle registers or constants reach
-proc idle_endpoint { name idle } {
-  set pin [find_pin $name]
-  if { $pin eq "" } {
-    return 0
-  }
-  if { [dict exists $idle [get_full_name [$pin instance]]] } {
-    return 1
-  }
-  foreach start [get_fanin -to $pin -startpoints_only -flat] {
-    if { ![dict exists $idle [get_full_name [$start instance]]] } {
-      return 0
-    }
-  }
-  return 1
-}
-
 if { "timing" in $checks } {
   if { [catch { check_constraints } message] } {
     regsub {^timing setup is incomplete: } $message {} message
+    set items [split $message ","]
+    miss "[llength $items] unconstrained items, first [string trim [lindex $items 0]]"
+  }
 
-    # A register is idle when its active clock edge never arrives. With
-    # test_mode high the timer disables the rising arc of every clock gate, so
-    # in shift the registers behind the gates are idle at either level.
-    set idle {}
-    foreach pin [sta::all_registers -clock_pins] {
-      set active rise
-      set edges [[lindex [$pin vertices] 0] out_edge_iterator]
-      while { [$edges has_next] } {
-        set edge [$edges next]
-        if { [$edge role] eq "Reg Clk to Q" } {
-          set active [[lindex [$edge timing_arcs] 0] from_edge_name]
-          break
-        }
-      }
-      $edges finish
-      if { ![has_arrival [get_property $pin arrival_max_$active]] } {
-        dict set idle [get_full_name [$pin instance]] 1
+  # every register sees its active clock edge, in shift too
+  set idle {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set active rise
+    set edges [[lindex [$pin vertices] 0] out_edge_iterator]
+    while { [$edges has_next] } {
+      set edge [$edges next]
+      if { [$edge role] eq "Reg Clk to Q" } {
+        set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+        break
       }
     }
-
-    set missing {}
-    set skipped 0
-    foreach item [split $message ","] {
-      set item [string trim $item]
-      if { [idle_endpoint $item $idle] } {
-        incr skipped
-      } else {
-        lappend missing $item
-      }
+    $edges finish
+    if { ![has_arrival [get_property $pin arrival_max_$active]] } {
+      lappend idle [get_full_name [$pin instance]]
     }
-    if { $skipped > 0 } {
-      note "$skipped unconstrained endpoints are idle in $mode ([dict size $idle] registers see no active clock edge)"
-    }
-    if { [llength $missing] > 0 } {
-      miss "[llength $missing] unconstrained items, first [lindex $missing 0]"
-    }
+  }
+  if { [llength $idle] > 0 } {
+    miss "[llength $idle] registers see no active clock edge, first [lindex $idle 0]"
   }
 
   set setup_wns [worst_slack -max]

@@ -32,10 +32,12 @@ set_clock_uncertainty -hold 8.0 [all_clocks]
 
 # test controls
 if {!$flow_timing} {
-  # test_mode is static within a mode, high in shift and low in func and mbist. scan_en is held low
-  # outside shift and is timed in shift, where it switches between shift and capture.
-  set_case_analysis $shift_mode [get_ports test_mode]
+  # test_mode is static within a mode, high in shift and low in func and mbist. In shift it is left
+  # free, because with a constant on a clock gate's test enable the timer stops the clock at the gate
+  # and the registers behind it go untimed. scan_en is held low outside shift and is timed in shift,
+  # where it switches between shift and capture.
   if {!$shift_mode} {
+    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
     # scan_in feeds only the scan muxes, which scan_en holds closed outside shift
     set_case_analysis 0 [get_ports {scan_in[*]}]
