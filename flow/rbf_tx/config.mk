@@ -153,8 +153,12 @@ export ECO_SKEW_STEP = 23
 export ECO_SKEW_FAST_STEP = 13.4
 # the sign-off's port skew bound (percent of the period) and a margin (ps)
 # for the mean's own shift and for routing
+# In final-3 the ECO planned its port registers within 40.0 ps of the mean and
+# sign-off measured 58.1 ps (u_output_align/m_duc_tdata[63]): routed, the
+# east tap's delay buffers and the register's two skew buffers came out 18 ps
+# slower than planned.
 export ECO_PORT_SKEW = 5
-export ECO_PORT_SKEW_MARGIN = 6
+export ECO_PORT_SKEW_MARGIN = 19
 # Repair left four loads at the far end of long wires over the slew limit
 # (320 ps less SLEW_MARGIN), and top-6's worst path ran on a 186 um wire
 # without a repeater, so such wires get one halfway along. Split, a wire of
