@@ -105,6 +105,8 @@ export CTS_TAPS = west_south 12 50 west_north 12 170 \
                   column_south 223 60 column_north 223 165 \
                   east_south 436 50 east_north 436 170 \
                   south_1 70 6 south_2 180 6 south_3 290 6 south_4 390 6
+# taps in the side strips, fed through a repeater beside the partitions
+export CTS_TAP_FEEDS = west_south west_north east_south east_north
 # axil_clk has a tree of its own, a quarter the depth of core_clk's
 export CTS_BALANCE_CLOCKS = axil_clk core_clk
 # one BUFx16f driving the next, at the slow corner on placement parasitics

@@ -148,8 +148,33 @@ if { [info exists ::env(CTS_TAPS)] } {
     }
     set x [expr { $sum_x / [llength $entries] }]
     set y [expr { $sum_y / [llength $entries] }]
-    set node [lindex [lsort -integer -index 1 [lmap trunk_node $trunk_nodes {
-      list [lindex $trunk_node 0] [expr { abs([lindex $trunk_node 1] - $x) }] }]] 0 0]
+    lassign [lindex [lsort -integer -index 1 [lmap trunk_node $trunk_nodes {
+      list [lindex $trunk_node 0] [expr { abs([lindex $trunk_node 1] - $x) }] [lindex $trunk_node 1] }]] 0] \
+      node distance node_x
+
+    # feed repeater beside the partitions
+    # A tap in CTS_TAP_FEEDS is fed through a repeater at its own height, beside
+    # the nearest partition edge, so that its feed runs up beside the partition
+    # and never has to cross the side strip's SRAM, whose tracks the input buses
+    # fill. Without it the feed of the west_north tap went 330 um round through
+    # the south strip, mostly on M4 and M5, and came 175 ps late at the fast
+    # corner (hold -99 ps at the staging SRAM, final-4).
+    if { [info exists ::env(CTS_TAP_FEEDS)] && $name in $::env(CTS_TAP_FEEDS) } {
+      set feed_x $node_x
+      foreach pin $partition_clocks {
+        set box [[$pin getInst] getBBox]
+        if { $feed_x > [$box xMin] && $feed_x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+          if { $feed_x - [$box xMin] < [$box xMax] - $feed_x } {
+            set feed_x [expr { [$box xMin] - $clearance }]
+          } else {
+            set feed_x [expr { [$box xMax] + $clearance }]
+          }
+        }
+      }
+      set node [clock_buffer $block $trunk_master top_trunk_feed_$name $node $feed_x $y]
+      puts [format "cts: tap %s fed through a repeater at (%.1f, %.1f) um" $name [expr { double($feed_x) / $dbu }] \
+        [expr { double($y) / $dbu }]]
+    }
     set tap_net [clock_buffer $block $trunk_master tap_$name $node $x $y]
     foreach entry $entries {
       set iterm [lindex $entry 0]
