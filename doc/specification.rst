@@ -688,7 +688,10 @@ the channel between the rows to the middle of the die. The partition clock
 pins lie at the middle of each partition's channel-facing edge, 86 um to the
 east or west and 6 um to the north or south of that point, so all four are
 reached by equal branches of about 92 um. The top's own clusters hang on the
-same trunk.
+same trunk. The taps of the side strips lie north and south of the strips'
+SRAMs, whose horizontal tracks the input and output buses fill, so each is fed
+through a repeater at its own height beside the nearest partition edge, and
+its feed runs up beside the partition instead of around the SRAM.
 
 Each partition builds its own tree from its ``clk`` pin. The SRAM clock pins
 hang on the register tree and not on a separate macro tree, which would
@@ -706,7 +709,8 @@ beside it, as far as the paths that it launches and the hold slack of its
 data inputs allow. Its scan input does not limit the delay, because a hold
 buffer on the scan path slows only the shift mode, whose period is 10 ns.
 A register on a port path is also kept within 5% of the period of the mean
-clock arrival, less 6 ps, since the port budgets count from that mean.
+clock arrival, less 19 ps, since the port budgets count from that mean and
+the routed delay buffers come out slower than the plan's steps.
 Hold repair runs again after these delays and buffers any input that they
 leave short.
 
