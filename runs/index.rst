@@ -515,6 +515,36 @@ how each level reached its run of record.
      - 2 shorts at ``u_antenna3``'s clock pin
      - 21,376 cells
      - Run final-3
+   * - final-4 (partition)
+     - rbf_antenna
+     - ``make signoff`` at 90d7872 from an empty folder: partition to its views, identical to final-5's (``1_synth.v``, ``5_route.odb``, ``final.def``)
+     - +11.83 (flow)
+     - 0 (flow)
+     - +8.09 (flow)
+     - 0
+     - 0 router markers
+     - 18,895.7 die
+     - Run final-5
+   * - final-4 (top)
+     - rbf_tx
+     - same run: global route started with hold -99.15 ps at the staging SRAM's data pins, whose tap feed was routed 330 um round through the south strip; stopped after more than 90 minutes of hold repair
+     - -158.48 (before repair)
+     - -31,801.1 (before repair)
+     - -99.15 (before repair)
+     - 0
+     - n/a
+     - n/a
+     - Run final-5
+   * - final-5 (partition)
+     - rbf_antenna
+     - ``make abstract-antenna`` at 4249a08 from an empty folder (rebuilt from its tree at 024080c with identical results), whole sign-off at 8911084 (failed only on three stale pending rows) and at 024080c: SIGNOFF PASS
+     - +11.8 (sign-off)
+     - 0 (sign-off)
+     - +8.1 (sign-off)
+     - 0
+     - 0 router markers; DRC deck passes
+     - 18,895.7 die
+     - Run final-5
 
 .. toctree::
 
@@ -540,3 +570,4 @@ how each level reached its run of record.
    final1
    final2
    final3
+   final5
