@@ -10,74 +10,55 @@ group-burst deframer, the output alignment buffer and the TAP with the memory
 BIST controller, and four identical hardened antenna partitions
 (`rbf_antenna`), with 26 SRAMs in all.
 
-![routed partition rbf_antenna (run final-3): three group buffers along the north edge, the coefficient table in the south half, the sine/cosine table and delay line to the east](doc/images/rbf_antenna_final3.png)
+![routed partition rbf_antenna (run final-5): three group buffers along the north edge, the coefficient table in the south half, the sine/cosine table and delay line to the east](doc/images/rbf_antenna_final5.png)
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not marked. A level is
-signed off only by the sign-off command's SIGNOFF PASS, and the design
-cannot be while any row of `signoff/pending` stands open.
+The partition `rbf_antenna` is **signed off**: run final-5 (runs/final5.rst)
+laid it out from an empty build folder at eight threads with the committed
+flow, and `signoff run --record` gave SIGNOFF PASS at 024080c. The top
+`rbf_tx`, and so the design, is **not signed off**, and release 1.0 is not
+marked. A level is signed off only by the sign-off command's SIGNOFF PASS.
 
-The run of record is final-3 (runs/final3.rst): both levels laid out from
-an empty build folder at eight threads from the RTL with the repairs of
-commits e8dd4e8, 0b99480 and 7fefc5e, the partition built at e8dd4e8 and
-the top at 7fefc5e, each signed with `signoff run --record` at 7ac9d71
-(partition) and 32592bb (top). Its figures below come from those runs and
-from the own checks run beside them at 32592bb. The top's ECO stage ended
-on two routing markers, and its final stage, GDS and views were run by hand
-from the ECO's database. Commit 32592bb also changes the partition's
-floorplan and ECO for the partition's three misses, so the committed flow
-has not yet run at full length, and the next `make signoff` rebuilds both
-levels.
+The top of final-5 was built at 024080c from the same partition views.
+TOP_STATUS
 
-| target | bar | `rbf_antenna`, final-3 | `rbf_tx`, final-3 | check |
+| target | bar | `rbf_antenna`, final-5 | `rbf_tx`, TOP_RUN | check |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +25.1 ps; `shift` +3.51 ns with `scan_en` timed | +11.8 ps; flat +13.9 ps | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +9.1 ps | +3.2 ps (FF); flat **-4.2 ps** at FF (partition output to the alignment SRAM's data pins, whose hold time the 10% check derate raises to 55 ps) and **-6.1 ps** in `shift` at SS (`scan_in[6]`) | sign-off `slack`; `make check-flat-timing` |
-| SLVT share of cells | 25% at most | 20.3% | 16.0% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 45.4 ps alone, 53.1 ps in place | **108.3 ps** across the hierarchy (flat, func, SS); port registers **58.1 ps** off the mean (bound 45.2 ps) | sign-off `clocks`; `make check-skew` |
-| clock slew at TT | 60 ps | **74.2 ps** (6 pins of one group-store leaf) | 44.8 ps | sign-off `clocks` |
-| slew and capacitance | the kit's limits | **2 pins** at 334.8 ps against 320 | **3 pins** over 320 ps (worst 388.8 ps, hold buffers) | sign-off `electrical` |
-| static IR drop | 0.8% partition, 1.6% top | 0.45% | 1.46% (9.20 mV) | sign-off `ir` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop 0.27% VDD and 0.29% VSS (share 0.8%); clock cells 0.20% and 0.25% (share 0.4%) | worst cell 1.07% (VDD, a top cell) and clock cell 0.98%; the top's share to the partition pins 0.86% VDD and 0.88% VSS (1.6%) | `make check-ir-in-place` |
-| cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
-| wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | 17 of 17; 99.3% and 97.8%; 96.7% and 80% | sign-off `bench`, `coverage`, `mutants` |
-| gate-level simulation | every run passes | passes | 24 of 24 | sign-off `gatesim` |
-| routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: 2,376 M4.W.3 markers around the kit SRAMs, all on their pins); LVS passes | **2 shorts** on the clock net into `u_antenna3`; DRC deck M4.W.3 x888, all on kit SRAM pins; LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
-| die area | 18,900 and 98,400 um2 at most | **19,000.8 um2** (353 rows) | **98,735.5 um2** (follows the partition) | sign-off `goals` |
-| whole sign-off | SIGNOFF PASS | **FAIL** on `clocks`, `electrical`, `goals` | **FAIL** on `routing`, `goals`, `levels` (the partition's verdict) and `slack` (a stale pending row, since removed); `clocks` and `electrical` open; `drc` on its `tool:` row | runs/signoff.csv |
+| setup slack, SS with OCV, every mode | 0 ps or more | +11.8 ps; `shift` +3.71 ns, every register behind a clock gate timed | TOP_SETUP | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +8.1 ps | TOP_HOLD | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.4% | TOP_SLVT | `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 64.4 ps alone; port registers 19.7 ps off the mean | TOP_SKEW | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | 51.7 ps | TOP_CLOCK_SLEW | sign-off `clocks` |
+| slew and capacitance | the kit's limits | met, worst slew 252 ps at SS | TOP_ELECTRICAL | sign-off `electrical` |
+| static IR drop | 0.8% partition, 1.6% top | 0.45% | TOP_IR | sign-off `ir` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | TOP_IN_PLACE_PARTITION | TOP_IN_PLACE | `make check-ir-in-place` |
+| cycles per output sample | 9.0 at most | 9 | 9 (final-3) | bench, workload run |
+| wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 (final-3) | bench, workload run |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | TOP_BENCH | sign-off `bench`, `coverage`, `mutants` |
+| gate-level simulation | every run passes | 24 of 24 | TOP_GATESIM | sign-off `gatesim` |
+| routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: all M4.W.3 markers around the kit SRAMs lie on their pins); LVS passes | TOP_ROUTING | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
+| die area | 18,900 and 98,400 um2 at most | 18,895.7 um2 (352 rows, 194.4 by 97.2 um) | TOP_DIE | sign-off `goals` |
+| whole sign-off | SIGNOFF PASS | **PASS** | TOP_VERDICT | runs/signoff.csv |
 
 ## Closed and open
 
-Closed in final-3: the five RTL repairs, each with a bench test that fails on
-the RTL before it (the ALIGN_DELAY write, the AXI4-Lite handshake, the
-modulator's full range, the underflow bit against a disable, the BIST
-result under a core reset and at a slow `tck`); `scan_en` timed in `shift`;
-the SRAMs' setup and hold times derated by 10%; the supplies checked before
-the placed database that CI reads; the top's setup and hold in every mode
-and corner; scan, reset X, SLVT, the skid proof and the partition's DRC
-around its SRAMs.
+Closed in final-5: `shift` times every register behind a clock gate at both
+levels and in the flat check, since `test_mode` is no longer held there by
+case analysis (the flat check now fails on any register that sees no clock
+edge); the partition's die area, clock slew and slew, which final-3 missed;
+the top's die area (447.066 by 219.78 um, 98,256 um2); and the detour of the
+top's west clock taps, which had started final-4's global route 99 ps short
+of hold.
 
-Open, each a row of `signoff/pending` with its figure:
-
-| item | figure | next step |
-|---|---|---|
-| partition die area | 19,000.8 um2 against 18,900 | the floorplan keeps the freeze's 352 rows (32592bb) |
-| partition slew and clock slew | 2 pins at 334.8 ps; one leaf at 74.2 ps | the partition's ECO splits long wires by load slew and clock leaves over 55 ps (32592bb); on a copy of final-3 both checks pass |
-| top die area | 98,735.5 um2 against 98,400 | follows the partition's size |
-| top routing | 2 shorts on the clock net into `u_antenna3` at its pin (x = 327.5 um) | final-1 routed the same pin at the freeze's partition width without a marker |
-| top port skew | port registers 58.1 ps off the mean against 45.2 ps (`m_duc_tdata`, clocked later by the ECO) | the ECO plans the port registers' clocks on the wires of the routing before its own |
-| top slew | 3 pins over 320 ps | the ECO repairs slew on wires that its marker step routes again |
-| skew across the hierarchy (own check) | 108.3 ps against 100 ps, up to `m_duc_tdata[63]` | as top port skew |
-| flat timing (own check) | hold -4.2 ps at FF and -6.1 ps in `shift` | the top's hold repair sees the SRAM's derated hold time only through the partition's view |
-| DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's 256x32 SRAM abstracts, which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
-| surviving mutants | top 90, 95, 97 and 99, partition 97, and partition 8 when its proof times out; none changes a port or register | reasons in the verification chapter; final-3's survivor 1 is caught since a2f93bf |
+OPEN_TABLE
 
 The known weaknesses of the flow and the design are listed with their
-figures in runs/final3.rst and runs/final1.rst. Among them: at 8 groups the
-bench's `resets` run with seed 3 fails on the RTL before and after the
-repairs, and the registers behind clock gates are idle in `shift` timing.
+figures in runs/final5.rst, runs/final3.rst and runs/final1.rst. Among them:
+at 8 groups the bench's `resets` run with seed 3 fails on the RTL before and
+after the repairs, and the partitions' timing views are written in `func`
+only, so the top does not time `scan_en` into the partitions' pins in
+`shift` (the flat check does).
 
 ## Building and testing
 
