@@ -545,6 +545,16 @@ how each level reached its run of record.
      - 0 router markers; DRC deck passes
      - 18,895.7 die
      - Run final-5
+   * - final-5 (top)
+     - rbf_tx
+     - ``make abstract-top -o abstract-antenna`` at 024080c on the partition views of final-5, in a second folder; 0 markers after the ECO; whole sign-off at 52ca50d: SIGNOFF OPEN on ``slack`` (-59.3 ps), ``electrical`` (6 pins) and ``drc`` (its ``tool:`` row)
+     - -59.27 (sign-off)
+     - -114.1 (sign-off)
+     - +0.14 (sign-off)
+     - 0
+     - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
+     - 98,256 die
+     - Run final-5
 
 .. toctree::
 

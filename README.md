@@ -21,25 +21,30 @@ flow, and `signoff run --record` gave SIGNOFF PASS at 024080c. The top
 marked. A level is signed off only by the sign-off command's SIGNOFF PASS.
 
 The top of final-5 was built at 024080c from the same partition views.
-TOP_STATUS
+Its sign-off (`signoff run --record` at 52ca50d) ends in SIGNOFF OPEN:
+setup misses by 59.3 ps at four data pins of the staging SRAM and six pins
+exceed the slew limit, each an open row of `signoff/pending`, and the DRC
+deck's M4.W.3 markers on the kit SRAMs' pins stand on their `tool:` row.
+The figures below come from those two sign-offs and from the own
+checks run beside them at 52ca50d.
 
-| target | bar | `rbf_antenna`, final-5 | `rbf_tx`, TOP_RUN | check |
+| target | bar | `rbf_antenna`, final-5 | `rbf_tx`, final-5 | check |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +11.8 ps; `shift` +3.71 ns, every register behind a clock gate timed | TOP_SETUP | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +8.1 ps | TOP_HOLD | sign-off `slack`; `make check-flat-timing` |
-| SLVT share of cells | 25% at most | 20.4% | TOP_SLVT | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 64.4 ps alone; port registers 19.7 ps off the mean | TOP_SKEW | sign-off `clocks`; `make check-skew` |
-| clock slew at TT | 60 ps | 51.7 ps | TOP_CLOCK_SLEW | sign-off `clocks` |
-| slew and capacitance | the kit's limits | met, worst slew 252 ps at SS | TOP_ELECTRICAL | sign-off `electrical` |
-| static IR drop | 0.8% partition, 1.6% top | 0.45% | TOP_IR | sign-off `ir` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | TOP_IN_PLACE_PARTITION | TOP_IN_PLACE | `make check-ir-in-place` |
-| cycles per output sample | 9.0 at most | 9 | 9 (final-3) | bench, workload run |
-| wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 (final-3) | bench, workload run |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | TOP_BENCH | sign-off `bench`, `coverage`, `mutants` |
-| gate-level simulation | every run passes | 24 of 24 | TOP_GATESIM | sign-off `gatesim` |
-| routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: all M4.W.3 markers around the kit SRAMs lie on their pins); LVS passes | TOP_ROUTING | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
-| die area | 18,900 and 98,400 um2 at most | 18,895.7 um2 (352 rows, 194.4 by 97.2 um) | TOP_DIE | sign-off `goals` |
-| whole sign-off | SIGNOFF PASS | **PASS** | TOP_VERDICT | runs/signoff.csv |
+| setup slack, SS with OCV, every mode | 0 ps or more | +11.8 ps; `shift` +3.71 ns, every register behind a clock gate timed | **-59.3 ps** at 4 endpoints (the staging SRAM's `wd_in`, through a NAND2x1 on a 27.9 fF wire and a far hold buffer); `shift` met; flat **-59.3 ps** on the same path | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +8.1 ps | met; flat **-10.8 ps** at SS and **-3.1 ps** at FF on group input ports (`s_grp_tdata[46]`), whose port delays the flat netlists count from the mean over both levels | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.4% | 15.4% | `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 64.4 ps alone; port registers 19.7 ps off the mean | 86.8 ps across the hierarchy (flat, func, SS); port registers within the 45.2 ps bound (43.4 ps at SS in the flow's final timing) | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | 51.7 ps | met | sign-off `clocks` |
+| slew and capacitance | the kit's limits | met, worst slew 252 ps at SS | **6 pins** over 320 ps at SS (worst `input5205/A` 489.8 ps) | sign-off `electrical` |
+| static IR drop | 0.8% partition, 1.6% top | 0.45% | 1.37% (8.64 mV) | sign-off `ir` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop up to 0.25% (share 0.8%); clock cells up to 0.24% (share 0.4%) | worst cell 1.09% and clock cell 1.09% (VDD, the top's `clkbuf_regs_1_`); the top's share to the partition pins 0.83% VDD and 0.88% VSS (1.6%) | `make check-ir-in-place` |
+| cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
+| wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | 17 of 17; 99.3% and 97.8%; 100% and 80% | sign-off `bench`, `coverage`, `mutants` |
+| gate-level simulation | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
+| routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: all M4.W.3 markers around the kit SRAMs lie on their pins); LVS passes | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins (its `tool:` row); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
+| die area | 18,900 and 98,400 um2 at most | 18,895.7 um2 (352 rows, 194.4 by 97.2 um) | 98,256.2 um2 (447.066 by 219.78 um) | sign-off `goals` |
+| whole sign-off | SIGNOFF PASS | **PASS** | **OPEN** on `slack`, `electrical` and `drc` (its `tool:` row) | runs/signoff.csv |
 
 ## Closed and open
 
@@ -47,11 +52,20 @@ Closed in final-5: `shift` times every register behind a clock gate at both
 levels and in the flat check, since `test_mode` is no longer held there by
 case analysis (the flat check now fails on any register that sees no clock
 edge); the partition's die area, clock slew and slew, which final-3 missed;
-the top's die area (447.066 by 219.78 um, 98,256 um2); and the detour of the
-top's west clock taps, which had started final-4's global route 99 ps short
-of hold.
+the top's die area (447.066 by 219.78 um, 98,256 um2), its routing (no
+short at the clock pin of `u_antenna3`), its port registers' skew and the
+skew across the hierarchy (86.8 ps); and the detour of the top's west clock
+taps, which had started final-4's global route 99 ps short of hold.
 
-OPEN_TABLE
+Open, each a row of `signoff/pending` with its figure:
+
+| item | figure | cause |
+|---|---|---|
+| top setup | -59.3 ps at SS at 4 data pins of the staging SRAM | the NAND2x1 `u_deframer/_4024_` drives a 27.9 fF wire to a far hold buffer (218.5 and 159.9 ps); the ECO estimated the wires it changed from placement (+17.1 ps) |
+| top slew | 6 pins over 320 ps at SS, worst 489.8 ps | weak drivers on wires that the ECO estimated from placement and then routed |
+| flat timing (own check) | setup -59.3 ps (the top's path above); hold -10.8 ps at SS and -3.1 ps at FF on group input ports | the flat netlists count port delays from the mean arrival over both levels, where the top's sign-off, which meets hold there, counts from the top's own |
+| DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's SRAM abstracts, which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
+| surviving mutants | top 90, 95, 97 and 99, partition 97; none changes a port or register | reasons in the verification chapter |
 
 The known weaknesses of the flow and the design are listed with their
 figures in runs/final5.rst, runs/final3.rst and runs/final1.rst. Among them:
@@ -92,8 +106,9 @@ Each check has a `-fault` target (`make check-skew-fault`, `make
 handoff-fault`) that passes only when the check fails on a bad input.
 `.ci/run` installs what CI needs and runs `make ci`. It passed in fresh
 clones with an empty HOME on commits d0a3f82 and e8f95be (20 to 27 minutes),
-ab7d8dd (30 minutes, beside two routing runs), 32592bb (11 minutes) and
-0659e36 (20 minutes, beside a routing run and a mutation run). Every OpenROAD stage runs at
+ab7d8dd (30 minutes, beside two routing runs), 32592bb (11 minutes),
+0659e36 (20 minutes, beside a routing run and a mutation run) and a40bdc6
+(26 minutes, beside a routing run and a sign-off). Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
