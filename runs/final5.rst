@@ -278,5 +278,17 @@ final-1 figure (setup, final-1 -21.5 ps; flat timing, final-1 setup
 wire to a hold buffer, and weak drivers of five other long wires, which the
 ECO estimated from placement. A sizing pass on the extracted wires was tried
 on a copy of the final database and OpenROAD's ``repair_timing`` stopped
-with a segmentation fault, so no repair was run. IR maps were not drawn
+with a segmentation fault, so no repair was run.
+
+A probe on that copy with the sign-off's SPEF (``replace_cell`` alone, no
+routing) gave the next step. With NAND2x2 in place of ``u_deframer/_4024_``
+the staging SRAM path leaves the worst list and hold is unchanged, and the
+worst setup path becomes ``s_wb_tdata[91]`` to
+``u_wideband_ingress/wb_data[91]`` at -47.5 ps (then ``wb_data[99]`` at
+-10.8 ps and ``u_deframer/u_dispatch/sample_lane[1]`` at -10.6 ps). Those
+lanes' port buffers (``input5205``, ``input5211`` to ``input5213``,
+BUFx12f) stand among their loads at the far end of the port's wire, and
+their inputs are four of the six slew misses. The buffer of such a port
+belongs near the port, with a repeater on the wire to its loads where the
+wire is long. IR maps were not drawn
 again for final-5, and ``make handoff`` did not run.
