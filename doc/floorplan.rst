@@ -200,13 +200,22 @@ Pins
 
    * - Edge
      - Pins
+     - Layers
    * - west
      - ``s_wb_``, ``s_grp_``, and ``clk`` and ``rst_n`` in the middle
+     - M4 and M6, alternating; ``clk`` and ``rst_n`` on M4
    * - east
      - ``m_duc_``
+     - M4 and M6, alternating
    * - south
      - ``s_axil_``, ``tap_``, ``scan_``, ``test_mode``, ``axil_clk``,
        ``axil_rst_n``, ``tck``, ``trst_n``
+     - M5
+
+The west and east pins gather in front of the side strips' SRAMs, which
+block M1 to M4. Every second pin in order of height is therefore moved to
+the M6 track nearest its M4 place, so that its wire crosses over the SRAM
+without climbing through the 3.2 um between the die edge and the SRAM's halo.
 
 Routing layers and power grid
 .............................

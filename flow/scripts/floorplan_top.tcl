@@ -215,6 +215,44 @@ place_pin -pin_name clk -layer M4 -location [list 0 [expr { [microns $die_h] / 2
 place_pin -pin_name rst_n -layer M4 -location [list 0 [expr { [microns $die_h] / 2 - 2.0 }]] \
   -pin_size {0.192 0.024} -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# every second west and east pin on M6
+# The SRAMs in the side strips face these pins and block M1 to M4, so pins on
+# M4 alone had to climb to M6 in the 3.2 um between the die edge and the
+# staging buffer's halo. In final-5 eight wideband inputs found no room there
+# and were routed 100 um round the SRAM's south end (43 fF, 490 ps at their
+# port buffers). The placer keeps to the layer nearest its cost, so the pins
+# are moved here, each to the M6 track nearest its M4 place.
+set m4 [[ord::get_db_tech] findLayer M4]
+set die [$block getDieArea]
+foreach edge {west east} {
+  set pins {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr { $edge eq "west" ? [$box xMin] == [$die xMin] : [$box xMax] == [$die xMax] }]
+        if { [$box getTechLayer] eq $m4 && $x && [$bterm getName] ni {clk rst_n} } {
+          lappend pins [list [expr { ([$box yMin] + [$box yMax]) / 2 }] [$bterm getName]]
+        }
+      }
+    }
+  }
+  set x [microns [expr { $edge eq "west" ? [$die xMin] : [$die xMax] }]]
+  set moved 0
+  set count 0
+  foreach pin [lsort -integer -index 0 $pins] {
+    incr count
+    if { $count % 2 } {
+      continue
+    }
+    lassign $pin y name
+    set track [expr { round(($y - [um 0.016]) / double([um 0.064])) * [um 0.064] + [um 0.016] }]
+    place_pin -pin_name $name -layer M6 -location [list $x [microns $track]] -pin_size {0.096 0.032} \
+      -force_to_die_boundary
+    incr moved
+  }
+  puts "floorplan: $moved of [llength $pins] $edge pins on M6"
+}
 foreach bterm [$block getBTerms] {
   if { [$bterm getFirstPinPlacementStatus] eq "NONE" } {
     error "floorplan: pin [$bterm getName] is not placed"
