@@ -41,6 +41,7 @@ section_4_cts.odb = clock tree
 section_5_1_grt.odb = routing
 section_5_route.odb = routing
 section_5_3_eco.odb = fill
+section_5_4_sizing.odb = fill
 settings = awk -v last='$(section_$(1))' 'BEGIN { split("$(CONFIG_SECTIONS)", names, "|"); \
   for (k in names) heading["\# " names[k]] = 1 } ($$0 in heading) { if (done) exit; if ($$0 == "\# " last) done = 1 } { print }'
 
@@ -60,7 +61,7 @@ endef
 
 .PHONY: synth-antenna floorplan-antenna pdn-antenna place-antenna abstract-antenna \
         synth-top floorplan-top pdn-top place-top ci-place check-floorplan \
-        cts-antenna route-antenna eco-antenna final-antenna cts-top route-top eco-top final-top abstract-top clean run-openroad run-gds ci
+        cts-antenna route-antenna eco-antenna sizing-antenna final-antenna cts-top route-top eco-top sizing-top final-top abstract-top clean run-openroad run-gds ci
 
 # partition
 synth-antenna:
@@ -156,12 +157,20 @@ route-antenna: cts-antenna
 # the last electrical misses mended on the routed database
 eco-antenna: route-antenna
 	$(call stage,$(ANTENNA_DIR),5_3_eco.odb,$(ANTENNA_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/eco.tcl \
+	  flow/scripts/eco_procs.tcl \
 	  flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=measure; \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=edit)
 
-final-antenna: eco-antenna
-	$(call stage,$(ANTENNA_DIR),final.odb,$(ANTENNA_DIR)/5_3_eco.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
+# a second round on the wires that the first round routed
+sizing-antenna: eco-antenna
+	$(call stage,$(ANTENNA_DIR),5_4_sizing.odb,$(ANTENNA_DIR)/5_3_eco.odb $(STAGE_TCL) $(BACK_END_TCL) \
+	  flow/scripts/eco_procs.tcl flow/scripts/eco_sizing.tcl flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
+	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco_sizing ECO_STEP=measure; \
+	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco_sizing ECO_STEP=edit)
+
+final-antenna: sizing-antenna
+	$(call stage,$(ANTENNA_DIR),final.odb,$(ANTENNA_DIR)/5_4_sizing.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
 	  flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=final)
 	$(call stage,$(ANTENNA_DIR),final.gds,$(ANTENNA_DIR)/final.def, \
@@ -185,6 +194,7 @@ route-top: cts-top
 # edges where they lay; any other failure of the edit step stops the stage.
 eco-top: route-top
 	$(call stage,$(TOP_DIR),5_3_eco.odb,$(TOP_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/eco.tcl \
+	  flow/scripts/eco_procs.tcl \
 	  flow/scripts/eco_markers.tcl flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_tt.lib, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco ECO_STEP=measure; \
 	  if ! $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco ECO_STEP=edit; then \
@@ -192,8 +202,15 @@ eco-top: route-top
 	    $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco_markers; \
 	  fi)
 
-final-top: eco-top
-	$(call stage,$(TOP_DIR),final.odb,$(TOP_DIR)/5_3_eco.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
+sizing-top: eco-top
+	$(call stage,$(TOP_DIR),5_4_sizing.odb,$(TOP_DIR)/5_3_eco.odb $(STAGE_TCL) $(BACK_END_TCL) \
+	  flow/scripts/eco_procs.tcl flow/scripts/eco_sizing.tcl flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) \
+	  $(ANTENNA_DIR)/rbf_antenna_ss.lib $(ANTENNA_DIR)/rbf_antenna_ff.lib, \
+	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco_sizing ECO_STEP=measure; \
+	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco_sizing ECO_STEP=edit)
+
+final-top: sizing-top
+	$(call stage,$(TOP_DIR),final.odb,$(TOP_DIR)/5_4_sizing.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
 	  flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_ss.lib $(ANTENNA_DIR)/rbf_antenna_ff.lib, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=final)
 	$(call stage,$(TOP_DIR),final.gds,$(TOP_DIR)/final.def $(ANTENNA_DIR)/final.gds, \

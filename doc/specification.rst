@@ -680,6 +680,14 @@ they stay, and one whose legal place lengthens the wire from driver to
 farthest load by more than 20 um beyond its point is taken out again, since
 that detour would cost more than the split saves.
 
+The first ECO round estimates the nets that it changes from placement and
+then routes every net again, so some of its new wires come out far longer
+than estimated. A second round extracts the wires of that routing and
+repairs slew, then setup by sizing only and hold by buffers, and routes only
+the nets that it touches among the others. Its margins are 5 ps for setup and
+3 ps for hold at the top, and 0 in the partition. With nothing to mend, it
+passes the database on unchanged.
+
 Clock tree
 ----------
 

@@ -121,3 +121,6 @@ export ECO_REPEATER_DETOUR = 20
 export ECO_CLOCK_SLEW = 55
 # routing rounds, each after destroying the wires at pins left without access
 export ECO_ROUTE_ROUNDS = 3
+# second round, on the wires that the first round routed: margins (ps)
+export ECO_SIZING_SETUP_MARGIN = 0
+export ECO_SIZING_HOLD_MARGIN = 0

@@ -188,3 +188,6 @@ export ECO_ROUTE_ROUNDS = 3
 # whose M6 the top blocks whole, and routes every wire again (final-1 held
 # three M6 shorts at those edges; clean-4's ECO had the band and none)
 export ECO_EDGE_BAND = 1.2
+# second round, on the wires that the first round routed: margins (ps)
+export ECO_SIZING_SETUP_MARGIN = 5
+export ECO_SIZING_HOLD_MARGIN = 3

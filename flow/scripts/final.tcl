@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] back_end.tcl]
 
 read_corners
-read_db [stage_path 5_3_eco.odb]
+read_db [stage_path 5_4_sizing.odb]
 set block [ord::get_db_block]
 
 # a partition's reserved M6 tracks keep their blockages
