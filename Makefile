@@ -400,7 +400,13 @@ FLAT_MODES ?= func shift mbist
 FLAT_CORNERS ?= slow fast
 FLAT_CHECKS ?= timing
 FLAT_WORK ?= $(CHECK_WORK)/flat
-FLAT_SDC ?= flow/sdc/rbf_tx.sdc
+# The top's port budgets count from the mean clock arrival at its own
+# registers. Read on the flat netlists, the mode SDC would take the partitions'
+# registers into that mean as well, so each session reads the top's resolved
+# constraints of its mode and corner, as handed off, whose port delays name the
+# register that the top's sign-off takes. A % stands for the mode and corner.
+FLAT_SDC ?= $(HANDOFF_DIR)/rbf_tx/rbf_tx_%.sdc
+flat_sdc = $(subst %,$(1)_$(if $(filter slow,$(2)),ss,ff),$(FLAT_SDC))
 # Reading the parasitics takes most of a session on one thread, so the
 # sessions run side by side with a thread each.
 FLAT_JOBS ?= 3
@@ -409,6 +415,8 @@ FLAT_SESSIONS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(
 check-flat-timing:
 	@rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
 	@status=0; \
+	$(MAKE) --no-print-directory $(sort $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+	  $(call flat_sdc,$(mode),$(corner))))) || status=1; \
 	$(MAKE) --no-print-directory -k -j$(FLAT_JOBS) LEVEL=rbf_tx $(addprefix flat-,$(FLAT_SESSIONS)) || status=1; \
 	for session in $(FLAT_SESSIONS); do \
 	  cat $(FLAT_WORK)/$$session.txt 2>/dev/null || echo "flat $${session/_/ }: FAIL, the session left no summary"; \
@@ -427,7 +435,7 @@ flat-%:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(subst %,$(word 2,$(subst _, ,$*)),$(FLAT_TOP_SPEF)) \
 	  FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
 	  FLAT_PARTITION_SPEF=$(subst %,$(word 2,$(subst _, ,$*)),$(FLAT_PARTITION_SPEF)) \
-	  FLAT_SDC=$(FLAT_SDC) SKEW_PARTITION_TARGET=$(SKEW_PARTITION_TARGET) \
+	  FLAT_SDC=$(call flat_sdc,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) SKEW_PARTITION_TARGET=$(SKEW_PARTITION_TARGET) \
 	  SKEW_HIERARCHY_TARGET=$(SKEW_HIERARCHY_TARGET) \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_WORK)/$*.log 2>&1
 
@@ -484,7 +492,8 @@ check-flat-timing-fault:
 	! $(MAKE) --no-print-directory check-flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_PARTITION_SPEF=$(FLAT_FAULT)/no_clock_%.spef FLAT_WORK=$(FLAT_FAULT)/no_clock
 	grep "FAIL, parasitics are not fully annotated" $(FLAT_FAULT)/no_clock/summary.txt
-	{ cat $(FLAT_SDC); echo 'if {$$shift_mode} { set_case_analysis 1 [get_ports test_mode] }'; } > $(FLAT_FAULT)/held_test_mode.sdc
+	$(MAKE) --no-print-directory $(call flat_sdc,shift,slow)
+	{ cat $(call flat_sdc,shift,slow); echo 'set_case_analysis 1 [get_ports test_mode]'; } > $(FLAT_FAULT)/held_test_mode.sdc
 	! $(MAKE) --no-print-directory check-flat-timing FLAT_MODES=shift FLAT_CORNERS=slow \
 	  FLAT_SDC=$(FLAT_FAULT)/held_test_mode.sdc FLAT_WORK=$(FLAT_FAULT)/held_test_mode
 	grep "registers see no active clock edge" $(FLAT_FAULT)/held_test_mode/summary.txt

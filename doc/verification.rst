@@ -590,9 +590,14 @@ Flat timing
 ``make check-flat-timing`` links each partition instance of the top's final
 netlist to the partition's own final netlist (never its Liberty view), reads
 the top's SPEF and then one partition SPEF for each copy
-(``read_spef -path u_antennaK``), applies the top's SDC for the mode with the
-tree built, and reports setup and hold in every mode at the slow and fast
-corners, one ``sta`` session each, three side by side. It fails on a missing
+(``read_spef -path u_antennaK``), applies the top's constraints for the mode
+and corner as resolved for the hand-off, and reports setup and hold in every
+mode at the slow and fast corners, one ``sta`` session each, three side by
+side. The resolved constraints name the register from which the top's
+sign-off counts its port delays. The mode SDC itself would pick that register
+by the mean clock arrival over the partitions' registers as well, since the
+flat netlists show them, and would time the ports against another reference
+than the top's own. It fails on a missing
 file, a netlist that does not link cleanly, any net with loads that is not
 fully annotated, an unconstrained endpoint, a register that sees no active
 clock edge, and negative slack. The fault target feeds a partition netlist
