@@ -612,10 +612,10 @@ fast, 229.4 ps of skew across the hierarchy and 131.4 ps inside each copy. It
 took 15 minutes, 3 GB a session. The partition's hold read within 0.1 ps of
 its own figure.
 
-On the final netlists of top-15 and route-4 the check passes in every mode.
-Each session took four to six minutes.
+On the final netlists of final-6 the check passes in every mode. Each
+session took three to four minutes.
 
-.. list-table:: Flat timing, top-15 with route-4
+.. list-table:: Flat timing, final-6
    :header-rows: 1
 
    * - Mode
@@ -624,15 +624,15 @@ Each session took four to six minutes.
      - Hold, FF
      - Worst hold inside a copy, FF
    * - func and mbist
-     - +10.9 ps
-     - +11.5 ps
-     - +4.9 ps
-     - +9.4 ps
+     - +10.4 ps
+     - +20.0 ps
+     - +0.5 ps
+     - +8.1 ps
    * - shift
-     - +654.2 ps
-     - +6.5 ps
-     - +4.9 ps
-     - +11.5 ps
+     - +704.4 ps
+     - +20.0 ps
+     - +0.5 ps
+     - +8.1 ps
 
 In-place IR
 ...........

@@ -555,6 +555,36 @@ how each level reached its run of record.
      - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
      - 98,256 die
      - Run final-5
+   * - final-6 trial
+     - rbf_tx
+     - the second ECO round alone, at six threads, on final-5's top ECO database: 14 cells added, 7 resized, 0 markers; not a run of record
+     - -4.88 (flow)
+     - -4.9 (flow)
+     - +1.71 (flow)
+     - n/a
+     - 0 router markers
+     - 98,256 die
+     - Run final-6
+   * - final-6 (partition)
+     - rbf_antenna
+     - ``make abstract-antenna`` at 1423f30 from its ECO stage (the ECO's procedures moved to their own file; the second round found nothing to mend), views identical to final-5's; whole sign-off at 1423f30: SIGNOFF PASS
+     - +11.8 (sign-off)
+     - 0 (sign-off)
+     - +8.1 (sign-off)
+     - 0
+     - 0 router markers; DRC deck passes
+     - 18,895.7 die
+     - Run final-6
+   * - final-6 (top)
+     - rbf_tx
+     - ``make abstract-top -o abstract-antenna`` at 1423f30 from the floorplan, in a second folder; pins on M4 and M6; the ECO's marker step ran (1 marker, then 0); whole sign-off at f8753c8: SIGNOFF OPEN on ``drc`` (its ``tool:`` row) alone
+     - +10.36 (sign-off)
+     - 0 (sign-off)
+     - +8.18 (sign-off)
+     - 0
+     - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
+     - 98,256 die
+     - Run final-6
 
 .. toctree::
 
@@ -581,3 +611,4 @@ how each level reached its run of record.
    final2
    final3
    final5
+   final6

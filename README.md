@@ -10,69 +10,71 @@ group-burst deframer, the output alignment buffer and the TAP with the memory
 BIST controller, and four identical hardened antenna partitions
 (`rbf_antenna`), with 26 SRAMs in all.
 
-![routed partition rbf_antenna (run final-5): three group buffers along the north edge, the coefficient table in the south half, the sine/cosine table and delay line to the east](doc/images/rbf_antenna_final5.png)
+![routed top rbf_tx (run final-6): four antenna partitions in two rows, the staging and alignment SRAMs in the side strips, the register block, TAP and BIST controller in the south strip, M9 supply straps over all](doc/images/rbf_tx_final6.png)
 
 ## Status
 
-The partition `rbf_antenna` is **signed off**: run final-5 (runs/final5.rst)
-laid it out from an empty build folder at eight threads with the committed
-flow, and `signoff run --record` gave SIGNOFF PASS at 024080c. The top
-`rbf_tx`, and so the design, is **not signed off**, and release 1.0 is not
-marked. A level is signed off only by the sign-off command's SIGNOFF PASS.
+The partition `rbf_antenna` is **signed off**: run final-6 (runs/final6.rst)
+built it with the committed flow at eight threads, and `signoff run
+--record` gave SIGNOFF PASS at 1423f30. Its layout is the same as final-5's,
+file for file.
 
-The top of final-5 was built at 024080c from the same partition views.
-Its sign-off (`signoff run --record` at 52ca50d) ends in SIGNOFF OPEN:
-setup misses by 59.3 ps at four data pins of the staging SRAM and six pins
-exceed the slew limit, each an open row of `signoff/pending`, and the DRC
-deck's M4.W.3 markers on the kit SRAMs' pins stand on their `tool:` row.
-The figures below come from those two sign-offs and from the own
-checks run beside them at 52ca50d.
+The top `rbf_tx`, and so the design, is **not signed off**. Its sign-off at
+f8753c8 ends in SIGNOFF OPEN on one item, the DRC deck's M4.W.3 rule, which
+flags the M4 supply pins of the kit's SRAM abstracts. That item is a
+`tool:` row of `signoff/pending`, and `make check-macro-pins` stands in for
+it. Every other check of the top passes, and every own check passes. The
+figures below come from those two sign-offs and from the own checks run at
+f8753c8 on final-6's databases.
 
-| target | bar | `rbf_antenna`, final-5 | `rbf_tx`, final-5 | check |
+| target | bar | `rbf_antenna`, final-6 | `rbf_tx`, final-6 | check |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +11.8 ps; `shift` +3.71 ns, every register behind a clock gate timed | **-59.3 ps** at 4 endpoints (the staging SRAM's `wd_in`, through a NAND2x1 on a 27.9 fF wire and a far hold buffer); `shift` met; flat **-59.3 ps** on the same path | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +8.1 ps | met; flat **-10.8 ps** at SS and **-3.1 ps** at FF on group input ports (`s_grp_tdata[46]`), whose port delays the flat netlists count from the mean over both levels | sign-off `slack`; `make check-flat-timing` |
+| setup slack, SS with OCV, every mode | 0 ps or more | +11.8 ps; `shift` +3.71 ns, every register behind a clock gate timed | +10.4 ps; flat +10.4 ps | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +8.1 ps | +8.2 ps; flat +0.5 ps at FF | sign-off `slack`; `make check-flat-timing` |
 | SLVT share of cells | 25% at most | 20.4% | 15.4% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 64.4 ps alone; port registers 19.7 ps off the mean | 86.8 ps across the hierarchy (flat, func, SS); port registers within the 45.2 ps bound (43.4 ps at SS in the flow's final timing) | sign-off `clocks`; `make check-skew` |
-| clock slew at TT | 60 ps | 51.7 ps | met | sign-off `clocks` |
-| slew and capacitance | the kit's limits | met, worst slew 252 ps at SS | **6 pins** over 320 ps at SS (worst `input5205/A` 489.8 ps) | sign-off `electrical` |
+| clock skew | 80 ps in a partition, 100 ps across | 64.4 ps alone (69.5 ps in the own check); port registers 19.7 ps off the mean | 95.8 ps across the hierarchy (flat, func, SS); port registers 26.3 ps off the mean against 45.2 ps | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | 51.7 ps | 39.3 ps | sign-off `clocks` |
+| slew and capacitance | the kit's limits | met, worst slew 252 ps at SS | met, worst slew 276.7 ps at SS | sign-off `electrical` |
 | static IR drop | 0.8% partition, 1.6% top | 0.45% | 1.37% (8.64 mV) | sign-off `ir` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop up to 0.25% (share 0.8%); clock cells up to 0.24% (share 0.4%) | worst cell 1.09% and clock cell 1.09% (VDD, the top's `clkbuf_regs_1_`); the top's share to the partition pins 0.83% VDD and 0.88% VSS (1.6%) | `make check-ir-in-place` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop up to 0.25% (share 0.8%); clock cells up to 0.24% (share 0.4%) | worst cell and clock cell 1.12% (VSS, `eco_clkbuf_tap_column_north_regs_delay_0`); the top's share to the partition pins 0.83% VDD and 0.88% VSS (1.6%) | `make check-ir-in-place` |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | 17 of 17; 99.3% and 97.8%; 100% and 80% | sign-off `bench`, `coverage`, `mutants` |
 | gate-level simulation | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: all M4.W.3 markers around the kit SRAMs lie on their pins); LVS passes | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins (its `tool:` row); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
 | die area | 18,900 and 98,400 um2 at most | 18,895.7 um2 (352 rows, 194.4 by 97.2 um) | 98,256.2 um2 (447.066 by 219.78 um) | sign-off `goals` |
-| whole sign-off | SIGNOFF PASS | **PASS** | **OPEN** on `slack`, `electrical` and `drc` (its `tool:` row) | runs/signoff.csv |
+| whole sign-off | SIGNOFF PASS | **PASS** | **OPEN** on `drc` alone (its `tool:` row) | runs/signoff.csv |
+
+IR maps of final-6 are in doc/images (`*_ir_*_final6.png`), beside those of
+the earlier runs.
 
 ## Closed and open
 
-Closed in final-5: `shift` times every register behind a clock gate at both
-levels and in the flat check, since `test_mode` is no longer held there by
-case analysis (the flat check now fails on any register that sees no clock
-edge); the partition's die area, clock slew and slew, which final-3 missed;
-the top's die area (447.066 by 219.78 um, 98,256 um2), its routing (no
-short at the clock pin of `u_antenna3`), its port registers' skew and the
-skew across the hierarchy (86.8 ps); and the detour of the top's west clock
-taps, which had started final-4's global route 99 ps short of hold.
+Closed in final-6: the top's setup (+10.4 ps, final-5 -59.3 ps) and slew
+(no pin over the limit, final-5 six), and the flat timing check. Half the
+top's west and east pins now stand on M6, so that their wires cross over the
+side strips' SRAMs instead of detouring round them. A second ECO round
+repairs on the wires that the first round's routing made and routes only
+what it changes. The flat check reads the top's resolved port constraints,
+which count from the top's own registers as its sign-off does. Closed in
+final-5 and held here: `shift` times every register behind a clock gate,
+and the partition's and top's die areas, the top's routing, port skew and
+skew across the hierarchy meet their targets.
 
 Open, each a row of `signoff/pending` with its figure:
 
 | item | figure | cause |
 |---|---|---|
-| top setup | -59.3 ps at SS at 4 data pins of the staging SRAM | the NAND2x1 `u_deframer/_4024_` drives a 27.9 fF wire to a far hold buffer (218.5 and 159.9 ps); the ECO estimated the wires it changed from placement (+17.1 ps) |
-| top slew | 6 pins over 320 ps at SS, worst 489.8 ps | weak drivers on wires that the ECO estimated from placement and then routed |
-| flat timing (own check) | setup -59.3 ps (the top's path above); hold -10.8 ps at SS and -3.1 ps at FF on group input ports | the flat netlists count port delays from the mean arrival over both levels, where the top's sign-off, which meets hold there, counts from the top's own |
-| DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's SRAM abstracts, which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
+| DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's SRAM abstracts (1,120 at the top), which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
 | surviving mutants | top 90, 95, 97 and 99, partition 97; none changes a port or register | reasons in the verification chapter |
 
 The known weaknesses of the flow and the design are listed with their
-figures in runs/final5.rst, runs/final3.rst and runs/final1.rst. Among them:
-at 8 groups the bench's `resets` run with seed 3 fails on the RTL before and
-after the repairs, and the partitions' timing views are written in `func`
-only, so the top does not time `scan_en` into the partitions' pins in
-`shift` (the flat check does).
+figures in runs/final6.rst, runs/final5.rst, runs/final3.rst and
+runs/final1.rst. Among them: the skew across the hierarchy rose to 95.8 ps
+in final-6, 4.2 ps inside its target, for a cause not yet traced; at 8
+groups the bench's `resets` run with seed 3 fails on the RTL; and the
+partitions' timing views are written in `func` only, so the top does not
+time `scan_en` into the partitions' pins in `shift` (the flat check does).
 
 ## Building and testing
 
@@ -107,8 +109,9 @@ handoff-fault`) that passes only when the check fails on a bad input.
 `.ci/run` installs what CI needs and runs `make ci`. It passed in fresh
 clones with an empty HOME on commits d0a3f82 and e8f95be (20 to 27 minutes),
 ab7d8dd (30 minutes, beside two routing runs), 32592bb (11 minutes),
-0659e36 (20 minutes, beside a routing run and a mutation run) and a40bdc6
-(26 minutes, beside a routing run and a sign-off). Every OpenROAD stage runs at
+0659e36 (20 minutes, beside a routing run and a mutation run), a40bdc6
+(26 minutes, beside a routing run and a sign-off) and 1423f30 (22 minutes,
+beside a routing run). Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
