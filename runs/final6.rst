@@ -255,7 +255,17 @@ What remains
 * The surviving control mutants (top 90, 95, 97, 99; partition 97), listed
   with their reasons.
 * The skew across the hierarchy rose from 86.8 ps to 95.8 ps, 4.2 ps inside
-  its target, and the top's own core_clk skew at SS from 73.5 ps to
-  88.3 ps. The cause was not traced in this run.
+  its target. The partitions' registers now arrive 32 to 40 ps later than
+  in final-5 (505 to 584 ps at SS, flat), while the earliest top register
+  (``u_deframer/u_dispatch/word[112]``) arrives at 488 ps. The tree stage,
+  balancing on placement parasitics, put one delay buffer on the partition
+  trunk this time::
+
+    cts: top registers at 451.9 ps, partition registers at 438.7 ps, 1 buffers added to the partition trunk
+
+  (final-5: 441.7 and 438.4 ps, none added), and the ``clk`` port wire grew
+  from 13.7 to 19.6 fF. Routed, the buffer overshoots. The ECO balances the
+  top's taps among themselves but not against the partitions, so nothing
+  later takes it back. No change was made for it in this run.
 * The second round cannot see a detoured wire behind a driver that it
   resizes (final-5's trial above); in final-6 no such pin remained.

@@ -71,7 +71,8 @@ Open, each a row of `signoff/pending` with its figure:
 The known weaknesses of the flow and the design are listed with their
 figures in runs/final6.rst, runs/final5.rst, runs/final3.rst and
 runs/final1.rst. Among them: the skew across the hierarchy rose to 95.8 ps
-in final-6, 4.2 ps inside its target, for a cause not yet traced; at 8
+in final-6, 4.2 ps inside its target, because the tree stage put a delay
+buffer on the partition trunk that the routed tree does not need; at 8
 groups the bench's `resets` run with seed 3 fails on the RTL; and the
 partitions' timing views are written in `func` only, so the top does not
 time `scan_en` into the partitions' pins in `shift` (the flat check does).
