@@ -247,6 +247,31 @@ On final-5's databases the check with the resolved constraints read hold
 +0.2 ps at SS and +0.1 ps at FF in ``func``, where the mode SDC had read
 -10.8 ps and -3.1 ps.
 
+Hand-off and release
+--------------------
+
+``make handoff`` stopped first on its manifest, whose power-virus windows
+were still those of final-1's bench::
+
+  window of rbf_tx is (12837.3, 15554.7) ns in the manifest and (13779.2, 16498.5) in build/signoff/rbf_tx/activity/run.log
+  handoff manifest: FAIL, 2 faults
+
+With the windows and runs brought up to date (3fd3e70) it passed::
+
+  handoff manifest: pass, 79 files, 729.5 MB, listed in build/handoff/manifest.txt
+
+and ``make handoff-fault`` passed. The partition's release run at 3fd3e70
+(``signoff run --release``) gave::
+
+  SIGNOFF PASS rbf_antenna: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The top's release run at 3fd3e70 failed on its DRC ``tool:`` row alone, as
+the release bars allow no open item::
+
+  SIGNOFF FAIL rbf_tx (not signed off): 30 passed; failed: drc; not applicable: frozen, antenna, rebuilt
+
+Release 1.0 is the hand-off above, with the top not signed off.
+
 What remains
 ------------
 

@@ -46,7 +46,13 @@ f8753c8 on final-6's databases.
 | whole sign-off | SIGNOFF PASS | **PASS** | **OPEN** on `drc` alone (its `tool:` row) | runs/signoff.csv |
 
 IR maps of final-6 are in doc/images (`*_ir_*_final6.png`), beside those of
-the earlier runs.
+the earlier runs. `make handoff` collected final-6's views of both levels
+at 3fd3e70 (79 files, the manifest check and every SDC read-back passed),
+and the partition also passes the release bars (`signoff run --release`,
+SIGNOFF PASS at 3fd3e70). The top's release run at 3fd3e70 ends in
+SIGNOFF FAIL on `drc` alone (30 passed, `record` among them), since the
+release bars allow no open item and the DRC `tool:` row is open. Release 1.0
+is that hand-off, made with the top not signed off.
 
 ## Closed and open
 
@@ -111,8 +117,8 @@ handoff-fault`) that passes only when the check fails on a bad input.
 clones with an empty HOME on commits d0a3f82 and e8f95be (20 to 27 minutes),
 ab7d8dd (30 minutes, beside two routing runs), 32592bb (11 minutes),
 0659e36 (20 minutes, beside a routing run and a mutation run), a40bdc6
-(26 minutes, beside a routing run and a sign-off) and 1423f30 (22 minutes,
-beside a routing run). Every OpenROAD stage runs at
+(26 minutes, beside a routing run and a sign-off), 1423f30 (22 minutes,
+beside a routing run) and 3fd3e70 (26 minutes, beside a release run). Every OpenROAD stage runs at
 eight threads (`FLOW_THREADS`), because global routing and the repair after
 it come out differently at other counts. `THREADS` sets the project's
 checks alone. `make signoff` took 2 h 13 min in clean-4 with the partition
