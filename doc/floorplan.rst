@@ -310,6 +310,12 @@ M7 width (about 10% of the M7 tracks, with the spacing that a signal wire
 keeps from a strap), against 7.7% at 10.863 um and 10.1% (12.6% of the
 tracks) with the former pairs of 0.544 um at 10.8 um.
 
+The M7 straps run the whole height of the die. Left to itself, pdngen cuts
+each strap at its last via, which over the north row is a V6 array onto a
+partition's topmost M6 wire. That array's M7 cover is 54 nm tall and reaches
+11 nm past the cut, so the strap ends in a notch that the deck flags as a bend
+(M7.AUX.3), four times on the top's grid.
+
 Scan chains
 -----------
 

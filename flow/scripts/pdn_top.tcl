@@ -81,8 +81,11 @@ foreach middle $middles {
   }
 }
 puts [format "pdn: M7 pairs of %.3f um at %.4f um, over the partition middles" $m7_width $m7_pitch]
+# The straps run to the die edge. pdngen otherwise cuts a strap at its last
+# via, and the M7 cover of a via onto a partition's M6 wire reaches 11 nm past
+# that cut, which leaves the strap with a bend.
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $::env(M7_STRAP_SPACING) -pitch $m7_pitch \
-  -offset $m7_offset -starts_with POWER
+  -offset $m7_offset -starts_with POWER -extend_to_boundary
 
 add_pdn_stripe -grid core -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::env(M8_STRAP_SPACING) \
   -pitch $::env(M8_STRAP_PITCH) -offset 2.0
