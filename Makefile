@@ -239,7 +239,7 @@ signoff:
 	$(MAKE) --no-print-directory abstract-top; \
 	signoff run --record signoff/rbf_tx.toml || failed="$$failed rbf_tx"; \
 	for check in check-scan check-skew check-slvt check-reset-x check-skid-equivalence check-flat-timing check-ir-in-place check-macro-pins \
-	  check-drc-antenna; do \
+	  check-drc-antenna check-drc-metal check-metal-spacing; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
@@ -577,6 +577,80 @@ check-drc-antenna-fault: $(DRC_ANTENNA_WORK)/violations.txt
 	  --layout $(DRC_ANTENNA_WORK)/windows.gds --rule M4.W.3 --output $(DRC_ANTENNA_WORK)/fault/cut.txt
 	$(MAKE) --no-print-directory check-macro-pins-fault MACRO_PIN_VIOLATIONS=$< MACRO_PIN_TOP_DEF= \
 	  MACRO_PIN_FAULT=$(DRC_ANTENNA_WORK)/fault/moved_marker.txt
+
+# DRC deck over the whole die
+# The sign-off run samples windows of a large die, so the flow's deck also
+# runs here over each level's whole GDS, on its routing metal from M2 up.
+DRC_METAL_WORK ?= $(CHECK_WORK)/drc_metal
+DRC_METAL_ANTENNA_GDS ?= $(ANTENNA_DIR)/final.gds
+DRC_METAL_TOP_GDS ?= $(TOP_DIR)/final.gds
+DRC_METAL_RULES = M2.S.6 M4.AUX.3 M5.AUX.3 M6.AUX.3 M7.AUX.3
+
+.PHONY: check-drc-metal check-drc-metal-fault run-drc-metal
+check-drc-metal:
+	@status=0; \
+	$(MAKE) --no-print-directory run-drc-metal LEVEL=rbf_antenna DRC_GDS=$(DRC_METAL_ANTENNA_GDS) \
+	  DRC_WORK=$(DRC_METAL_WORK)/rbf_antenna DRC_LAYERS="M2 V2 M3 V3 M4 V4 M5 V5 M6" MACRO_PIN_TOP_DEF= || status=1; \
+	$(MAKE) --no-print-directory run-drc-metal LEVEL=rbf_tx DRC_GDS=$(DRC_METAL_TOP_GDS) \
+	  DRC_WORK=$(DRC_METAL_WORK)/rbf_tx DRC_LAYERS="M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9" || status=1; \
+	exit $$status
+
+run-drc-metal:
+	@mkdir -p $(DRC_WORK)
+	rm -f $(DRC_WORK)/metal.gds $(DRC_WORK)/drc.lyrdb $(DRC_WORK)/violations.txt
+	$(PYTHON_EXE) scripts/drc_metal_layers.py --layout $(DRC_GDS) --layers $(DRC_LAYERS) --output $(DRC_WORK)/metal.gds
+	KLAYOUT_CMD=klayout taskset -c $(drc_cores) $(FLOW_HOME)/scripts/klayout.sh -zz \
+	  -rd in_gds=$(abspath $(DRC_WORK)/metal.gds) -rd report_file=$(abspath $(DRC_WORK)/drc.lyrdb) \
+	  -r $(KLAYOUT_DRC_FILE) > $(DRC_WORK)/drc.log 2>&1
+	$(PYTHON_EXE) scripts/drc_markers.py --report $(DRC_WORK)/drc.lyrdb --layout $(DRC_WORK)/metal.gds \
+	  $(addprefix --rule ,$(DRC_METAL_RULES)) --output $(DRC_WORK)/violations.txt | tee $(DRC_WORK)/markers.log
+	@status=0; \
+	$(PYTHON_EXE) scripts/check_drc_metal.py --violations $(DRC_WORK)/violations.txt --level $(LEVEL) \
+	  | tee $(DRC_WORK)/check.log || status=1; \
+	$(MAKE) --no-print-directory check-macro-pins MACRO_PIN_VIOLATIONS=$(DRC_WORK)/violations.txt || status=1; \
+	exit $$status
+
+# an M5 wire with a bend drawn on a clip of the partition, a report cut short,
+# and a marker moved off its SRAM pin
+check-drc-metal-fault:
+	@rm -rf $(DRC_METAL_WORK)/fault && mkdir -p $(DRC_METAL_WORK)/fault
+	$(PYTHON_EXE) tests/faults/drc_metal_bend.py $(DRC_METAL_ANTENNA_GDS) $(DRC_METAL_WORK)/fault/bend.gds
+	! $(MAKE) --no-print-directory run-drc-metal LEVEL=rbf_antenna DRC_GDS=$(DRC_METAL_WORK)/fault/bend.gds \
+	  DRC_WORK=$(DRC_METAL_WORK)/fault/bend DRC_LAYERS="M2 M3 M4 M5" MACRO_PIN_TOP_DEF=
+	grep -q "M5.AUX.3 .* FAIL" $(DRC_METAL_WORK)/fault/bend/check.log
+	head -c 20000 $(DRC_METAL_WORK)/rbf_antenna/drc.lyrdb > $(DRC_METAL_WORK)/fault/cut.lyrdb
+	! $(PYTHON_EXE) scripts/drc_markers.py --report $(DRC_METAL_WORK)/fault/cut.lyrdb \
+	  --layout $(DRC_METAL_WORK)/rbf_antenna/metal.gds --output $(DRC_METAL_WORK)/fault/cut.txt
+	$(MAKE) --no-print-directory check-macro-pins-fault MACRO_PIN_VIOLATIONS=$(DRC_METAL_WORK)/rbf_antenna/violations.txt \
+	  MACRO_PIN_TOP_DEF= MACRO_PIN_FAULT=$(DRC_METAL_WORK)/fault/moved_marker.txt
+
+# Spacing by edge length on M1 to M3 and on M8 and M9, over each level's
+# whole GDS, since the deck does not report these gaps at line ends
+SPACING_WORK ?= $(CHECK_WORK)/metal_spacing
+SPACING_ANTENNA_GDS ?= $(ANTENNA_DIR)/final.gds
+SPACING_TOP_GDS ?= $(TOP_DIR)/final.gds
+
+.PHONY: check-metal-spacing check-metal-spacing-fault
+check-metal-spacing:
+	@mkdir -p $(SPACING_WORK)
+	@status=0; \
+	$(PYTHON_EXE) scripts/metal_spacing.py --layout $(SPACING_ANTENNA_GDS) --layers M1 M2 M3 \
+	  --output $(SPACING_WORK)/rbf_antenna.txt --threads $(THREADS) 2>&1 | tee $(SPACING_WORK)/rbf_antenna.log || status=1; \
+	$(PYTHON_EXE) scripts/metal_spacing.py --layout $(SPACING_TOP_GDS) --layers M1 M2 M3 M8 M9 \
+	  --output $(SPACING_WORK)/rbf_tx.txt --threads $(THREADS) 2>&1 | tee $(SPACING_WORK)/rbf_tx.log || status=1; \
+	exit $$status
+
+# a file that is not a layout, and two gaps drawn beside the partition
+check-metal-spacing-fault:
+	@rm -rf $(SPACING_WORK)/fault && mkdir -p $(SPACING_WORK)/fault
+	echo "not a layout" > $(SPACING_WORK)/fault/empty.gds
+	! $(PYTHON_EXE) scripts/metal_spacing.py --layout $(SPACING_WORK)/fault/empty.gds --layers M2 \
+	  --output $(SPACING_WORK)/fault/empty.txt
+	$(PYTHON_EXE) tests/faults/metal_spacing_gaps.py $(SPACING_ANTENNA_GDS) $(SPACING_WORK)/fault/gaps.gds \
+	  $(SPACING_WORK)/fault/expected.txt
+	! $(PYTHON_EXE) scripts/metal_spacing.py --layout $(SPACING_WORK)/fault/gaps.gds --layers M2 \
+	  --output $(SPACING_WORK)/fault/gaps.txt | tee $(SPACING_WORK)/fault/gaps.log
+	test "$$(grep -c -x -F -f $(SPACING_WORK)/fault/expected.txt $(SPACING_WORK)/fault/gaps.txt)" -eq 2
 
 # Static IR drop in place at the power-virus power. Each partition copy is fed
 # only where the top's M7 straps land on its M6 wires, and the top's drop at

@@ -11,6 +11,7 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 from check_macro_pin_markers import fail
+from gds_layout import read_layout
 
 
 def rule_name(category):
@@ -73,15 +74,7 @@ def main():
         report.load(args.report)
     except Exception as error:
         fail(f"{args.report} cannot be read: {error}")
-    layout = db.Layout()
-    try:
-        layout.read(args.layout)
-    except RuntimeError as error:
-        fail(f"{args.layout} cannot be read: {error}")
-    tops = layout.top_cells()
-    if len(tops) != 1:
-        fail(f"{args.layout} has {len(tops)} top cells")
-    top = tops[0]
+    layout, top = read_layout(args.layout)
     if report.top_cell_name != top.name:
         fail(f"{args.report} is for '{report.top_cell_name}', the layout for '{top.name}'")
 

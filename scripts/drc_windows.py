@@ -10,6 +10,7 @@ from pathlib import Path
 import klayout.db as db
 
 from check_macro_pin_markers import fail, place, read_srams
+from gds_layout import read_layout
 
 
 def main():
@@ -22,8 +23,6 @@ def main():
     parser.add_argument("--windows", required=True, help="one SRAM footprint a line, in um")
     args = parser.parse_args()
 
-    if not Path(args.layout).is_file():
-        fail(f"{args.layout} does not exist")
     macros, srams = read_srams(args.macro_lef, args.def_file, "M4")
 
     footprints = []
@@ -46,14 +45,7 @@ def main():
             if merged:
                 break
 
-    layout = db.Layout()
-    try:
-        layout.read(args.layout)
-    except RuntimeError as error:
-        fail(f"{args.layout} cannot be read: {error}")
-    if len(layout.top_cells()) != 1:
-        fail(f"{args.layout} has {len(layout.top_cells())} top cells")
-    top = layout.top_cell()
+    layout, top = read_layout(args.layout)
     design = re.search(r"^DESIGN (\S+) ;", Path(args.def_file).read_text(), re.M)
     if not design or design.group(1) != top.name:
         fail(f"{args.layout} holds '{top.name}', which {args.def_file} does not describe")
