@@ -96,3 +96,34 @@ proc changed_cells { block masters } {
   }
   return [list $cells $nets $added $resized]
 }
+
+# The nets that hold a marker of the router's report get their wires
+# destroyed for another routing run. A clock net's double spacing cannot
+# always be kept beside a rail at a pin, so a net with a marker on M1 or M2
+# also loses its non-default rule.
+proc free_marker_nets { block report } {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set freed {}
+  foreach { match sources layer } [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+    foreach source $sources {
+      if { ![string match net:* $source] } {
+        continue
+      }
+      set net [$block findNet [string map {\\ {}} [string range $source 4 end]]]
+      if { $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK} } {
+        continue
+      }
+      if { $layer in {M1 M2} && [$net getNonDefaultRule] ne "NULL" } {
+        $net setNonDefaultRule NULL
+        puts "eco: [$net getName] routed again without its non-default rule"
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set freed $net 1
+    }
+  }
+  return [dict size $freed]
+}

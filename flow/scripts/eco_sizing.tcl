@@ -101,6 +101,10 @@ foreach net $touched_nets {
 puts "sizing: [llength $touched_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_4_sizing_congestion.rpt
 set markers [route_eco $block $reports/5_4_sizing]
+if { $markers > 0 } {
+  puts "sizing: [free_marker_nets $block $reports/5_4_sizing_drc.rpt] nets with markers routed again"
+  set markers [route_eco $block $reports/5_4_sizing_markers]
+}
 check_antennas -report_file $reports/5_4_sizing_antenna.rpt
 
 name_port_nets $block
