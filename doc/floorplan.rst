@@ -313,8 +313,8 @@ tracks) with the former pairs of 0.544 um at 10.8 um.
 The M7 straps run the whole height of the die. Left to itself, pdngen cuts
 each strap at its last via, which over the north row is a V6 array onto a
 partition's topmost M6 wire. That array's M7 cover is 54 nm tall and reaches
-11 nm past the cut, so the strap ends in a notch that the deck flags as a bend
-(M7.AUX.3), four times on the top's grid.
+11 nm past the cut, so the strap would end in a notch that the deck flags as
+a bend (M7.AUX.3).
 
 Scan chains
 -----------

@@ -454,6 +454,18 @@ and each has a make target that runs it on a bad input, which must fail.
        kit SRAM, then ``make check-macro-pins`` on its markers
      - every M4.W.3 marker on a pin shape of a kit SRAM
      - passed on route-4: 2,320 M4.W.3 markers, all on SRAM pins
+   * - DRC deck over the whole die (``make check-drc-metal``)
+     - the flow's KLayout deck on each level's final GDS, metal and cuts
+       from M2 up, then ``make check-macro-pins`` on its markers
+     - no marker but those of the counted rules, every M4.W.3 marker on a
+       pin shape of a kit SRAM
+     - see DRC deck over the whole die
+   * - spacing by edge length (``make check-metal-spacing``)
+     - the gaps of M1 to M3, and of M8 and M9 at the top, by the lengths
+       of the two facing edges, on each level's final GDS
+     - no gap under the design rule manual's spacing, outside the kit's
+       cells
+     - see Spacing by edge length
 
 Scan shift simulation
 .....................
@@ -755,6 +767,128 @@ sign-off run, where M4.W.3 is the only open rule.
 layout and with a deck file that does not exist, reads the report cut short,
 and moves one M4.W.3 marker 1 um off its pin. Each of the four fails, as it
 must (15 s).
+
+DRC deck over the whole die
+...........................
+
+The sign-off run checks the DRC deck in windows of 10 um, 36 of them or a
+fifth of the die's, whichever is more, so at the top it reads about a fifth
+of the die. ``make check-drc-metal`` runs the flow's deck over each level's
+whole final GDS, on the layers that the router and the power grid draw:
+metal and cuts from M2 up to M6 at the partition and to M9 at the top. The
+cells' device layers and M1 are left out, so the deck's 30 um latch-up rule,
+which did not finish on the whole partition, has nothing to read. The
+markers are placed through every cell instance as in the partition's check
+above. A marker of any rule fails the check, except those of the rules
+below, which are counted and printed. ``make check-macro-pins`` then holds
+every M4.W.3 marker to a pin shape of a kit SRAM.
+
+.. list-table:: Counted rules
+   :header-rows: 1
+
+   * - Rules
+     - Reason
+   * - M4.S.3 to M7.S.5
+     - tip-to-tip and parallel-run spacing between adjacent tracks, which
+       the technology LEF gives the router only as an end-of-line keep-out;
+       the sign-off command also counts them among the rules that stock
+       blocks break
+   * - V2.M3.AUX.2 to V7.M8.AUX.2
+     - the cuts of a supply grid via array, each narrower than the grid
+       metal above it
+   * - M4.W.3
+     - the 0.096 um M4 supply pins of the kit's fakeram7 abstracts
+
+.. list-table:: Whole-die DRC, final-7
+   :header-rows: 1
+
+   * - Level
+     - Markers of counted rules
+     - Other markers
+     - Time
+   * - ``rbf_antenna``
+     - 109,249: M4.S.3 70, M4.S.4 34, M4.S.5 1,588, M5.S.5 76,
+       V2.M3.AUX.2 72,788, V4.M5.AUX.2 9,372, V5.M6.AUX.2 23,001, M4.W.3
+       2,320 (all on SRAM pins)
+     - none, pass
+     - 19 min at three cores
+   * - ``rbf_tx``
+     - not run: final-7's top did not reach its GDS
+     - not run
+     -
+
+``make check-drc-metal-fault`` draws an M5 wire with one bend beside a 6 um
+clip of the partition and runs the check on it, reads the partition's report
+cut short, and moves one M4.W.3 marker 1 um off its pin. Each fails, as it
+must; on the clip, M5.AUX.3 is among the failing rules (the wires cut by the
+clip add width and area markers).
+
+Spacing by edge length
+......................
+
+The design rule manual gives the spacing of M1 to M3 by the lengths of the
+two facing edges: 18 nm between edges over 36 nm (S.1), 25 nm between an
+edge of 36 nm or less and a longer one (S.2), 27 nm between two edges of 24
+to 36 nm (S.3), 31 nm when both are under 24 nm or one is under 24 nm and
+the other 24 to 36 nm (S.4, S.5), and 20 nm from corner to corner (S.6). M8
+and M9 have eight such classes, from 40 nm between edges of 80 nm or more
+to 1 um beside an edge of 1 um or more. The deck codes each class as a
+spacing check and keeps a marker only if it touches no edge of another
+class. At a line end the marker also touches the wire's long sides, so
+nearly every gap at a short edge is dropped: two M2 line ends 28 nm apart,
+and a line end 22 nm from the side of a wire, both pass the deck.
+
+``make check-metal-spacing`` measures these gaps on each level's whole final
+GDS, M1 to M3 at both levels and M8 and M9 at the top. For each class it
+takes the facing parts of two edges of the given lengths, and for S.6 the
+corners whose edges do not face each other. M1 holds the cells' own metal,
+so a gap that the kit's cells show alone, inside a cell or between abutting
+cells, is listed apart and does not fail the check. Every other gap is
+written to ``build/scripts/metal_spacing/LEVEL.txt`` (rule, box in um, gap in
+nm) and fails it.
+
+.. list-table:: Gaps under the rule, final-7 (the top's column waits for its GDS)
+   :header-rows: 1
+
+   * - Rule
+     - ``rbf_antenna``
+     - ``rbf_tx``
+   * - M1.S.2 (25 nm)
+     - 9,734, smallest 18.0 nm
+     - not run
+   * - M1.S.4 (31 nm)
+     - 3,901, smallest 19.0 nm
+     - not run
+   * - M1.S.5 (31 nm)
+     - 1,866, smallest 18.0 nm
+     - not run
+   * - M1.S.6 (20 nm)
+     - 656, smallest 19.2 nm
+     - not run
+   * - M3.S.2 (25 nm)
+     - 415, smallest 21.0 nm
+     - not run
+   * - every other class of M1 to M3, M8 and M9
+     - none
+     - not run
+   * - in the kit's cells alone (M1)
+     - none
+     - not run
+
+The M3 gaps lie beside the power grid's via stacks, which join every M2 rail
+to every M5 strap. Each stack leaves an M3 pad of 90 by 34 nm, whose 34 nm
+ends are short edges, and the router keeps only the technology LEF's 18 nm
+from them, so a signal wire on the next track stands 21 nm away. Of the M1
+gaps of the partition, 15,474 touch one of the router's V1 via pads on a
+cell pin, which reaches past the pin, and the rest lie beside one; the
+technology LEF asks 18 nm on M1 there. Both are open, and stand in the
+pending list with their figures. Run final-7's record tells of a trial with
+a stricter end-of-line rule for the router.
+
+``make check-metal-spacing-fault`` reads a file that is not a layout, and
+draws two M2 line ends 28 nm apart and a line end 22 nm from a wire's side
+below the partition's die. The check must fail and list exactly those two
+gaps, and does.
 
 RTL freeze
 ----------

@@ -585,6 +585,26 @@ how each level reached its run of record.
      - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
      - 98,256 die
      - Run final-6
+   * - final-7 (partition)
+     - rbf_antenna
+     - ``make abstract-antenna`` at c33d92b from an empty folder; views and figures as final-6's; whole sign-off at c33d92b: SIGNOFF PASS; ``check-metal-spacing`` fails (16,572 gaps on M1 and M3)
+     - +11.8 (sign-off)
+     - 0 (sign-off)
+     - +8.1 (sign-off)
+     - 0
+     - 0 router markers; whole-die deck passes
+     - 18,895.7 die
+     - Run final-7
+   * - final-7 (top)
+     - rbf_tx
+     - ``make abstract-top`` at c33d92b, M7 straps to the die edge; stopped in the second ECO round, whose routing left 78 spacing markers
+     - +10.69 (second round's estimate)
+     - 0 (flow)
+     - +5.29 (flow)
+     - 0
+     - 78 router markers
+     - 98,256 die
+     - Run final-7
 
 .. toctree::
 
@@ -612,3 +632,4 @@ how each level reached its run of record.
    final3
    final5
    final6
+   final7

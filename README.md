@@ -14,20 +14,29 @@ BIST controller, and four identical hardened antenna partitions
 
 ## Status
 
-The partition `rbf_antenna` is **signed off**: run final-6 (runs/final6.rst)
-built it with the committed flow at eight threads, and `signoff run
---record` gave SIGNOFF PASS at 1423f30. Its layout is the same as final-5's,
-file for file.
+Neither level, and so not the design, is signed off.
 
-The top `rbf_tx`, and so the design, is **not signed off**. Its sign-off at
-f8753c8 ends in SIGNOFF OPEN on one item, the DRC deck's M4.W.3 rule, which
-flags the M4 supply pins of the kit's SRAM abstracts. That item is a
-`tool:` row of `signoff/pending`, and `make check-macro-pins` stands in for
-it. Every other check of the top passes, and every own check passes. The
-figures below come from those two sign-offs and from the own checks run at
-f8753c8 on final-6's databases.
+The partition `rbf_antenna` passes the sign-off command: run final-7
+(runs/final7.rst) rebuilt it from an empty folder with the committed flow at
+eight threads, and `signoff run --record` gave SIGNOFF PASS at c33d92b,
+with final-6's figures. The project's new check of spacing by edge length
+(`make check-metal-spacing`) fails on it, though. The design rule manual
+asks 25 to 31 nm at line ends on M1 to M3, the flow's deck does not report
+such gaps, and the partition's GDS has 16,157 on M1, at the router's via
+pads on cell pins, and 415 on M3, beside the power grid's via stacks. Its
+whole-die DRC (`make check-drc-metal`) passes.
 
-| target | bar | `rbf_antenna`, final-6 | `rbf_tx`, final-6 | check |
+The top `rbf_tx` of final-6 breaks the deck's M7.AUX.3 (M7 may not bend)
+where pdngen cut an M7 strap at its last via. Its M7 straps now run to the
+die edge (c33d92b), and the top's power grid stage has no bend. Final-7's
+top did not reach its GDS: the second ECO round's routing left 78 spacing
+markers between clock nets and rails, and the step that routes those nets
+again without their double-spacing rule was still running when this was
+written. The top's figures below are final-6's, from its sign-off at
+f8753c8 and the own checks on its databases, and final-6's layout has the
+M7 bends and was not measured by the two new checks.
+
+| target | bar | `rbf_antenna`, final-7 | `rbf_tx`, final-6 | check |
 |---|---|---|---|---|
 | setup slack, SS with OCV, every mode | 0 ps or more | +11.8 ps; `shift` +3.71 ns, every register behind a clock gate timed | +10.4 ps; flat +10.4 ps | sign-off `slack`; `make check-flat-timing` |
 | hold slack, FF (and SS) | 0 ps or more | +8.1 ps | +8.2 ps; flat +0.5 ps at FF | sign-off `slack`; `make check-flat-timing` |
@@ -43,7 +52,13 @@ f8753c8 on final-6's databases.
 | gate-level simulation | every run passes | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: all M4.W.3 markers around the kit SRAMs lie on their pins); LVS passes | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins (its `tool:` row); LVS (traced) passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
 | die area | 18,900 and 98,400 um2 at most | 18,895.7 um2 (352 rows, 194.4 by 97.2 um) | 98,256.2 um2 (447.066 by 219.78 um) | sign-off `goals` |
+| DRC deck over the whole die, metal from M2 up | no marker beyond the counted rules | pass (M4.W.3 x2,320, all on kit SRAM pins) | not run; final-6's grid has four M7.AUX.3 bends | `make check-drc-metal` |
+| spacing by edge length, M1 to M3 (and M8, M9) | the design rule manual's | **16,572 gaps**: M1 16,157 (18.0 to 19.2 nm), M3 415 (21.0 nm) | not run | `make check-metal-spacing` |
 | whole sign-off | SIGNOFF PASS | **PASS** | **OPEN** on `drc` alone (its `tool:` row) | runs/signoff.csv |
+
+In the partition's column the sign-off, SLVT and final-stage figures are
+final-7's; the own checks of skew and in-place IR ran on final-6, whose
+partition layout is the same.
 
 IR maps of final-6 are in doc/images (`*_ir_*_final6.png`), beside those of
 the earlier runs. `make handoff` collected final-6's views of both levels
@@ -56,7 +71,8 @@ is that hand-off, made with the top not signed off.
 
 ## Closed and open
 
-Closed in final-6: the top's setup (+10.4 ps, final-5 -59.3 ps) and slew
+Closed in final-7, at the power grid stage only: the top's M7 straps run
+to the die edge, so no V6 cover sticks out of a cut strap. Closed in final-6: the top's setup (+10.4 ps, final-5 -59.3 ps) and slew
 (no pin over the limit, final-5 six), and the flat timing check. Half the
 top's west and east pins now stand on M6, so that their wires cross over the
 side strips' SRAMs instead of detouring round them. A second ECO round
@@ -73,6 +89,8 @@ Open, each a row of `signoff/pending` with its figure:
 |---|---|---|
 | DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's SRAM abstracts (1,120 at the top), which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
 | surviving mutants | top 90, 95, 97 and 99, partition 97; none changes a port or register | reasons in the verification chapter |
+| spacing by edge length | partition: 16,157 M1 gaps (M1.S.2, S.4, S.5, S.6) and 415 M3 gaps (M3.S.2); top not measured | M1 at the router's V1 via pads on cell pins, M3 at the ends of the M3 pads of pdngen's via stacks; the router keeps the LEF's 18 nm |
+| top of final-7 | no final database: the second ECO round left 78 M1 and M2 spacing markers between clock nets and rails | the tree's double-spacing rule beside rails at pins; its fix was running |
 
 The known weaknesses of the flow and the design are listed with their
 figures in runs/final6.rst, runs/final5.rst, runs/final3.rst and
@@ -109,6 +127,8 @@ repository, and only its verdict SIGNOFF PASS signs a level off.
 | `make check-groups` | short RTL runs at 4, 6 and 8 groups against the model's cases, and the bench's `full_scale` and `disable_load` at each count |
 | `make check-macro-pins` | every M4.W.3 marker of the top's DRC run lies on a kit SRAM pin shape |
 | `make check-drc-antenna` | the flow's DRC deck around every kit SRAM of the partition's GDS, each M4.W.3 marker held to an SRAM pin shape |
+| `make check-drc-metal` | the flow's DRC deck over each level's whole GDS, on the metal and cuts from M2 up, failing on any rule but the counted ones |
+| `make check-metal-spacing` | the gaps of M1 to M3 (and M8 and M9 at the top) by the lengths of the two facing edges, over each level's whole GDS |
 | `make check-skid-equivalence` | k-induction proof (SymbiYosys) that the output alignment's ports equal those of the module at the RTL freeze |
 
 Each check has a `-fault` target (`make check-skew-fault`, `make
