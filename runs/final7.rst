@@ -122,12 +122,13 @@ markers on M1 and M2, every one between a clock net of the tree and a rail::
 The nets carry the tree's double-spacing rule (``CTS_NDR_3``), which the
 router could not keep beside the rail at their pins. The second round now
 routes once more the nets that hold markers, with the non-default rule
-taken off a net whose marker is on M1 or M2. That step was started on the
-stage's written database in a session of its own, with the same procedure,
-and had not ended when this record was written (28 nets routed again, 34
-violations at 70% of the first pass). The top of final-7 therefore has no
-final database, GDS, sign-off or own checks, and its M7 bends are known to
-be gone only from the power grid stage.
+taken off a net whose marker is on M1 or M2 (33ede07). That step ran on the
+stage's written database in a session of its own, with the same procedure:
+28 nets were routed again and the routing ended with 0 markers (46
+violations after its first pass, 0 after its last). The session then ended
+before the top's final stage, so the top of final-7 has no final database,
+GDS, sign-off or own checks, and its M7 bends are known to be gone only from
+the power grid stage.
 
 Gaps at short edges
 -------------------
@@ -162,7 +163,7 @@ more passes would mend them. It is not part of the flow.
 What remains
 ------------
 
-* The top of final-7: the second round's marker step, then its final stage,
+* The top of final-7: its final stage from the second round's database, now free of markers,
   GDS, sign-off and own checks, including the whole-die DRC that shows the
   M7 bends gone from the routed top.
 * The gaps at short edges on M1 and M3, a row of ``signoff/pending``.

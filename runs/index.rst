@@ -597,12 +597,12 @@ how each level reached its run of record.
      - Run final-7
    * - final-7 (top)
      - rbf_tx
-     - ``make abstract-top`` at c33d92b, M7 straps to the die edge; stopped in the second ECO round, whose routing left 78 spacing markers
+     - ``make abstract-top`` at c33d92b, M7 straps to the die edge; the second ECO round's routing left 78 spacing markers, and routing the nets that held them again left 0; final stage not run
      - +10.69 (second round's estimate)
      - 0 (flow)
      - +5.29 (flow)
      - 0
-     - 78 router markers
+     - 0 router markers (78 before the marker step)
      - 98,256 die
      - Run final-7
 

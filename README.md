@@ -30,9 +30,9 @@ The top `rbf_tx` of final-6 breaks the deck's M7.AUX.3 (M7 may not bend)
 where pdngen cut an M7 strap at its last via. Its M7 straps now run to the
 die edge (c33d92b), and the top's power grid stage has no bend. Final-7's
 top did not reach its GDS: the second ECO round's routing left 78 spacing
-markers between clock nets and rails, and the step that routes those nets
-again without their double-spacing rule was still running when this was
-written. The top's figures below are final-6's, from its sign-off at
+markers between clock nets and rails. The step that routes those nets
+again without their double-spacing rule then left 0 markers, but the final
+stage, GDS and sign-off of the top were not run. The top's figures below are final-6's, from its sign-off at
 f8753c8 and the own checks on its databases, and final-6's layout has the
 M7 bends and was not measured by the two new checks.
 
@@ -90,7 +90,7 @@ Open, each a row of `signoff/pending` with its figure:
 | DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's SRAM abstracts (1,120 at the top), which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
 | surviving mutants | top 90, 95, 97 and 99, partition 97; none changes a port or register | reasons in the verification chapter |
 | spacing by edge length | partition: 16,157 M1 gaps (M1.S.2, S.4, S.5, S.6) and 415 M3 gaps (M3.S.2); top not measured | M1 at the router's V1 via pads on cell pins, M3 at the ends of the M3 pads of pdngen's via stacks; the router keeps the LEF's 18 nm |
-| top of final-7 | no final database: the second ECO round left 78 M1 and M2 spacing markers between clock nets and rails | the tree's double-spacing rule beside rails at pins; its fix was running |
+| top of final-7 | no final database, GDS or sign-off; the second ECO round's 78 M1 and M2 spacing markers between clock nets and rails were routed away (0 markers) | the tree's double-spacing rule beside rails at pins; the final stage was not run |
 
 The known weaknesses of the flow and the design are listed with their
 figures in runs/final6.rst, runs/final5.rst, runs/final3.rst and
