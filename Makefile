@@ -162,12 +162,17 @@ eco-antenna: route-antenna
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=measure; \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=edit)
 
-# a second round on the wires that the first round routed
+# a second round on the wires that the first round routed; when its routing
+# leaves markers, the edit step writes its database and fails, and the
+# markers step routes the nets that hold them once more
 sizing-antenna: eco-antenna
 	$(call stage,$(ANTENNA_DIR),5_4_sizing.odb,$(ANTENNA_DIR)/5_3_eco.odb $(STAGE_TCL) $(BACK_END_TCL) \
 	  flow/scripts/eco_procs.tcl flow/scripts/eco_sizing.tcl flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco_sizing ECO_STEP=measure; \
-	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco_sizing ECO_STEP=edit)
+	  if ! $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco_sizing ECO_STEP=edit; then \
+	    grep -q '^Error: .*sizing: detailed routing left [0-9]* markers' $(ANTENNA_DIR)/logs/eco_sizing_edit.log; \
+	    $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco_sizing ECO_STEP=markers; \
+	  fi)
 
 final-antenna: sizing-antenna
 	$(call stage,$(ANTENNA_DIR),final.odb,$(ANTENNA_DIR)/5_4_sizing.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
@@ -207,7 +212,10 @@ sizing-top: eco-top
 	  flow/scripts/eco_procs.tcl flow/scripts/eco_sizing.tcl flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) \
 	  $(ANTENNA_DIR)/rbf_antenna_ss.lib $(ANTENNA_DIR)/rbf_antenna_ff.lib, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco_sizing ECO_STEP=measure; \
-	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco_sizing ECO_STEP=edit)
+	  if ! $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco_sizing ECO_STEP=edit; then \
+	    grep -q '^Error: .*sizing: detailed routing left [0-9]* markers' $(TOP_DIR)/logs/eco_sizing_edit.log; \
+	    $(OPENROAD) LEVEL=rbf_tx SCRIPT=eco_sizing ECO_STEP=markers; \
+	  fi)
 
 final-top: sizing-top
 	$(call stage,$(TOP_DIR),final.odb,$(TOP_DIR)/5_4_sizing.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \

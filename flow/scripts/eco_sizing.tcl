@@ -10,6 +10,8 @@
 #
 # ECO_STEP=measure extracts the wires in a session of its own, so that the
 # extraction stays out of the database; ECO_STEP=edit makes the repairs.
+# When the edit's routing leaves markers, ECO_STEP=markers routes the nets
+# that hold them once more, in a session of its own on the written database.
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] back_end.tcl]
@@ -30,8 +32,28 @@ if { $::env(ECO_STEP) eq "measure" } {
   write_spef $routed_spef
   exit
 }
+
+# nets with markers routed again
+# This runs in a session of its own, since inside the edit session the router
+# left every marker where it was.
+if { $::env(ECO_STEP) eq "markers" } {
+  set_thread_count $::env(THREADS)
+  read_db $output
+  set block [ord::get_db_block]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  puts "sizing: [free_marker_nets $block $reports/5_4_sizing_drc.rpt] nets with markers routed again"
+  set markers [route_eco $block $reports/5_4_sizing_markers]
+  check_antennas -report_file $reports/5_4_sizing_antenna.rpt
+  name_port_nets $block
+  write_db $output
+  if { $markers > 0 } {
+    error "sizing: routing the nets with markers again left $markers markers, see $reports/5_4_sizing_markers_drc.rpt"
+  }
+  exit
+}
 if { $::env(ECO_STEP) ne "edit" } {
-  error "sizing: ECO_STEP is measure or edit"
+  error "sizing: ECO_STEP is measure, edit or markers"
 }
 
 read_corners
@@ -101,10 +123,6 @@ foreach net $touched_nets {
 puts "sizing: [llength $touched_nets] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/5_4_sizing_congestion.rpt
 set markers [route_eco $block $reports/5_4_sizing]
-if { $markers > 0 } {
-  puts "sizing: [free_marker_nets $block $reports/5_4_sizing_drc.rpt] nets with markers routed again"
-  set markers [route_eco $block $reports/5_4_sizing_markers]
-}
 check_antennas -report_file $reports/5_4_sizing_antenna.rpt
 
 name_port_nets $block
