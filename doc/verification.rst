@@ -624,8 +624,32 @@ fast, 229.4 ps of skew across the hierarchy and 131.4 ps inside each copy. It
 took 15 minutes, 3 GB a session. The partition's hold read within 0.1 ps of
 its own figure.
 
-On the final netlists of final-6 the check passes in every mode. Each
-session took three to four minutes.
+On the final netlists of final-8 the check fails on hold at FF by 2.6 ps,
+on one path from ``u_antenna2/u_output_sum/out_data[31]`` to the data pin
+of the top's alignment buffer SRAM, and on skew across the hierarchy
+(101.8 ps against 100 ps, in ``make check-skew``). Both stand in the pending
+list. Each session took about two and a half minutes, three side by side.
+
+.. list-table:: Flat timing, final-8
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+     - Worst hold inside a copy, FF
+   * - func and mbist
+     - +12.1 ps
+     - +19.0 ps
+     - **-2.6 ps**
+     - +8.1 ps
+   * - shift
+     - +699.6 ps
+     - +19.0 ps
+     - **-2.6 ps**
+     - +8.1 ps
+
+On the final netlists of final-6 the check passed in every mode.
 
 .. list-table:: Flat timing, final-6
    :header-rows: 1
@@ -799,7 +823,7 @@ every M4.W.3 marker to a pin shape of a kit SRAM.
    * - M4.W.3
      - the 0.096 um M4 supply pins of the kit's fakeram7 abstracts
 
-.. list-table:: Whole-die DRC, final-7
+.. list-table:: Whole-die DRC, final-7 (partition) and final-8 (top)
    :header-rows: 1
 
    * - Level
@@ -813,8 +837,9 @@ every M4.W.3 marker to a pin shape of a kit SRAM.
      - none, pass
      - 19 min at three cores
    * - ``rbf_tx``
-     - not run: final-7's top did not reach its GDS
-     - not run
+     - not finished: the run on final-8's GDS, at six cores, had not ended
+       when this table was written
+     - not known
      -
 
 ``make check-drc-metal-fault`` draws an M5 wire with one bend beside a 6 um
@@ -847,7 +872,7 @@ cells, is listed apart and does not fail the check. Every other gap is
 written to ``build/scripts/metal_spacing/LEVEL.txt`` (rule, box in um, gap in
 nm) and fails it.
 
-.. list-table:: Gaps under the rule, final-7 (the top's column waits for its GDS)
+.. list-table:: Gaps under the rule, final-8 (the top's whole GDS, its four partition copies included)
    :header-rows: 1
 
    * - Rule
@@ -855,25 +880,25 @@ nm) and fails it.
      - ``rbf_tx``
    * - M1.S.2 (25 nm)
      - 9,734, smallest 18.0 nm
-     - not run
+     - 42,097 (3,161 outside the partitions), smallest 18.0 nm
    * - M1.S.4 (31 nm)
      - 3,901, smallest 19.0 nm
-     - not run
+     - 17,472 (1,868), smallest 19.0 nm
    * - M1.S.5 (31 nm)
      - 1,866, smallest 18.0 nm
-     - not run
+     - 8,343 (879), smallest 18.0 nm
    * - M1.S.6 (20 nm)
      - 656, smallest 19.2 nm
-     - not run
+     - 2,760 (136), smallest 19.2 nm
    * - M3.S.2 (25 nm)
      - 415, smallest 21.0 nm
-     - not run
+     - 2,422 (762), smallest 21.0 nm
    * - every other class of M1 to M3, M8 and M9
      - none
-     - not run
+     - none
    * - in the kit's cells alone (M1)
      - none
-     - not run
+     - none
 
 The M3 gaps lie beside the power grid's via stacks, which join every M2 rail
 to every M5 strap. Each stack leaves an M3 pad of 90 by 34 nm, whose 34 nm
@@ -882,8 +907,9 @@ from them, so a signal wire on the next track stands 21 nm away. Of the M1
 gaps of the partition, 15,474 touch one of the router's V1 via pads on a
 cell pin, which reaches past the pin, and the rest lie beside one; the
 technology LEF asks 18 nm on M1 there. Both are open, and stand in the
-pending list with their figures. Run final-7's record tells of a trial with
-a stricter end-of-line rule for the router.
+pending list with their figures. The top's own wiring shows the same two
+kinds. Run final-8's record gives two trials with stricter end-of-line rules
+for the router, which left no M3 gap and 72% fewer M1 gaps.
 
 ``make check-metal-spacing-fault`` reads a file that is not a layout, and
 draws two M2 line ends 28 nm apart and a line end 22 nm from a wire's side

@@ -605,6 +605,36 @@ how each level reached its run of record.
      - 0 router markers (78 before the marker step)
      - 98,256 die
      - Run final-7
+   * - final-8 (partition)
+     - rbf_antenna
+     - ``make abstract-top`` at d13af0f and 86e1555 from its ECO stage (the ECO's procedures changed); DEF and views identical to final-7's, whose sign-off (SIGNOFF PASS at c33d92b) stands
+     - +11.8 (sign-off)
+     - 0 (sign-off)
+     - +8.1 (sign-off)
+     - 0
+     - 0 router markers
+     - 18,895.7 die
+     - Run final-8
+   * - final-8 (top)
+     - rbf_tx
+     - ``make abstract-top`` at 86e1555 from its ECO stage; the second round's markers routed clean in a session of their own; whole sign-off at 86e1555: SIGNOFF OPEN on ``drc`` (its ``tool:`` row) alone; skew across the hierarchy 101.8 ps
+     - +12.1 (sign-off)
+     - 0 (sign-off)
+     - +5.4 (sign-off)
+     - 0
+     - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
+     - 98,256 die
+     - Run final-8
+   * - eol-a, eol-b (partition)
+     - rbf_antenna
+     - trials: detailed routing from final-8's global routes with stricter end-of-line rules on M3 (a) and on M1 and M3 (b); M3 gaps 415 to 0, M1 gaps 16,155 to 4,490 (b); not in the flow
+     - +26.44 (b, routed stage, extracted)
+     - 0
+     - +8.39 (b)
+     - 0
+     - 0 router markers
+     - 18,895.7 die
+     - Run final-8
 
 .. toctree::
 
@@ -633,3 +663,4 @@ how each level reached its run of record.
    final5
    final6
    final7
+   final8
