@@ -54,6 +54,32 @@ if { [info exists ::env(PARTITION_MASTERS)] } {
   puts "route: $redrawn M6 bands over the partitions drawn again as strips on their tracks"
 }
 
+# end-of-line rules of the design rule manual's spacing by edge length
+# The technology LEF keeps 18 nm at the end of an M3 line under 25 nm wide and
+# has no end-of-line rule on M1, while the manual asks 25 nm between an edge of
+# 36 nm or less and any other, and 31 nm between two such edges. The router
+# takes both rules from the database, which carries them to the ECO stages.
+set tech [ord::get_db_tech]
+set nm [expr { [$tech getDbUnitsPerMicron] / 1000.0 }]
+set m3 [$tech findLayer M3]
+foreach rule [$m3 getTechLayerSpacingEolRules] {
+  $rule setEolSpace [expr { round(25 * $nm) }]
+  $rule setEolWidth [expr { round(37 * $nm) }]
+  $rule setParallelEdgeValid 0
+}
+set m1 [$tech findLayer M1]
+if { [llength [$m1 getTechLayerSpacingEolRules]] == 0 } {
+  set rule [odb::dbTechLayerSpacingEolRule_create $m1]
+  $rule setEolSpace [expr { round(31 * $nm) }]
+  $rule setEolWidth [expr { round(37 * $nm) }]
+  $rule setEolWithin 0
+}
+foreach layer [list $m1 $m3] {
+  foreach rule [$layer getTechLayerSpacingEolRules] {
+    puts "route: [$layer getName] end of line [$rule getEolSpace] for edges under [$rule getEolWidth] (database units)"
+  }
+}
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route \
