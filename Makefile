@@ -178,7 +178,7 @@ final-antenna: sizing-antenna
 	$(call stage,$(ANTENNA_DIR),final.odb,$(ANTENNA_DIR)/5_4_sizing.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
 	  flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=final)
-	$(call stage,$(ANTENNA_DIR),final.gds,$(ANTENNA_DIR)/final.def, \
+	$(call stage,$(ANTENNA_DIR),final.gds,$(ANTENNA_DIR)/final.def flow/scripts/pin_metal.py, \
 	  $(MAKE) --no-print-directory run-gds LEVEL=rbf_antenna)
 
 cts-top: place-top
@@ -221,7 +221,7 @@ final-top: sizing-top
 	$(call stage,$(TOP_DIR),final.odb,$(TOP_DIR)/5_4_sizing.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/final.tcl \
 	  flow/rbf_tx/config.mk $(TOP_CONSTRAINTS) $(ANTENNA_DIR)/rbf_antenna_ss.lib $(ANTENNA_DIR)/rbf_antenna_ff.lib, \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=final)
-	$(call stage,$(TOP_DIR),final.gds,$(TOP_DIR)/final.def $(ANTENNA_DIR)/final.gds, \
+	$(call stage,$(TOP_DIR),final.gds,$(TOP_DIR)/final.def $(ANTENNA_DIR)/final.gds flow/scripts/pin_metal.py, \
 	  $(MAKE) --no-print-directory run-gds LEVEL=rbf_tx)
 
 # hand-off views of the top, from its routed database
@@ -287,6 +287,7 @@ run-gds:
 	klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(LEVEL_DIR)/final.def -rd in_files="$(GDS_FILES)" \
 	  -rd seal_file= -rd layer_map= -rd tech_file=$(LEVEL_DIR)/klayout.lyt -rd out_file=$(LEVEL_DIR)/final.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LEVEL_DIR)/logs/gds.log
+	$(PYTHON_EXE) flow/scripts/pin_metal.py --layout $(LEVEL_DIR)/final.gds 2>&1 | tee -a $(LEVEL_DIR)/logs/gds.log
 
 # continuous integration
 # The function checks and the partition's flow run side by side.
