@@ -97,7 +97,7 @@ ABSTRACT_DB = $(if $(filter place,$(ABSTRACT_SOURCE)),3_place.odb,$(if $(filter 
 ABSTRACT_STAGE = $(if $(filter place,$(ABSTRACT_SOURCE)),place-antenna,$(if $(filter global,$(ABSTRACT_SOURCE)),ci-place,final-antenna))
 
 abstract-antenna: $(ABSTRACT_STAGE)
-	$(call stage,$(ANTENNA_DIR),rbf_antenna.lef,$(ANTENNA_DIR)/$(ABSTRACT_DB) $(STAGE_TCL) flow/scripts/abstract.tcl \
+	$(call stage,$(ANTENNA_DIR),rbf_antenna.lef,$(ANTENNA_DIR)/$(ABSTRACT_DB) $(STAGE_TCL) flow/scripts/abstract.tcl flow/scripts/timing_view.tcl \
 	  flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=abstract ABSTRACT_CORNER=slow; \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=abstract ABSTRACT_CORNER=typical; \
@@ -226,7 +226,7 @@ final-top: sizing-top
 
 # hand-off views of the top, from its routed database
 abstract-top: final-top
-	$(call stage,$(TOP_DIR),rbf_tx.lef,$(TOP_DIR)/final.odb $(STAGE_TCL) flow/scripts/abstract.tcl \
+	$(call stage,$(TOP_DIR),rbf_tx.lef,$(TOP_DIR)/final.odb $(STAGE_TCL) flow/scripts/abstract.tcl flow/scripts/timing_view.tcl \
 	  flow/rbf_tx/config.mk $(TOP_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=abstract ABSTRACT_CORNER=slow; \
 	  $(OPENROAD) LEVEL=rbf_tx SCRIPT=abstract ABSTRACT_CORNER=typical; \
@@ -704,7 +704,7 @@ HANDOFF_DIR ?= build/handoff
 SIGNOFF_DIR ?= build/signoff
 HANDOFF_CORNERS = ss tt ff
 HANDOFF_MODES = func shift mbist
-HANDOFF_TCL = flow/scripts/handoff.tcl flow/scripts/libraries.tcl
+HANDOFF_TCL = flow/scripts/handoff.tcl flow/scripts/libraries.tcl flow/scripts/timing_view.tcl
 
 stage_corner = $(if $(filter ss,$(1)),slow,$(if $(filter tt,$(1)),typical,fast))
 level_dir = $(if $(filter rbf_antenna,$(1)),$(ANTENNA_DIR),$(TOP_DIR))

@@ -302,5 +302,15 @@ where ``scan_en`` is held, so they carry no check at the partition's
 ``scan_en`` pin. In ``shift``, ``scan_en`` is timed from that pin by the
 partition's own sign-off and across the hierarchy by the flat timing check.
 
+``write_timing_model`` gives each output one clock-to-output arc, from the
+latest arrival, and the top times hold with that arc as well. The earliest
+arrival comes sooner by the smaller pin capacitances of the min analysis, 10
+to 12 ps at the partition's outputs at FF, so the top's hold through the views
+read up to 8 ps better than flat timing. The fast view, where hold binds, is
+therefore written with every clock-to-output arc moved back to the earliest
+arrival, measured in the same session without derates or output loads
+(``flow/scripts/timing_view.tcl``). The slow and typical views keep the
+latest arrival, which setup needs.
+
 Port budgets follow the clock tree, so the flow reads the SDC again after the
 tree is built (with ``clock_tree_built`` set), and before timing repair.

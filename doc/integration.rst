@@ -299,7 +299,9 @@ size and SHA-256 of each file and the commit of the checkout.
    * - timing model
      - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - each written in a session with one corner loaded, in ``func``, with the
-       built clock tree and the clock port undriven. The partition's are
+       built clock tree and the clock port undriven. The fast view's
+       clock-to-output arcs give the earliest arrival at each output and the
+       other views' the latest (Constraints chapter). The partition's are
        copies of ``make abstract-antenna``'s views. The top's are written
        again by the hand-off, because ``rbf_tx.sdc`` also drives the clock
        ports and ``make abstract-top``'s views carry that driver's delay in

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] timing_view.tcl]
 
 # One corner a session, since with both loaded the fast view gets the slow
 # clock-to-output and hides hold misses at the top.
@@ -29,6 +30,11 @@ set_clock_latency -source 0 [all_clocks]
 
 set view $::env(DESIGN_NAME)_[dict get {slow ss typical tt fast ff} $corner]
 write_timing_model -library_name $view -cell_name $::env(DESIGN_NAME) [stage_path $view.lib]
+
+# clock-to-output arcs of the fast view from the earliest arrival
+if { $corner eq "fast" } {
+  earliest_clock_to_output [stage_path $view.lib]
+}
 if { $corner ne "slow" } {
   exit
 }

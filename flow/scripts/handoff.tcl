@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] timing_view.tcl]
 
 # One session a corner and view, as in abstract.tcl. The views are read from
 # the level's final results and written into the hand-off folder only.
@@ -41,3 +42,6 @@ read_strict_sdc $sdc
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name [file rootname [file tail $output]] -cell_name $::env(DESIGN_NAME) $output
+if { $corner eq "fast" } {
+  earliest_clock_to_output $output
+}
