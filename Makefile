@@ -154,13 +154,18 @@ route-antenna: cts-antenna
 	  flow/rbf_antenna/config.mk, \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=detail_route)
 
-# the last electrical misses mended on the routed database
+# the last electrical misses mended on the routed database; when its routing
+# leaves markers, the edit step writes its database and fails, and the
+# markers step routes the nets that hold them once more
 eco-antenna: route-antenna
 	$(call stage,$(ANTENNA_DIR),5_3_eco.odb,$(ANTENNA_DIR)/5_route.odb $(STAGE_TCL) $(BACK_END_TCL) flow/scripts/eco.tcl \
 	  flow/scripts/eco_procs.tcl \
 	  flow/rbf_antenna/config.mk $(ANTENNA_CONSTRAINTS), \
 	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=measure; \
-	  $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=edit)
+	  if ! $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=edit; then \
+	    grep -q '^Error: .*eco: detailed routing left [0-9]* markers' $(ANTENNA_DIR)/logs/eco_edit.log; \
+	    $(OPENROAD) LEVEL=rbf_antenna SCRIPT=eco ECO_STEP=markers; \
+	  fi)
 
 # a second round on the wires that the first round routed; when its routing
 # leaves markers, the edit step writes its database and fails, and the

@@ -711,14 +711,22 @@ levels' trees by a project script.
 
 The top's taps are balanced on placement parasitics, and routing moves their
 arrivals apart by up to 40 ps. The ECO on the routed database therefore
-balances the taps again on the extracted wires. A register that timing
+balances the taps again on the extracted wires. It then compares the
+earliest and latest ``core_clk`` arrival at the top's register and SRAM clock
+pins with those of the partitions' registers, which follow the arrival at
+each partition's ``clk`` pin by the minimum and maximum clock tree paths of
+its slow view, and delays whichever trunk, the top's or the partitions',
+narrows the spread over both levels, in steps of one root buffer. The plan
+aims at 88 ps, which leaves 12 ps of the 100 ps target for the routing after
+the ECO. A register that timing
 repair leaves short of setup margin there is clocked later through a buffer
 beside it, as far as the paths that it launches and the hold slack of its
 data inputs allow. Its scan input does not limit the delay, because a hold
 buffer on the scan path slows only the shift mode, whose period is 10 ns.
 A register on a port path is also kept within 5% of the period of the mean
 clock arrival, less 19 ps, since the port budgets count from that mean and
-the routed delay buffers come out slower than the plan's steps.
+the routed delay buffers come out slower than the plan's steps, and every
+``core_clk`` register within 88 ps of the earliest sink of both levels.
 Hold repair runs again after these delays and buffers any input that they
 leave short.
 

@@ -141,6 +141,12 @@ export FILLER_CELLS = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7
 # of top-3 stopped at 87 markers.
 export ECO_TIMING = 1
 export ECO_TAP_BALANCE = 1
+# The ECO plans the spread of core_clk over both levels to 12 ps inside the
+# 100 ps target, for the routing after it, and times a partition's registers
+# from its view's clock tree paths, which carry none of the constraints' 5%
+# late derate.
+export ECO_HIERARCHY_SKEW = 88
+export ECO_VIEW_DERATE = 1.05
 export ECO_SETUP_MARGIN = 10
 # Routed again, two paths over the west partitions came out 21 ps below the
 # estimate and one input 10 ps short of hold (top-4), so the registers under

@@ -29,11 +29,23 @@
 #
 # The stage runs twice: ECO_STEP=measure extracts the routed wires and lists
 # the clock nets over the target, in a session of its own so that the
-# extraction stays out of the database; ECO_STEP=edit makes the edits.
+# extraction stays out of the database; ECO_STEP=edit makes the edits. When
+# the edit's routing leaves markers, ECO_STEP=markers routes the nets that
+# hold them once more, in a session of its own on the written database.
 
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] back_end.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+
+# nets with markers routed again
+if { $::env(ECO_STEP) eq "markers" } {
+  set reports [stage_path reports]
+  set markers [route_marker_nets [stage_path 5_3_eco.odb] $reports/5_3_eco_drc.rpt $reports/5_3_eco_markers]
+  if { $markers > 0 } {
+    error "eco: routing the nets with markers again left $markers markers, see $reports/5_3_eco_markers_drc.rpt"
+  }
+  exit
+}
 
 set timing_repair [expr { [info exists ::env(ECO_TIMING)] && $::env(ECO_TIMING) }]
 if { $::env(ECO_STEP) eq "edit" && $timing_repair } {
@@ -114,7 +126,7 @@ if { $::env(ECO_STEP) eq "measure" } {
   exit
 }
 if { $::env(ECO_STEP) ne "edit" } {
-  error "eco: ECO_STEP is measure or edit"
+  error "eco: ECO_STEP is measure, edit or markers"
 }
 set over {}
 set file [open $clock_list]
@@ -363,6 +375,55 @@ if { [info exists ::env(ECO_TAP_BALANCE)] && $::env(ECO_TAP_BALANCE) } {
   }
 }
 
+# clock skew across the hierarchy on the extracted wires
+# The tree step sets the partitions' trunk against the top's registers on
+# placement parasitics, and routing then moves the two levels apart again: in
+# final-6 the partitions' registers came 32 to 40 ps later once routed, and
+# skew across the hierarchy rose to within 4 ps of its target. With
+# ECO_HIERARCHY_SKEW (ps), the trunk of the earlier level is delayed by
+# CTS_ROOT_BUF buffers of about CTS_BALANCE_STEP ps each where that narrows
+# the spread from the earliest to the latest core_clk sink of both levels,
+# and the registers clocked later for setup below stay within that spread's
+# ECO_HIERARCHY_SKEW of the earliest sink.
+set hierarchy_skew [expr { [info exists ::env(ECO_HIERARCHY_SKEW)] ? $::env(ECO_HIERARCHY_SKEW) : "" }]
+if { $hierarchy_skew ne "" } {
+  if { !$timing_repair } {
+    error "eco: ECO_HIERARCHY_SKEW needs ECO_TIMING, which reads the extracted wires"
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $routed_spef
+  }
+  lassign [hierarchy_arrivals $block core_clk $::env(ECO_VIEW_DERATE)] top_early top_late partition_early partition_late
+  set step $::env(CTS_BALANCE_STEP)
+  set best {0 0}
+  set best_spread [expr { max($top_late, $partition_late) - min($top_early, $partition_early) }]
+  for { set count 1 } { $count <= 4 } { incr count } {
+    set shift [expr { $count * $step }]
+    set top_spread [expr { max($top_late + $shift, $partition_late) - min($top_early + $shift, $partition_early) }]
+    set partition_spread [expr { max($top_late, $partition_late + $shift) - min($top_early, $partition_early + $shift) }]
+    foreach {level spread} [list top $top_spread partition $partition_spread] {
+      if { $spread < $best_spread - $step / 2.0 } {
+        set best [list $level $count]
+        set best_spread $spread
+      }
+    }
+  }
+  puts [format "eco: core_clk at the top's sinks %.1f to %.1f ps, at the partitions' registers %.1f to %.1f ps" \
+    $top_early $top_late $partition_early $partition_late]
+  lassign $best level count
+  if { $count > 0 } {
+    set pin [[$block findInst clkbuf_${level}_trunk_0] findITerm A]
+    lappend touched_nets [$pin getNet]
+    foreach buffer [delay_pin $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)] ${level}_trunk_delay $pin $count] {
+      lappend new_insts $buffer
+      lappend touched_nets [[$buffer findITerm Y] getNet]
+    }
+  }
+  puts [format "eco: %d buffers added to the %s trunk, spread across the hierarchy about %.1f ps" \
+    $count [expr { $count > 0 ? $level : "top or partition" }] $best_spread]
+}
+
 # setup and hold
 if { $timing_repair } {
   # repair estimates the nets that it changes from placement
@@ -582,6 +643,10 @@ if { $timing_repair } {
         dict set means $clock $corner [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
       }
     }
+    # earliest sink of both levels, with the trunk delays above in place
+    if { $hierarchy_skew ne "" } {
+      set hierarchy_start [tcl::mathfunc::min {*}[hierarchy_arrivals $block core_clk $::env(ECO_VIEW_DERATE)]]
+    }
     set measured {}
     foreach plan $plans {
       lassign $plan db_pin setup
@@ -627,9 +692,13 @@ if { $timing_repair } {
           error "eco: no clock arrival at [$clock_pin getName], a register on a port path"
         }
       }
+      if { $hierarchy_skew ne "" && "core_clk" in [lmap found [get_property $sta_clock_pin clocks] { get_name $found }] } {
+        set room [expr { $hierarchy_start + $hierarchy_skew - [get_property $sta_clock_pin arrival_max_rise] }]
+        set room_steps [expr { min($room_steps, int(floor($room / $step))) }]
+      }
       set count [expr { min(int(ceil(($target - $setup) / $step)), int(floor(($outgoing - $target) / $step)), \
         int(floor(($hold - $::env(ECO_HOLD_MARGIN)) / [dict get $corner_steps fast])), $room_steps) }]
-      puts [format "eco: %s setup %.1f ps, launches at %.1f ps, hold %.1f ps, port skew room %d buffers: clock delayed by %d buffers" \
+      puts [format "eco: %s setup %.1f ps, launches at %.1f ps, hold %.1f ps, skew room %d buffers: clock delayed by %d buffers" \
         [$register getName] $setup $outgoing $hold $room_steps [expr { max(0, $count) }]]
       if { $count > 0 } {
         lappend measured [list $clock_pin $count]

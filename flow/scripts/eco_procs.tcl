@@ -127,3 +127,73 @@ proc free_marker_nets { block report } {
   }
   return [dict size $freed]
 }
+
+# Routes the nets that hold the markers of report once more, on the database
+# db in a session of its own, since inside the session that routed them the
+# router left every marker where it was. Writes db back and returns the
+# markers left, with the run logged under prefix.
+proc route_marker_nets { db report prefix } {
+  set_thread_count $::env(THREADS)
+  read_db $db
+  set block [ord::get_db_block]
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  puts "eco: [free_marker_nets $block $report] nets with markers routed again"
+  set markers [route_eco $block $prefix]
+  check_antennas -report_file ${prefix}_antenna.rpt
+  name_port_nets $block
+  write_db $db
+  return $markers
+}
+
+# Late arrival of clock at the slow corner, in ps, over the top's own register
+# and SRAM clock pins and over each partition's registers. A partition's
+# registers follow the arrival at its clock pin by the clock tree paths of its
+# slow view, which carry no derate, so they take the late derate given.
+# Returns {top_earliest top_latest partition_earliest partition_latest}.
+proc hierarchy_arrivals { block clock derate } {
+  set top {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set cell [get_name [[$pin instance] cell]]
+    if { [string match ICG* $cell] || $cell in $::env(PARTITION_MASTERS) } {
+      continue
+    }
+    if { $clock ni [lmap found [get_property $pin clocks] { get_name $found }] } {
+      continue
+    }
+    lappend top [get_property $pin arrival_max_rise]
+  }
+  set partition {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { $master ni $::env(PARTITION_MASTERS) } {
+      continue
+    }
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    foreach path [view_clock_tree_paths $master] {
+      lappend partition [expr { $arrival + $derate * $path }]
+    }
+  }
+  if { [llength $top] == 0 || [llength $partition] == 0 } {
+    error "eco: no arrival of $clock at the top's registers or at the partitions"
+  }
+  return [list [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] \
+    [tcl::mathfunc::min {*}$partition] [tcl::mathfunc::max {*}$partition]]
+}
+
+# the min and max clock tree paths of a partition's slow view, in ps
+proc view_clock_tree_paths { master } {
+  set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) */${master}_*.lib]
+  set file [open $view]
+  set text [read $file]
+  close $file
+  set paths {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {SIDE_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+    if { ![regexp $pattern $text -> time] } {
+      error "eco: $view has no ${side}_clock_tree_path"
+    }
+    lappend paths $time
+  }
+  return $paths
+}

@@ -34,19 +34,8 @@ if { $::env(ECO_STEP) eq "measure" } {
 }
 
 # nets with markers routed again
-# This runs in a session of its own, since inside the edit session the router
-# left every marker where it was.
 if { $::env(ECO_STEP) eq "markers" } {
-  set_thread_count $::env(THREADS)
-  read_db $output
-  set block [ord::get_db_block]
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  puts "sizing: [free_marker_nets $block $reports/5_4_sizing_drc.rpt] nets with markers routed again"
-  set markers [route_eco $block $reports/5_4_sizing_markers]
-  check_antennas -report_file $reports/5_4_sizing_antenna.rpt
-  name_port_nets $block
-  write_db $output
+  set markers [route_marker_nets $output $reports/5_4_sizing_drc.rpt $reports/5_4_sizing_markers]
   if { $markers > 0 } {
     error "sizing: routing the nets with markers again left $markers markers, see $reports/5_4_sizing_markers_drc.rpt"
   }
