@@ -629,6 +629,9 @@ on one path from ``u_antenna2/u_output_sum/out_data[31]`` to the data pin
 of the top's alignment buffer SRAM, and on skew across the hierarchy
 (101.8 ps against 100 ps, in ``make check-skew``). Both stand in the pending
 list. Each session took about two and a half minutes, three side by side.
+The hold miss came from the partition's fast view, whose clock-to-output
+arcs gave the latest arrival (Constraints chapter); the fast view now gives
+the earliest, and the check has not been run on a top built with it.
 
 .. list-table:: Flat timing, final-8
    :header-rows: 1
@@ -823,7 +826,7 @@ every M4.W.3 marker to a pin shape of a kit SRAM.
    * - M4.W.3
      - the 0.096 um M4 supply pins of the kit's fakeram7 abstracts
 
-.. list-table:: Whole-die DRC, final-7 (partition) and final-8 (top)
+.. list-table:: Whole-die DRC, final-9 (partition) and final-8 (top)
    :header-rows: 1
 
    * - Level
@@ -831,16 +834,25 @@ every M4.W.3 marker to a pin shape of a kit SRAM.
      - Other markers
      - Time
    * - ``rbf_antenna``
-     - 109,249: M4.S.3 70, M4.S.4 34, M4.S.5 1,588, M5.S.5 76,
-       V2.M3.AUX.2 72,788, V4.M5.AUX.2 9,372, V5.M6.AUX.2 23,001, M4.W.3
+     - 109,422: M4.S.3 84, M4.S.4 42, M4.S.5 1,690, M5.S.5 96,
+       V2.M3.AUX.2 72,788, V4.M5.AUX.2 9,372, V5.M6.AUX.2 23,030, M4.W.3
        2,320 (all on SRAM pins)
      - none, pass
-     - 19 min at three cores
+     - 20 min at six cores
    * - ``rbf_tx``
-     - not finished: the run on final-8's GDS, at six cores, had not ended
-       when this table was written
-     - not known
-     -
+     - M4.S.3 305, M4.S.4 157, M4.S.5 8,270, M4.W.3 9,280, M5.S.5 718,
+       M6.S.3 2, V2.M3.AUX.2 300,387, V4.M5.AUX.2 58,586, V5.M6.AUX.2
+       117,448, V6.M7.AUX.2 77,456, V7.M8.AUX.2 222,912
+     - 264 M4.S.2, fail; no M7.AUX.3
+     - 40 min at six cores
+
+On final-8's top every M4.S.2 marker stood at a partition edge pin, the
+first at (217.500, 60.912) um on ``u_antenna0``'s ``out_data[12]``. The
+DEF's pins reach the GDS on the pin purpose only, the partition's router
+ends its M4 wire 36 nm inside such a pin, and the top's wire joins the pin
+from outside, so the two levels' metal left a gap under 40 nm on the pin's
+track. The flow now draws each level's own pin shapes as metal
+(``flow/scripts/pin_metal.py``); the top has not been run again since.
 
 ``make check-drc-metal-fault`` draws an M5 wire with one bend beside a 6 um
 clip of the partition and runs the check on it, reads the partition's report
@@ -872,26 +884,26 @@ cells, is listed apart and does not fail the check. Every other gap is
 written to ``build/scripts/metal_spacing/LEVEL.txt`` (rule, box in um, gap in
 nm) and fails it.
 
-.. list-table:: Gaps under the rule, final-8 (the top's whole GDS, its four partition copies included)
+.. list-table:: Gaps under the rule, final-9 (partition) and final-8 (the top's whole GDS, its four partition copies included)
    :header-rows: 1
 
    * - Rule
-     - ``rbf_antenna``
-     - ``rbf_tx``
+     - ``rbf_antenna``, final-9
+     - ``rbf_tx``, final-8
    * - M1.S.2 (25 nm)
-     - 9,734, smallest 18.0 nm
+     - 3,598, smallest 18.0 nm
      - 42,097 (3,161 outside the partitions), smallest 18.0 nm
    * - M1.S.4 (31 nm)
-     - 3,901, smallest 19.0 nm
+     - 200, smallest 25.0 nm
      - 17,472 (1,868), smallest 19.0 nm
    * - M1.S.5 (31 nm)
-     - 1,866, smallest 18.0 nm
+     - 10, smallest 18.0 nm
      - 8,343 (879), smallest 18.0 nm
    * - M1.S.6 (20 nm)
-     - 656, smallest 19.2 nm
+     - 682, smallest 19.2 nm
      - 2,760 (136), smallest 19.2 nm
    * - M3.S.2 (25 nm)
-     - 415, smallest 21.0 nm
+     - none
      - 2,422 (762), smallest 21.0 nm
    * - every other class of M1 to M3, M8 and M9
      - none
@@ -900,16 +912,17 @@ nm) and fails it.
      - none
      - none
 
-The M3 gaps lie beside the power grid's via stacks, which join every M2 rail
-to every M5 strap. Each stack leaves an M3 pad of 90 by 34 nm, whose 34 nm
-ends are short edges, and the router keeps only the technology LEF's 18 nm
-from them, so a signal wire on the next track stands 21 nm away. Of the M1
-gaps of the partition, 15,474 touch one of the router's V1 via pads on a
-cell pin, which reaches past the pin, and the rest lie beside one; the
-technology LEF asks 18 nm on M1 there. Both are open, and stand in the
-pending list with their figures. The top's own wiring shows the same two
-kinds. Run final-8's record gives two trials with stricter end-of-line rules
-for the router, which left no M3 gap and 72% fewer M1 gaps.
+The technology LEF keeps 18 nm at the end of an M3 line under 25 nm wide and
+has no end-of-line rule on M1. The route stage therefore sets M3's rule to
+25 nm for every edge under 37 nm and adds an M1 rule of 31 nm for such
+edges, in the database's technology, which carries them to the ECO rounds.
+With them the partition has no M3 gap. Of its M1 gaps, 2,826 of the S.2,
+190 of the S.4, all 10 S.5 and 341 of the S.6 touch the router's V1 via pads
+where they stand outside a cell's pin: an end-of-line rule covers the pad's
+ends but not its sides, and M1 has no corner rule that the router keeps. The
+other 772 S.2, 8 S.4 and 341 S.6 gaps touch only cell metal beside such pads,
+and their cause was not traced. The gaps stand in the pending list. The top
+has not been measured with the new rules.
 
 ``make check-metal-spacing-fault`` reads a file that is not a layout, and
 draws two M2 line ends 28 nm apart and a line end 22 nm from a wire's side

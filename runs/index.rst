@@ -635,6 +635,26 @@ how each level reached its run of record.
      - 0 router markers
      - 18,895.7 die
      - Run final-8
+   * - final-9 (partition)
+     - rbf_antenna
+     - GDS and views with the router's end-of-line rules on M1 and M3; the first ECO round's markers routed clean in a session of their own; SIGNOFF PASS
+     - +7.1 (sign-off)
+     - 0 (sign-off)
+     - +7.1 (sign-off)
+     - 0
+     - 0 router markers; whole-die deck pass; M3 gaps 0, M1 gaps 4,490
+     - 18,895.7 die
+     - Run final-9
+   * - final-9 (top)
+     - rbf_tx
+     - first ECO round (not finished when recorded)
+     - -0.66 (global route)
+     - -0.7 (global route)
+     - +4.26 (global route)
+     - 0
+     - 0 router markers after detailed routing
+     - 98,256 die
+     - Run final-9
 
 .. toctree::
 
@@ -664,3 +684,4 @@ how each level reached its run of record.
    final6
    final7
    final8
+   final9

@@ -3,18 +3,18 @@ rbf_antenna,bench_cycles_per_sample,9
 rbf_antenna,bench_virus_end_ns,16498.5
 rbf_antenna,bench_virus_start_ns,13779.2
 rbf_antenna,bench_wideband_fixed_latency_cycles,8
-rbf_antenna,cell_area_um2,7327.91
+rbf_antenna,cell_area_um2,7327.79
 rbf_antenna,core_area_um2,18270.5
 rbf_antenna,die_area_um2,18895.7
 rbf_antenna,excepted_endpoints,0
 rbf_antenna,exceptions,2
-rbf_antenna,hold_slack_ns,0.008094
+rbf_antenna,hold_slack_ns,0.007108
 rbf_antenna,period_ns,0.90422
-rbf_antenna,power_mw,52.8405
-rbf_antenna,setup_slack_ns,0.011835
+rbf_antenna,power_mw,52.8462
+rbf_antenna,setup_slack_ns,0.007082
 rbf_antenna,synth_cells,52706
 rbf_antenna,timed_endpoints,41776
-rbf_antenna,wire_length_um,270061
+rbf_antenna,wire_length_um,270715
 rbf_tx,bench_cycles_per_sample,9
 rbf_tx,bench_virus_end_ns,16498.5
 rbf_tx,bench_virus_start_ns,13779.2

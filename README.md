@@ -14,51 +14,59 @@ BIST controller, and four identical hardened antenna partitions
 
 ## Status
 
-Neither level, and so not the design, is signed off. The figures below are
-run final-8's (runs/final8.rst), built by `make abstract-top` at 86e1555.
+Neither level, and so not the design, is signed off. The partition's figures
+below are run final-9's (runs/final9.rst), built from this checkout's flow at
+75e602f. The top's final-9 layout had not finished when this was written: its
+first ECO round was routing. The top's figures are therefore still those of
+final-8 (runs/final8.rst), the last top layout that finished, built by `make
+abstract-top` at 86e1555 and recorded at a2b7c81.
 
-The partition `rbf_antenna` passes the sign-off command: final-8 rebuilt it
-from its ECO stage with a DEF and views identical to final-7's, which
-`signoff run --record` passed (SIGNOFF PASS at c33d92b). The project's
-check of spacing by edge length (`make check-metal-spacing`) fails on it.
-The design rule manual asks 25 to 31 nm at short edges on M1 to M3, the
-flow's deck does not report such gaps, and the partition's GDS has 16,157
-on M1, at the router's via pads on cell pins, and 415 on M3, beside the
-power grid's via stacks.
+The partition `rbf_antenna` passes the sign-off command on final-9 (SIGNOFF
+PASS, `signoff run --record`). Final-9 routes both levels with the design
+rule manual's end-of-line spacing on M1 and M3, draws each level's own pin
+shapes as metal in its GDS, gives the fast timing view's clock-to-output arcs
+from the earliest arrival, and lets the top's ECO balance the top's clock
+against the partitions'. On the partition, `make check-metal-spacing` finds
+no M3 gap any more and 4,490 M1 gaps (16,157 in final-8), most of them at
+the sides of the router's V1 via pads where they stand out of a cell pin, so
+the check still fails. The whole-die deck passes on it.
 
-The top `rbf_tx` reached its GDS with its M7 straps running to the die
-edge. Its sign-off at 86e1555 is open on `drc` alone, whose 1,120 M4.W.3
-markers all lie on kit SRAM pins (the `tool:` row); the deck shows no
-M7.AUX.3 in its windows. Three of the project's own checks fail on it:
-spacing by edge length (the partitions' gaps four times over and 6,806 in
-the top's own area, of the same two kinds), skew across the hierarchy
-(101.8 ps against 100 ps) and flat timing (hold -2.6 ps at FF on one path).
+The top `rbf_tx` of final-8 reached its GDS with its M7 straps running to the
+die edge. Its sign-off at 86e1555 is open on `drc` alone, whose 1,120 M4.W.3
+markers all lie on kit SRAM pins (the `tool:` row). Four of the project's own
+checks fail on final-8's top: spacing by edge length, skew across the
+hierarchy (101.8 ps against 100 ps), flat timing (hold -2.6 ps at FF on one
+path) and the deck over the whole die (264 M4.S.2 markers at the partitions'
+edge pins). Final-9's changes address each of them; none has been measured
+on a final-9 top yet.
 
-| target | bar | `rbf_antenna`, final-8 | `rbf_tx`, final-8 | check |
+| target | bar | `rbf_antenna`, final-9 | `rbf_tx`, final-8 | check |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +11.8 ps; `shift` +3.71 ns, every register behind a clock gate timed | +12.1 ps; flat +12.1 ps | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +8.1 ps | +5.4 ps; **flat -2.6 ps at FF** | sign-off `slack`; `make check-flat-timing` |
+| setup slack, SS with OCV, every mode | 0 ps or more | +7.1 ps; every register behind a clock gate timed in `shift` | +12.1 ps; flat +12.1 ps | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +7.1 ps | +5.4 ps; **flat -2.6 ps at FF** | sign-off `slack`; `make check-flat-timing` |
 | SLVT share of cells | 25% at most | 20.4% | 15.6% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 64.4 ps alone (69.5 ps in the own check); port registers 19.7 ps off the mean | **101.8 ps across the hierarchy** (flat, func, SS) | sign-off `clocks`; `make check-skew` |
-| clock slew at TT | 60 ps | 51.7 ps | 37.4 ps | sign-off `clocks` |
+| clock skew | 80 ps in a partition, 100 ps across | 63.2 ps; 68.3 ps in the own check, alone; port skew 38.4 ps | **101.8 ps across the hierarchy** (flat, func, SS) | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | 52.7 ps | 37.4 ps | sign-off `clocks` |
 | slew and capacitance | the kit's limits | met | met | sign-off `electrical` |
-| static IR drop | 0.8% partition, 1.6% top | 0.45% | 1.37% (8.64 mV) | sign-off `ir` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop up to 0.25% (share 0.8%); clock cells up to 0.24% (share 0.4%) | worst top cell and clock cell 1.13% (VSS); the top's share to the partition pins 0.83% VDD and 0.88% VSS (1.6%) | `make check-ir-in-place` |
+| static IR drop | 0.8% partition, 1.6% top | 0.45% (2.85 mV) | 1.37% (8.64 mV) | sign-off `ir` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | final-8: own drop up to 0.25% (share 0.8%); clock cells up to 0.24% (share 0.4%); not run on final-9 | worst top cell and clock cell 1.13% (VSS); the top's share to the partition pins 0.83% VDD and 0.88% VSS (1.6%) | `make check-ir-in-place` |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
 | testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | every run; 99.3% and 97.8%; 100% and 80% | sign-off `bench`, `coverage`, `mutants` |
 | gate-level simulation | every run passes | 24 of 24 | passes | sign-off `gatesim` |
 | routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: all M4.W.3 markers around the kit SRAMs lie on their pins); LVS passes | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins (its `tool:` row); LVS passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
 | die area | 18,900 and 98,400 um2 at most | 18,895.7 um2 (352 rows, 194.4 by 97.2 um) | 98,256.2 um2 (447.066 by 219.78 um) | sign-off `goals` |
-| DRC deck over the whole die, metal from M2 up | no marker beyond the counted rules | pass (M4.W.3 x2,320, all on kit SRAM pins) | not finished on final-8 (the deck's sign-off windows show no M7.AUX.3) | `make check-drc-metal` |
-| spacing by edge length, M1 to M3 (and M8, M9) | the design rule manual's | **16,572 gaps**: M1 16,157 (18.0 to 19.2 nm), M3 415 (21.0 nm) | **73,094 gaps**, 6,806 of them outside the partitions (M1 6,044, M3 762) | `make check-metal-spacing` |
-| whole sign-off | SIGNOFF PASS | **PASS** (c33d92b, same layout) | **OPEN** on `drc` alone (its `tool:` row) | runs/signoff.csv |
+| DRC deck over the whole die, metal from M2 up | no marker beyond the counted rules | pass (M4.W.3 x2,320, all on kit SRAM pins) | **fails on final-8**: 264 M4.S.2 at the partitions' edge pins; no M7.AUX.3 | `make check-drc-metal` |
+| spacing by edge length, M1 to M3 (and M8, M9) | the design rule manual's | **4,490 gaps**, all on M1 (18.0 to 25.0 nm); M3 none | **73,094 gaps**, 6,806 of them outside the partitions (M1 6,044, M3 762) | `make check-metal-spacing` |
+| whole sign-off | SIGNOFF PASS | **PASS** (final-9) | **OPEN** on `drc` alone (its `tool:` row) | runs/signoff.csv |
 
-The partition's own checks of skew and in-place IR ran on final-8 through
-the top's check. The flat timing check of final-8 fails on one hold path at
-FF, from a partition's output register to the top's alignment buffer SRAM,
-by 2.6 ps, while the top's sign-off on the partition's views reads +5.4 ps at worst.
-The scan shift check passes.
+On final-9 the partition's skew was measured alone; the in-place IR, flat
+timing and scan checks need the top and were not run on final-9. On final-8
+the flat timing check failed on one hold path at FF, from a partition's
+output register to the top's alignment buffer SRAM, by 2.6 ps, while the
+top's sign-off on the partition's views read +5.4 ps. The cause is that
+`write_timing_model` gives one clock-to-output arc from the latest arrival,
+which the top also used for hold; final-9's fast view gives the earliest.
 
 IR maps of final-6 are in doc/images (`*_ir_*_final6.png`), beside those of
 the earlier runs; final-8's in-place figures are within 0.01% of them. `make
@@ -68,11 +76,12 @@ final-8 was not collected.
 
 ## Closed and open
 
-Closed in final-8: the top's M7 straps run to the die edge, and its routed
-GDS reached sign-off with no M7.AUX.3 in the deck's windows. The second ECO
-round routes the nets that hold markers once more, in a session of its own.
-Closed in final-6 and held here: the top's setup and slew. Closed in final-5 and held here: `shift` times every register
-behind a clock gate, and the die areas, the top's routing and port skew.
+Closed in final-9: the partition's gaps at short edges on M3 (415 to 0), and
+its sign-off on a layout routed with the new end-of-line rules. Closed in
+final-8: the top's M7 straps run to the die edge, with no M7.AUX.3 in the
+deck's windows. Closed in final-6 and held here: the top's setup and slew.
+Closed in final-5 and held here: `shift` times every register behind a clock
+gate, and the die areas, the top's routing and port skew.
 
 Open, each a row of `signoff/pending` with its figure:
 
@@ -80,9 +89,11 @@ Open, each a row of `signoff/pending` with its figure:
 |---|---|---|
 | DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's SRAM abstracts (1,120 at the top), which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
 | surviving mutants | top 90, 95, 97 and 99, partition 97; none changes a port or register | reasons in the verification chapter |
-| spacing by edge length | partition 16,157 M1 and 415 M3 gaps; top 73,094 with its partition copies, 6,806 outside them | M1 at the router's V1 via pads on cell pins, M3 at the ends of the M3 pads of pdngen's via stacks; the router keeps the LEF's 18 nm. A trial with stricter end-of-line rules for the router left no M3 gap and 72% fewer M1 gaps (runs/final8.rst) |
-| skew across the hierarchy | 101.8 ps against 100 ps (final-6: 95.8 ps) | not traced yet |
-| flat timing | hold -2.6 ps at FF, `u_antenna2` `out_data[31]` to the alignment buffer SRAM (final-6: +0.5 ps) | the top's sign-off reads the partition's views, whose worst hold there is +5.4 ps; not traced further |
+| spacing by edge length | partition (final-9) 4,490 M1 gaps; top (final-8) 73,094 with its partition copies | on M1 most touch the sides of the router's V1 via pads outside a cell pin, which no end-of-line rule reaches, or are corner gaps, for which M1 has no router rule |
+| skew across the hierarchy | final-8: 101.8 ps against 100 ps | the ECO did not balance the top against the partitions; final-9's ECO does, not yet measured |
+| flat timing | final-8: hold -2.6 ps at FF, `u_antenna2` `out_data[31]` to the alignment buffer SRAM | the views' clock-to-output arcs gave the latest arrival; final-9's fast view gives the earliest, not yet measured at the top |
+| DRC deck over the whole die | final-8's top: 264 M4.S.2 at the partitions' edge pins | the DEF's pins reached the GDS on the pin purpose only, so the two levels' wires stopped short of each other on the pin; final-9 draws the pins, not yet measured at the top |
+| top of final-9 | not finished | its layout was in the first ECO round when this was written |
 
 The known weaknesses of the flow and the design are listed with their
 figures in runs/final6.rst, runs/final5.rst, runs/final3.rst and
