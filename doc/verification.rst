@@ -630,8 +630,31 @@ of the top's alignment buffer SRAM, and on skew across the hierarchy
 (101.8 ps against 100 ps, in ``make check-skew``). Both stand in the pending
 list. Each session took about two and a half minutes, three side by side.
 The hold miss came from the partition's fast view, whose clock-to-output
-arcs gave the latest arrival (Constraints chapter); the fast view now gives
-the earliest, and the check has not been run on a top built with it.
+arcs gave the latest arrival (Constraints chapter).
+
+On final-9, whose fast view gives the earliest arrival, hold passes in every
+mode and skew across the hierarchy is 80.4 ps, and the check fails on setup
+at SS by 4.5 ps on one input port path, ``s_wb_tdata[95]`` to
+``u_wideband_ingress/wb_data[95]``, as the top's sign-off does.
+
+.. list-table:: Flat timing, final-9
+   :header-rows: 1
+
+   * - Mode
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+     - Worst hold inside a copy, FF
+   * - func and mbist
+     - **-4.5 ps**
+     - +15.6 ps
+     - +6.7 ps
+     - +8.0 ps
+   * - shift
+     - +706.6 ps
+     - +15.6 ps
+     - +6.7 ps
+     - +8.0 ps
 
 .. list-table:: Flat timing, final-8
    :header-rows: 1
@@ -826,7 +849,7 @@ every M4.W.3 marker to a pin shape of a kit SRAM.
    * - M4.W.3
      - the 0.096 um M4 supply pins of the kit's fakeram7 abstracts
 
-.. list-table:: Whole-die DRC, final-9 (partition) and final-8 (top)
+.. list-table:: Whole-die DRC, final-9
    :header-rows: 1
 
    * - Level
@@ -840,19 +863,20 @@ every M4.W.3 marker to a pin shape of a kit SRAM.
      - none, pass
      - 20 min at six cores
    * - ``rbf_tx``
-     - M4.S.3 305, M4.S.4 157, M4.S.5 8,270, M4.W.3 9,280, M5.S.5 718,
-       M6.S.3 2, V2.M3.AUX.2 300,387, V4.M5.AUX.2 58,586, V5.M6.AUX.2
-       117,448, V6.M7.AUX.2 77,456, V7.M8.AUX.2 222,912
-     - 264 M4.S.2, fail; no M7.AUX.3
-     - 40 min at six cores
+     - 796,419: M4.S.3 355, M4.S.4 177, M4.S.5 8,698, M5.S.5 808,
+       V2.M3.AUX.2 300,387, V4.M5.AUX.2 58,586, V5.M6.AUX.2 117,760,
+       V6.M7.AUX.2 77,456, V7.M8.AUX.2 222,912, M4.W.3 9,280 (all on SRAM
+       pins)
+     - none, pass; no M7.AUX.3
+     - about 45 min at six cores, beside other runs
 
-On final-8's top every M4.S.2 marker stood at a partition edge pin, the
-first at (217.500, 60.912) um on ``u_antenna0``'s ``out_data[12]``. The
-DEF's pins reach the GDS on the pin purpose only, the partition's router
-ends its M4 wire 36 nm inside such a pin, and the top's wire joins the pin
-from outside, so the two levels' metal left a gap under 40 nm on the pin's
-track. The flow now draws each level's own pin shapes as metal
-(``flow/scripts/pin_metal.py``); the top has not been run again since.
+On final-8's top the run failed on 264 M4.S.2 markers, every one at a
+partition edge pin, the first at (217.500, 60.912) um on ``u_antenna0``'s
+``out_data[12]``. The DEF's pins reach the GDS on the pin purpose only, the
+partition's router ends its M4 wire 36 nm inside such a pin, and the top's
+wire joins the pin from outside, so the two levels' metal left a gap under
+40 nm on the pin's track. The flow now draws each level's own pin shapes as
+metal (``flow/scripts/pin_metal.py``).
 
 ``make check-drc-metal-fault`` draws an M5 wire with one bend beside a 6 um
 clip of the partition and runs the check on it, reads the partition's report
@@ -884,27 +908,27 @@ cells, is listed apart and does not fail the check. Every other gap is
 written to ``build/scripts/metal_spacing/LEVEL.txt`` (rule, box in um, gap in
 nm) and fails it.
 
-.. list-table:: Gaps under the rule, final-9 (partition) and final-8 (the top's whole GDS, its four partition copies included)
+.. list-table:: Gaps under the rule, final-9 (the top's whole GDS, its four partition copies included)
    :header-rows: 1
 
    * - Rule
-     - ``rbf_antenna``, final-9
-     - ``rbf_tx``, final-8
+     - ``rbf_antenna``
+     - ``rbf_tx``
    * - M1.S.2 (25 nm)
      - 3,598, smallest 18.0 nm
-     - 42,097 (3,161 outside the partitions), smallest 18.0 nm
+     - 15,330 (938 outside the partitions), smallest 18.0 nm
    * - M1.S.4 (31 nm)
      - 200, smallest 25.0 nm
-     - 17,472 (1,868), smallest 19.0 nm
+     - 840 (40), smallest 25.0 nm
    * - M1.S.5 (31 nm)
      - 10, smallest 18.0 nm
-     - 8,343 (879), smallest 18.0 nm
+     - 40 (0), smallest 18.0 nm
    * - M1.S.6 (20 nm)
      - 682, smallest 19.2 nm
-     - 2,760 (136), smallest 19.2 nm
+     - 2,866 (138), smallest 19.2 nm
    * - M3.S.2 (25 nm)
      - none
-     - 2,422 (762), smallest 21.0 nm
+     - none
    * - every other class of M1 to M3, M8 and M9
      - none
      - none
@@ -921,8 +945,9 @@ With them the partition has no M3 gap. Of its M1 gaps, 2,826 of the S.2,
 where they stand outside a cell's pin: an end-of-line rule covers the pad's
 ends but not its sides, and M1 has no corner rule that the router keeps. The
 other 772 S.2, 8 S.4 and 341 S.6 gaps touch only cell metal beside such pads,
-and their cause was not traced. The gaps stand in the pending list. The top
-has not been measured with the new rules.
+and their cause was not traced. The top's own area shows the same kinds.
+The gaps stand in the pending list. Final-8, routed without these rules, had
+415 M3 and 16,157 M1 gaps in the partition and 6,806 in the top's own area.
 
 ``make check-metal-spacing-fault`` reads a file that is not a layout, and
 draws two M2 line ends 28 nm apart and a line end 22 nm from a wire's side

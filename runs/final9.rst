@@ -96,6 +96,113 @@ whose minimum comes from the min analysis, so it reads earlier than the
 late arrivals that ``make check-skew`` takes, and the plan keeps the
 registers clocked later for setup within 88 ps of 453.4 ps.
 
-State when this record was written: the top's first ECO round was routing;
-its second round, final stage, GDS, sign-off and the own checks of the top
-had not run. The figures of final-8 stand for the top until they have.
+The ECO then added 410 cells of repair and resized 44, clocked 20 registers
+later for setup, and routed every wire again from the global routes: 10,839,
+1,403, 1,043, 55, 18, then 14 for eight iterations and 1 for twenty-five,
+and 0 markers in the end. The second round added 13 cells and resized 6, and
+its routing left no marker.
+
+Final stage: setup -2.09 ps and hold +7.21 ps at FF. The setup miss is one
+input port path, ``s_wb_tdata[95]`` to ``u_wideband_ingress/wb_data[95]``,
+which was not among the ECO's endpoints under 25 ps and which the second
+round's routing left short. No further ECO round was run.
+
+Own checks on final-9's top
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - final-8
+     - final-9
+   * - ``make check-skew``, across the hierarchy / inside a copy
+     - **101.8** / 69.5 ps
+     - 80.4 / 68.3 ps, pass
+   * - ``make check-flat-timing``, hold at FF, every mode
+     - **-2.6 ps**
+     - +6.7 ps (+8.0 ps inside a copy)
+   * - ``make check-flat-timing``, hold at SS
+     - +19.0 ps
+     - +15.6 ps
+   * - ``make check-flat-timing``, setup at SS, ``func`` and ``mbist``
+     - +12.1 ps
+     - **-4.5 ps**, ``s_wb_tdata[95]`` to ``wb_data[95]``
+   * - ``make check-metal-spacing``, the top's GDS
+     - **73,094** (6,806 in the top's own area, 762 on M3)
+     - **19,076**: 17,960 in the four partition copies, 1,116 in the top's own area (M1.S.2 938, M1.S.4 40, M1.S.6 138), none on M2, M3, M8 or M9
+   * - ``make check-slvt``
+     - 15.6%
+     - 15.2% (partition 20.4%)
+   * - ``make check-scan``
+     - pass
+     - pass
+   * - ``make check-ir-in-place``
+     - pass, top cells 1.13%
+     - pass, top cells and clock cells 1.42% (VSS, ``clkbuf_regs_2_``), the top's share to the partition pins 0.88%, a partition's own drop 0.25%, its clock cells 0.23%
+
+Skew across the hierarchy fell by 21 ps although the ECO's balance added no
+trunk buffer: the sinks that set final-8's spread were not traced, and this
+run's tree stage and routing came out differently. The figure is therefore
+not evidence that the balance step works, only that its guard on the
+registers clocked later held.
+
+The top's sign-off
+------------------
+
+``signoff run --record`` on final-9's top ended::
+
+  SIGNOFF FAIL rbf_tx (not signed off): 27 passed; failed: ir, slack; open: drc; not applicable: frozen, antenna, rebuilt, record
+
+``slack`` fails setup at SS in ``func`` and ``mbist`` by 4.5 ps on the
+input port path of the final stage (1 of 6,801 endpoints); hold is +7.0 ps.
+``drc`` is open on its ``tool:`` row alone (1,120 M4.W.3 on kit SRAM pins,
+198 of 990 windows), with no M7.AUX.3. The static IR drop is over its bar::
+
+  FAIL  ir           1 of 2 items passed, 858 s
+          fail drop/VSS: 1.6573 % (at most 1.6), 10.4 mV at eco_clkbuf_tap_column_north_regs_delay_0 (226.638, 140.4)
+
+The cell is the first of the two buffers that the ECO's tap balance put on
+the north column tap's input (48.4 ps early on the extracted wires), a ``BUFx16f`` placed at the
+tap's own pin in the 12 um channel between the columns. Final-8 read 1.37%;
+whether it had a buffer there was not checked. The mend (placing
+the tap's delay buffers off the channel, or a smaller buffer) needs the
+ECO to run again, and was not made in this run.
+
+.. list-table:: The top's sign-off
+   :header-rows: 1
+
+   * - Figure
+     - final-8
+     - final-9
+   * - setup at SS / hold at FF
+     - +12.1 / +5.4 ps
+     - **-4.5** / +7.0 ps
+   * - static IR drop
+     - 1.37%
+     - **1.657%** (VSS, 10.4 mV)
+   * - clock skew / port skew / clock slew
+     - 98.9 / 53.4 / 37.4 ps
+     - 61.5 / 38.6 / 41.4 ps
+   * - cell area
+     - 2,971.0 um2
+     - 2,962.2 um2
+
+The flow's deck over the whole top GDS (``make check-drc-metal``, about 45
+minutes at six cores beside other runs) passed: 796,419 markers, all of the
+counted rules, M4.W.3 all on kit SRAM pins, no M4.S.2 and no M7.AUX.3.
+
+What remains
+------------
+
+* The top's setup miss of 4.5 ps on ``s_wb_tdata[95]`` and its IR drop of
+  1.657% on VSS, both left by the ECO; each needs another ECO round.
+* The M1 gaps at short edges, listed above with their causes.
+* ``signoff run --only drc --seed 1`` on the top, which the customer's first
+  M7 bend falls in, was started beside the other runs and had not ended when
+  this record was written.
+* The rows that final-8 left: the DRC deck's M4.W.3 ``tool:`` row and the
+  surviving mutants.
+* ``duplicates`` lists the parsing of a view's clock tree paths twice, in
+  ``cts.tcl`` and ``eco_procs.tcl``; it was left so, since changing
+  ``cts.tcl`` would have rebuilt the top's tree stage.

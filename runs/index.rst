@@ -647,12 +647,12 @@ how each level reached its run of record.
      - Run final-9
    * - final-9 (top)
      - rbf_tx
-     - first ECO round (not finished when recorded)
-     - -0.66 (global route)
-     - -0.7 (global route)
-     - +4.26 (global route)
+     - GDS from a clean checkout with the end-of-line rules, pins drawn as metal and the ECO's balance across the hierarchy; sign-off SIGNOFF FAIL on ``ir`` (1.657% VSS) and ``slack``, ``drc`` open on its ``tool:`` row; whole-die deck pass; skew across the hierarchy 80.4 ps; flat hold +6.7 ps at FF
+     - -4.5 (sign-off)
+     - -4.5 (sign-off)
+     - +7.0 (sign-off)
      - 0
-     - 0 router markers after detailed routing
+     - 0 router markers; DRC deck M4.W.3 x1,120 on kit SRAM pins
      - 98,256 die
      - Run final-9
 

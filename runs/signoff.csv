@@ -19,16 +19,16 @@ rbf_tx,bench_cycles_per_sample,9
 rbf_tx,bench_virus_end_ns,16498.5
 rbf_tx,bench_virus_start_ns,13779.2
 rbf_tx,bench_wideband_fixed_latency_cycles,8
-rbf_tx,cell_area_um2,2971
+rbf_tx,cell_area_um2,2962.2
 rbf_tx,core_area_um2,96820.4
 rbf_tx,die_area_um2,98256.2
 rbf_tx,excepted_endpoints,228
 rbf_tx,exceptions,10
-rbf_tx,hold_slack_ns,0.005407
+rbf_tx,hold_slack_ns,0.007002
 rbf_tx,max_delays_ns,0.9
 rbf_tx,period_ns,0.90422
-rbf_tx,power_mw,236.07
-rbf_tx,setup_slack_ns,0.012124
+rbf_tx,power_mw,236.092
+rbf_tx,setup_slack_ns,-0.004534
 rbf_tx,synth_cells,18751
 rbf_tx,timed_endpoints,24051
-rbf_tx,wire_length_um,314535
+rbf_tx,wire_length_um,312022

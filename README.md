@@ -10,91 +10,82 @@ group-burst deframer, the output alignment buffer and the TAP with the memory
 BIST controller, and four identical hardened antenna partitions
 (`rbf_antenna`), with 26 SRAMs in all.
 
-![routed top rbf_tx (run final-8): four antenna partitions in two rows, the staging and alignment SRAMs in the side strips, the register block, TAP and BIST controller in the south strip, M9 supply straps over all](doc/images/rbf_tx_final8.png)
+![routed top rbf_tx (run final-9): four antenna partitions in two rows, the staging and alignment SRAMs in the side strips, the register block, TAP and BIST controller in the south strip, M9 supply straps over all](doc/images/rbf_tx_final9.png)
 
 ## Status
 
-Neither level, and so not the design, is signed off. The partition's figures
-below are run final-9's (runs/final9.rst), built from this checkout's flow at
-75e602f. The top's final-9 layout had not finished when this was written: its
-first ECO round was routing. The top's figures are therefore still those of
-final-8 (runs/final8.rst), the last top layout that finished, built by `make
-abstract-top` at 86e1555 and recorded at a2b7c81.
+Neither the top nor, so, the design is signed off. The figures below are
+run final-9's (runs/final9.rst): both levels built from a clean checkout by
+the flow as committed at 75e602f, and signed off with `signoff run
+--record`.
 
-The partition `rbf_antenna` passes the sign-off command on final-9 (SIGNOFF
-PASS, `signoff run --record`). Final-9 routes both levels with the design
-rule manual's end-of-line spacing on M1 and M3, draws each level's own pin
-shapes as metal in its GDS, gives the fast timing view's clock-to-output arcs
-from the earliest arrival, and lets the top's ECO balance the top's clock
-against the partitions'. On the partition, `make check-metal-spacing` finds
-no M3 gap any more and 4,490 M1 gaps (16,157 in final-8), most of them at
-the sides of the router's V1 via pads where they stand out of a cell pin, so
-the check still fails. The whole-die deck passes on it.
+The partition `rbf_antenna` passes the sign-off command (SIGNOFF PASS).
+Final-9 routes both levels with the design rule manual's end-of-line spacing
+on M1 and M3, draws each level's own pin shapes as metal in its GDS, gives
+the fast timing view's clock-to-output arcs from the earliest arrival, and
+lets the top's ECO balance the top's clock against the partitions'. Skew
+across the hierarchy (80.4 ps) and flat hold at FF (+6.7 ps) now pass, and
+no level has a gap at short edges on M3. `make check-metal-spacing` still
+fails on M1 (4,490 gaps in the partition, 1,116 more in the top's own area),
+most of them at the sides of the router's V1 via pads where they stand out
+of a cell pin.
 
-The top `rbf_tx` of final-8 reached its GDS with its M7 straps running to the
-die edge. Its sign-off at 86e1555 is open on `drc` alone, whose 1,120 M4.W.3
-markers all lie on kit SRAM pins (the `tool:` row). Four of the project's own
-checks fail on final-8's top: spacing by edge length, skew across the
-hierarchy (101.8 ps against 100 ps), flat timing (hold -2.6 ps at FF on one
-path) and the deck over the whole die (264 M4.S.2 markers at the partitions'
-edge pins). Final-9's changes address each of them; none has been measured
-on a final-9 top yet.
+The top `rbf_tx` misses two sign-off bars that final-8 met: setup at SS by
+4.5 ps on one input port path (`s_wb_tdata[95]` to its lane register), and
+static IR drop on VSS, 1.657% against 1.6%, at a clock delay buffer that the
+ECO's tap balance put in the channel between the partition columns. Both
+need another ECO round, which this run did not make. Its sign-off fails on `ir` and `slack`, and is open on `drc`, whose 1,120 M4.W.3 markers all lie on kit SRAM pins (the `tool:` row). The flow's deck over the whole die passes on the top, with no M4.S.2 and no M7.AUX.3.
 
-| target | bar | `rbf_antenna`, final-9 | `rbf_tx`, final-8 | check |
+| target | bar | `rbf_antenna`, final-9 | `rbf_tx`, final-9 | check |
 |---|---|---|---|---|
-| setup slack, SS with OCV, every mode | 0 ps or more | +7.1 ps; every register behind a clock gate timed in `shift` | +12.1 ps; flat +12.1 ps | sign-off `slack`; `make check-flat-timing` |
-| hold slack, FF (and SS) | 0 ps or more | +7.1 ps | +5.4 ps; **flat -2.6 ps at FF** | sign-off `slack`; `make check-flat-timing` |
-| SLVT share of cells | 25% at most | 20.4% | 15.6% | `make check-slvt` |
-| clock skew | 80 ps in a partition, 100 ps across | 63.2 ps; 68.3 ps in the own check, alone; port skew 38.4 ps | **101.8 ps across the hierarchy** (flat, func, SS) | sign-off `clocks`; `make check-skew` |
-| clock slew at TT | 60 ps | 52.7 ps | 37.4 ps | sign-off `clocks` |
+| setup slack, SS with OCV, every mode | 0 ps or more | +7.1 ps; every register behind a clock gate timed in `shift` | **-4.5 ps** (func, mbist; one input port path); flat **-4.5 ps** | sign-off `slack`; `make check-flat-timing` |
+| hold slack, FF (and SS) | 0 ps or more | +7.1 ps | +7.0 ps; flat +6.7 ps at FF, +15.6 ps at SS | sign-off `slack`; `make check-flat-timing` |
+| SLVT share of cells | 25% at most | 20.4% | 15.2% | `make check-slvt` |
+| clock skew | 80 ps in a partition, 100 ps across | 63.2 ps; 68.3 ps in the own check, alone; port skew 38.4 ps | 80.4 ps across the hierarchy, 68.3 ps inside a copy (flat, func, SS); sign-off 61.5 ps; port skew 38.6 ps | sign-off `clocks`; `make check-skew` |
+| clock slew at TT | 60 ps | 52.7 ps | 41.4 ps | sign-off `clocks` |
 | slew and capacitance | the kit's limits | met | met | sign-off `electrical` |
-| static IR drop | 0.8% partition, 1.6% top | 0.45% (2.85 mV) | 1.37% (8.64 mV) | sign-off `ir` |
-| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | final-8: own drop up to 0.25% (share 0.8%); clock cells up to 0.24% (share 0.4%); not run on final-9 | worst top cell and clock cell 1.13% (VSS); the top's share to the partition pins 0.83% VDD and 0.88% VSS (1.6%) | `make check-ir-in-place` |
+| static IR drop | 0.8% partition, 1.6% top | 0.45% (2.85 mV) | **1.657% VSS** (10.4 mV) | sign-off `ir` |
+| IR drop in place, every cell 2.4% and clock cells 2.0% | as stated | own drop up to 0.25% (share 0.8%); clock cells up to 0.23% (share 0.4%) | worst top cell and clock cell 1.42% (VSS); the top's share to the partition pins 0.88% (1.6%) | `make check-ir-in-place` |
 | cycles per output sample | 9.0 at most | 9 | 9 | bench, workload run |
 | wideband latency beyond programmed delays | 12 cycles at most | 8 | 8 | bench, workload run |
-| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | every run; 99.3% and 97.8%; 100% and 80% | sign-off `bench`, `coverage`, `mutants` |
+| testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% caught | 15 of 15; 100% and 99.6%; 100% and 95% | 17 of 17; 99.3% and 97.8%; 100% and 80% | sign-off `bench`, `coverage`, `mutants` |
 | gate-level simulation | every run passes | 24 of 24 | passes | sign-off `gatesim` |
 | routing, DRC, LVS | no marker, clean | 0 markers; DRC deck passes on its sampled windows (`make check-drc-antenna`: all M4.W.3 markers around the kit SRAMs lie on their pins); LVS passes | 0 markers; DRC deck M4.W.3 x1,120, all on kit SRAM pins (its `tool:` row); LVS passes | sign-off `routing`, `drc`, `lvs`; `make check-macro-pins` |
 | die area | 18,900 and 98,400 um2 at most | 18,895.7 um2 (352 rows, 194.4 by 97.2 um) | 98,256.2 um2 (447.066 by 219.78 um) | sign-off `goals` |
-| DRC deck over the whole die, metal from M2 up | no marker beyond the counted rules | pass (M4.W.3 x2,320, all on kit SRAM pins) | **fails on final-8**: 264 M4.S.2 at the partitions' edge pins; no M7.AUX.3 | `make check-drc-metal` |
-| spacing by edge length, M1 to M3 (and M8, M9) | the design rule manual's | **4,490 gaps**, all on M1 (18.0 to 25.0 nm); M3 none | **73,094 gaps**, 6,806 of them outside the partitions (M1 6,044, M3 762) | `make check-metal-spacing` |
-| whole sign-off | SIGNOFF PASS | **PASS** (final-9) | **OPEN** on `drc` alone (its `tool:` row) | runs/signoff.csv |
+| DRC deck over the whole die, metal from M2 up | no marker beyond the counted rules | pass (M4.W.3 x2,320, all on kit SRAM pins) | pass, no M4.S.2 and no M7.AUX.3 (M4.W.3 x9,280, all on kit SRAM pins) | `make check-drc-metal` |
+| spacing by edge length, M1 to M3 (and M8, M9) | the design rule manual's | **4,490 gaps**, all on M1 (18.0 to 25.0 nm); M3 none | **19,076 gaps**, 1,116 of them outside the partition copies, all on M1 | `make check-metal-spacing` |
+| whole sign-off | SIGNOFF PASS | **PASS** (final-9) | **FAIL** on `ir` and `slack`; `drc` open (its `tool:` row) | runs/signoff.csv |
 
-On final-9 the partition's skew was measured alone; the in-place IR, flat
-timing and scan checks need the top and were not run on final-9. On final-8
-the flat timing check failed on one hold path at FF, from a partition's
-output register to the top's alignment buffer SRAM, by 2.6 ps, while the
-top's sign-off on the partition's views read +5.4 ps. The cause is that
-`write_timing_model` gives one clock-to-output arc from the latest arrival,
-which the top also used for hold; final-9's fast view gives the earliest.
+The flat hold miss of final-8 (-2.6 ps at FF) came from the partition's
+views: `write_timing_model` gives one clock-to-output arc from the latest
+arrival, which the top also used for hold. Final-9's fast view gives the
+earliest, and the flat check passes hold in every mode.
 
 IR maps of final-6 are in doc/images (`*_ir_*_final6.png`), beside those of
-the earlier runs; final-8's in-place figures are within 0.01% of them. `make
+the earlier runs; final-9's in-place figures were not drawn as maps. `make
 handoff` collected final-6's views of both levels at 3fd3e70, and Release
 1.0 is that hand-off, made with the top not signed off. The hand-off of
-final-8 was not collected.
+final-8 and final-9 was not collected.
 
 ## Closed and open
 
-Closed in final-9: the partition's gaps at short edges on M3 (415 to 0), and
-its sign-off on a layout routed with the new end-of-line rules. Closed in
-final-8: the top's M7 straps run to the die edge, with no M7.AUX.3 in the
-deck's windows. Closed in final-6 and held here: the top's setup and slew.
-Closed in final-5 and held here: `shift` times every register behind a clock
-gate, and the die areas, the top's routing and port skew.
+Closed in final-9: skew across the hierarchy (80.4 ps), flat hold at FF
+(+6.7 ps), the whole-die deck at the top (final-8: 264 M4.S.2 at the
+partitions' edge pins, now drawn as metal), the gaps at short edges on M3 at both levels, and the partition's
+sign-off on a layout routed with the new end-of-line rules. Closed in
+final-8: the top's M7 straps run to the die edge. Closed in final-6 and
+final-5 and held here: `shift` times every register behind a clock gate, the
+die areas, the top's routing and port skew.
 
 Open, each a row of `signoff/pending` with its figure:
 
 | item | figure | cause |
 |---|---|---|
-| DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's SRAM abstracts (1,120 at the top), which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
+| top setup at SS | -4.5 ps in `func` and `mbist`, `s_wb_tdata[95]` to `u_wideband_ingress/wb_data[95]` (the flat check reads the same) | the path was not among the first ECO round's endpoints, and the second round's routing left it short; no third round was run |
+| top static IR drop, VSS | 1.657% against 1.6% at `eco_clkbuf_tap_column_north_regs_delay_0` | a BUFx16f delay buffer of the ECO's tap balance in the channel between the partition columns |
+| DRC deck, `tool:` row | M4.W.3 markers on the M4 supply pins of the kit's SRAM abstracts, which the design cannot change | `make check-macro-pins` and `make check-drc-antenna` pass |
 | surviving mutants | top 90, 95, 97 and 99, partition 97; none changes a port or register | reasons in the verification chapter |
-| spacing by edge length | partition (final-9) 4,490 M1 gaps; top (final-8) 73,094 with its partition copies | on M1 most touch the sides of the router's V1 via pads outside a cell pin, which no end-of-line rule reaches, or are corner gaps, for which M1 has no router rule |
-| skew across the hierarchy | final-8: 101.8 ps against 100 ps | the ECO did not balance the top against the partitions; final-9's ECO does, not yet measured |
-| flat timing | final-8: hold -2.6 ps at FF, `u_antenna2` `out_data[31]` to the alignment buffer SRAM | the views' clock-to-output arcs gave the latest arrival; final-9's fast view gives the earliest, not yet measured at the top |
-| DRC deck over the whole die | final-8's top: 264 M4.S.2 at the partitions' edge pins | the DEF's pins reached the GDS on the pin purpose only, so the two levels' wires stopped short of each other on the pin; final-9 draws the pins, not yet measured at the top |
-| top of final-9 | not finished | its layout was in the first ECO round when this was written |
-
+| spacing by edge length | partition 4,490 M1 gaps; top 19,076 with its partition copies, 1,116 outside them | most touch the sides of the router's V1 via pads outside a cell pin, which no end-of-line rule reaches, or are corner gaps, for which M1 has no router rule |
 The known weaknesses of the flow and the design are listed with their
 figures in runs/final6.rst, runs/final5.rst, runs/final3.rst and
 runs/final1.rst. Among them: at 8 groups the bench's `resets` run with
