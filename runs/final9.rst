@@ -192,15 +192,17 @@ The flow's deck over the whole top GDS (``make check-drc-metal``, about 45
 minutes at six cores beside other runs) passed: 796,419 markers, all of the
 counted rules, M4.W.3 all on kit SRAM pins, no M4.S.2 and no M7.AUX.3.
 
+``signoff run --only drc --seed 1`` on the top, whose windows cover the
+first M7 bend of the customer's report, took 57 minutes at three cores and
+ended ``OPEN`` on the ``tool:`` row alone: 1,480 M4.W.3 markers on kit SRAM
+pins, no M7.AUX.3 and no other judged rule in its 198 windows.
+
 What remains
 ------------
 
 * The top's setup miss of 4.5 ps on ``s_wb_tdata[95]`` and its IR drop of
   1.657% on VSS, both left by the ECO; each needs another ECO round.
 * The M1 gaps at short edges, listed above with their causes.
-* ``signoff run --only drc --seed 1`` on the top, which the customer's first
-  M7 bend falls in, was started beside the other runs and had not ended when
-  this record was written.
 * The rows that final-8 left: the DRC deck's M4.W.3 ``tool:`` row and the
   surviving mutants.
 * ``duplicates`` lists the parsing of a view's clock tree paths twice, in

@@ -34,7 +34,7 @@ The top `rbf_tx` misses two sign-off bars that final-8 met: setup at SS by
 4.5 ps on one input port path (`s_wb_tdata[95]` to its lane register), and
 static IR drop on VSS, 1.657% against 1.6%, at a clock delay buffer that the
 ECO's tap balance put in the channel between the partition columns. Both
-need another ECO round, which this run did not make. Its sign-off fails on `ir` and `slack`, and is open on `drc`, whose 1,120 M4.W.3 markers all lie on kit SRAM pins (the `tool:` row). The flow's deck over the whole die passes on the top, with no M4.S.2 and no M7.AUX.3.
+need another ECO round, which this run did not make. Its sign-off fails on `ir` and `slack`, and is open on `drc`, whose 1,120 M4.W.3 markers all lie on kit SRAM pins (the `tool:` row). The flow's deck over the whole die passes on the top, with no M4.S.2 and no M7.AUX.3, and the sign-off's `drc` drawn with `--seed 1`, whose windows cover the customer's first M7 bend, shows no M7.AUX.3 either.
 
 | target | bar | `rbf_antenna`, final-9 | `rbf_tx`, final-9 | check |
 |---|---|---|---|---|
